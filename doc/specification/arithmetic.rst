@@ -280,7 +280,7 @@ atb_fp32_exp          z[31:0], y[31:0]                    6    multiply by LOG2E
                                                                shift and table,
                                                                interpolation product,
                                                                interpolation sum, round
-atb_fp8_dot8          a[63:0], b[63:0], y[39:0] signed    2    products, sum
+atb_fp8_dot8          a[63:0], b[63:0], y[39:0] signed    3    products, pair sums, sum
 atb_fix_to_fp32       x[42:0] signed, y[31:0]             2    magnitude and leading
                                                                zeros, round
 ====================  ==================================  ===  =========================

@@ -37,20 +37,32 @@ module atb_fp8_dot8 (
     end
   end
 
-  // stage 2: signed sum
+  // stage 2: pairwise signed sums
 
-  logic signed [39:0] total;
+  logic signed [37:0] pair_sum [4];
+  logic signed [37:0] s2_pair [4];
 
   always_comb begin
-    total = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (s1_negative[k]) begin
-        total = total - $signed({4'd0, s1_magnitude[k]});
-      end else begin
-        total = total + $signed({4'd0, s1_magnitude[k]});
+    for (int m = 0; m < 4; m++) begin
+      pair_sum[m] = (s1_negative[2*m] ? -$signed({2'd0, s1_magnitude[2*m]}) : $signed({2'd0, s1_magnitude[2*m]}))
+                  + (s1_negative[2*m+1] ? -$signed({2'd0, s1_magnitude[2*m+1]}) : $signed({2'd0, s1_magnitude[2*m+1]}));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      for (int m = 0; m < 4; m++) begin
+        s2_pair[m] <= pair_sum[m];
       end
     end
   end
+
+  // stage 3: sum of the four pairs
+
+  logic signed [39:0] total;
+
+  assign total = ({{2{s2_pair[0][37]}}, s2_pair[0]} + {{2{s2_pair[1][37]}}, s2_pair[1]})
+               + ({{2{s2_pair[2][37]}}, s2_pair[2]} + {{2{s2_pair[3][37]}}, s2_pair[3]});
 
   always_ff @(posedge clk) begin
     if (enable) begin

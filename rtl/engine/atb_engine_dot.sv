@@ -22,6 +22,9 @@ module atb_engine_dot (
   // a macro read requested in cycle c is in rd_data in cycle c+3
   localparam int READ_LATENCY = 3;
 
+  // read, operand register, three product stages
+  localparam int PRODUCT_DELAY = READ_LATENCY + 4;
+
   logic        active_q;
   logic        waiting_q;
   logic [2:0]  row_q;
@@ -32,10 +35,10 @@ module atb_engine_dot (
   logic        last_op;
 
   logic [READ_LATENCY:1] stage_pipe_q;
-  logic [READ_LATENCY+3:1] kv_pipe_q;
-  logic [READ_LATENCY+3:1] second_pipe_q;
-  logic [READ_LATENCY+3:1] first_word_pipe_q;
-  logic [READ_LATENCY+3:1] last_word_pipe_q;
+  logic [PRODUCT_DELAY:1] kv_pipe_q;
+  logic [PRODUCT_DELAY:1] second_pipe_q;
+  logic [PRODUCT_DELAY:1] first_word_pipe_q;
+  logic [PRODUCT_DELAY:1] last_word_pipe_q;
 
   logic [63:0] code_q;
   logic [63:0] weight_q;
@@ -98,14 +101,14 @@ module atb_engine_dot (
       kv_pipe_q <= '0;
     end else begin
       stage_pipe_q <= {stage_pipe_q[READ_LATENCY-1:1], stage_rd_en};
-      kv_pipe_q <= {kv_pipe_q[READ_LATENCY+2:1], key_rd_en || value_rd_en};
+      kv_pipe_q <= {kv_pipe_q[PRODUCT_DELAY-1:1], key_rd_en || value_rd_en};
     end
   end
 
   always_ff @(posedge clk) begin
-    second_pipe_q <= {second_pipe_q[READ_LATENCY+2:1], second_q};
-    first_word_pipe_q <= {first_word_pipe_q[READ_LATENCY+2:1], word_q == 3'd0};
-    last_word_pipe_q <= {last_word_pipe_q[READ_LATENCY+2:1], word_q == 3'd7};
+    second_pipe_q <= {second_pipe_q[PRODUCT_DELAY-1:1], second_q};
+    first_word_pipe_q <= {first_word_pipe_q[PRODUCT_DELAY-1:1], word_q == 3'd0};
+    last_word_pipe_q <= {last_word_pipe_q[PRODUCT_DELAY-1:1], word_q == 3'd7};
   end
 
   // operand registers
@@ -126,8 +129,8 @@ module atb_engine_dot (
 
   // exact sum of the eight word products
   always_ff @(posedge clk) begin
-    if (kv_pipe_q[READ_LATENCY+3]) begin
-      if (first_word_pipe_q[READ_LATENCY+3])
+    if (kv_pipe_q[PRODUCT_DELAY]) begin
+      if (first_word_pipe_q[PRODUCT_DELAY])
         total_q <= {{3{product[39]}}, product};
       else
         total_q <= total_q + {{3{product[39]}}, product};
@@ -139,13 +142,13 @@ module atb_engine_dot (
       total_done_q <= 1'b0;
       convert_pipe_q <= '0;
     end else begin
-      total_done_q <= kv_pipe_q[READ_LATENCY+3] && last_word_pipe_q[READ_LATENCY+3];
+      total_done_q <= kv_pipe_q[PRODUCT_DELAY] && last_word_pipe_q[PRODUCT_DELAY];
       convert_pipe_q <= {convert_pipe_q[1], total_done_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    total_second_q <= second_pipe_q[READ_LATENCY+3];
+    total_second_q <= second_pipe_q[PRODUCT_DELAY];
     convert_second_q <= {convert_second_q[1], total_second_q};
   end
 

@@ -1,6 +1,6 @@
 module tb;
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
   localparam int WIDTH = 168;
   localparam int DEPTH = 32768;
 
