@@ -1,0 +1,117 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+foreach name {SIGNOFF_MODE MODE} {
+    if {[info exists ::env($name)]} {
+        set mode $::env($name)
+        break
+    }
+}
+set period [dict get {func 1111 bist 1111 shift 10000 capture 10000} $mode]
+set functional [expr {$mode in {func bist}}]
+
+# core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# register port clock, replaced by clk through the test clock multiplexer in scan modes
+if {$functional} {
+    create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+    set_clock_uncertainty -setup 300 [get_clocks clk_reg]
+    set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# test pins
+set held [dict get {
+    func    {test_mode 0 scan_en 0}
+    bist    {test_mode 0 scan_en 0}
+    shift   {test_mode 1 scan_en 1}
+    capture {test_mode 1 scan_en 0}
+} $mode]
+# each mode holds scan and the test clock multiplexer, so only that mode's clocks and paths are timed
+dict for {port value} $held { set_case_analysis $value [get_ports $port] }
+
+# bist select
+if {$functional} {
+    set select_cell {}
+    foreach cell [get_cells -hierarchical *bist_select*] {
+        if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            lappend select_cell $cell
+        }
+    }
+    if {[llength $select_cell] != 1} {
+        error "expected one bist select flip-flop, found [llength $select_cell]"
+    }
+    set select_pin [get_pins -of_objects $select_cell -filter "direction == output"]
+    set select [expr {$mode eq "bist"}]
+    if {[string match *QN [get_full_name $select_pin]]} {
+        set select [expr {!$select}]
+    }
+    # the bist select register drives bist_mode of every engine and bank wrapper and changes only
+    # while the streams are stopped, so each functional mode holds it at its own value
+    set_case_analysis $select $select_pin
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets from the mean arrival of each tree
+proc port_budget {pattern clock delay} {
+    set inputs [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    set outside [at_mean_arrival $clock]
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $delay $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $delay $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+
+# streams
+port_budget row_* clk 450
+port_budget kv_* clk 560
+port_budget drain_* clk 500
+port_budget dq_* clk 560
+
+# register port
+if {$functional} {
+    port_budget reg_* clk_reg 4000
+} else {
+    port_budget reg_* clk 4000
+}
+
+# scan and test
+if {$functional} {
+    port_budget {scan_* test_mode} clk 450
+
+    # both resets are asserted asynchronously and released through two-flop synchronizers, so
+    # their paths to the synchronizers and to the gated handshake outputs get one core period
+    # and no hold check
+    set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+    set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+} else {
+    port_budget {scan_* test_mode rst_n rst_reg_n} clk 5000
+}
+
+# register port crossings
+if {$functional} {
+    # request and acknowledge cross by two-flop synchronizers, and the four-phase handshake
+    # holds address, write data and read data stable until the far side samples them, so the
+    # crossing wires are bounded to one core period and carry no hold check
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+    # the acknowledge and read data return the same way
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+}

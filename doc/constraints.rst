@@ -1,0 +1,120 @@
+===========
+Constraints
+===========
+
+Each level has one constraint file, ``constraints/tile.sdc`` for ``atb_tile``
+and ``constraints/engine.sdc`` for ``atb_engine``. The mode is taken from the
+environment variable ``SIGNOFF_MODE`` (or ``MODE``), and is ``func`` when
+neither is set. Times are in ps and loads in fF, as in the ASAP7 libraries.
+
+Modes and clocks
+================
+
+=========  ========  =========  ==============================================
+Mode       clk       clk_reg    Held by case analysis
+=========  ========  =========  ==============================================
+func       1111 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0, BIST select 0
+bist       1111 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0, BIST select 1
+shift      10 ns     none       ``test_mode`` 1, ``scan_en`` 1
+capture    10 ns     none       ``test_mode`` 1, ``scan_en`` 0
+=========  ========  =========  ==============================================
+
+Sign-off times ``func``, ``bist`` and ``shift``. The ``capture`` mode is used
+only by the capture check below.
+
+Setup uncertainty is 3% of the period (33.3 ps at 1111 ps, 300 ps at 10 ns)
+and hold uncertainty is 8 ps on every clock. Derates are 5% early and late on
+cells and nets, and 10% on the cell delays of the fakeram macros, whose views
+are typical only.
+
+In ``shift`` and ``capture`` the test clock multiplexer (an ``AO22x2`` cell
+selected by ``test_mode``) puts the register-port flip-flops on ``clk``, and
+``clk_reg`` is not created. The case analysis on ``test_mode`` carries through
+the multiplexer, so in the functional modes those flip-flops see ``clk_reg``
+alone.
+
+The BIST select is bit 0 of BIST_CTRL, held in one flip-flop of the register
+file. The tile constraints find that flip-flop by name in the flat netlist
+and hold its output pin, inverted when the cell has only a QN output. The
+engine receives the select on its ``bist_mode`` pin, which its own
+constraints hold directly.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers (``at_mean_arrival``),
+so they follow the clock tree. Minimum delays are 0 ps. Inputs are driven by
+``BUFx4_ASAP7_75t_R``. Outputs carry 10 fF at the tile and 5 fF at the engine.
+
+==============================  ==========  ==================  ==================
+Ports (tile)                    Clock       func, bist          shift, capture
+==============================  ==========  ==================  ==================
+``row_*``                       clk         450 ps              450 ps
+``kv_*``                        clk         560 ps              560 ps
+``drain_*``                     clk         500 ps              500 ps
+``dq_*``                        clk         560 ps              560 ps
+``reg_*``                       clk_reg     4.0 ns              4.0 ns on clk
+``scan_*``, ``test_mode``       clk         450 ps              5.0 ns
+``rst_n``, ``rst_reg_n``        none        bounded, see below  5.0 ns
+==============================  ==========  ==================  ==================
+
+The ``tready`` of an input stream and of an output stream keeps the budget of
+its interface. The engine's budgets are derived in :doc:`budgets`.
+
+Case analysis and exceptions
+============================
+
+Every exception in the files has its reason in a comment directly above it.
+There are no false paths other than the hold-only ones listed here.
+
+``test_mode``, ``scan_en`` and ``bist_mode`` (both levels)
+   Held at the mode's values, so that each mode times only its own clocks and
+   paths.
+
+BIST select (tile, ``func`` and ``bist``)
+   Held at 0 or 1. The select changes only through a register write while
+   ``row_`` and ``kv_`` are stopped, and a core reset follows BIST before
+   functional use, so no path through the multiplexers is used while the
+   select changes.
+
+``engine_id`` (engine)
+   Held at 0. The top ties each copy's identity to its own constant, and the
+   pins feed only the engine's boundary flip-flops, so no path from them is
+   ever exercised and the value held does not change any other path.
+
+``rst_n`` and ``rst_reg_n`` (tile, ``func`` and ``bist``)
+   ``set_max_delay 1111 -ignore_clock_latency`` from the ports, with
+   ``set_false_path -hold``. Each reset is asserted asynchronously and
+   released through a two-stage synchronizer in each domain that it reaches.
+   The bound covers the wires to the synchronizers and the path through the
+   gated handshake outputs (``row_tready``, ``kv_tready``, ``drain_tvalid``,
+   ``dq_tvalid``, ``reg_ack``), which also keep their output delay. In the
+   test modes the synchronizers are bypassed and the tester drives both
+   resets with the scan pins, so they are timed as ordinary inputs.
+
+Register-port crossing (tile, ``func`` and ``bist``)
+   ``set_max_delay 1111 -ignore_clock_latency`` with ``set_false_path -hold``
+   from ``clk_reg`` to ``clk`` and from ``clk`` to ``clk_reg``. The request
+   and the acknowledge cross through two-flop synchronizers. Address, write
+   data and read data are held by the four-phase handshake until the far side
+   has sampled them. The bound keeps every crossing wire within one core
+   period, and the handshake makes the hold check meaningless. Clock groups
+   and full false paths are not used, because they would remove the bound.
+
+Capture check
+=============
+
+In a capture cycle the register-port flip-flops are clocked by ``clk``
+through the test clock multiplexer, later than the core flip-flops that feed
+them. A good tile can then fail capture on hold, which no sign-off mode
+shows. ``scripts/check_capture`` times the placed tile in ``capture`` mode at
+the slow and the fast corner, one OpenROAD session each, and reports the
+worst setup and hold slack of the whole tile and of the paths into and out of
+the flip-flops behind the multiplexer. It fails on a negative slack, on a
+missing multiplexer, and on a register-port flip-flop that ``clk`` does not
+reach. Clocks are propagated once the database has a clock tree and ideal
+before it.
+
+The check is run on the placed tile DEF::
+
+    scripts/check_capture build/tile/3_3_detail_place.def tile
