@@ -16,7 +16,8 @@ The ports and registers that chip integration sees are specified in
 :doc:`specification/arithmetic`, the memory wrappers, BIST and the reset and
 clock wrappers in :doc:`specification/memory_and_test`, the engine's schedule
 in :doc:`specification/engine`, the dQ accumulator in
-:doc:`specification/dq_accumulator` and the floorplan in :doc:`floorplan`.
+:doc:`specification/dq_accumulator`, the rest of the spine in
+:doc:`specification/spine` and the floorplan in :doc:`floorplan`.
 The partition budgets are in :doc:`budgets`.
 
 Names and levels
@@ -255,4 +256,5 @@ tile touches a word that the flush has not yet passed.
    specification/arithmetic
    specification/engine
    specification/dq_accumulator
+   specification/spine
    specification/memory_and_test

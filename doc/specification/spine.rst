@@ -1,0 +1,406 @@
+Spine
+=====
+
+The spine joins the tile's ports to the eight engines. Its head at the west
+end takes the ``row_`` and ``kv_`` streams, turns them into broadcast beats,
+runs the tile sequencer, scales and sends the dK and dV drain, holds the
+register port and register file, and contains the dQ accumulator, which is
+described in :doc:`dq_accumulator`. The band between the engine rows carries
+two register stages for every signal between the head and an engine. The top
+module ``atb_tile`` in ``rtl/atb_tile.sv`` instantiates the head units, four
+band pairs, the accumulator and the engines ``u_engine_0`` to
+``u_engine_7``.
+
+=================  ==============================================================
+Module             Contents
+=================  ==============================================================
+atb_broadcast      stream ready registers, beat counters, input register,
+                   control operations, broadcast register
+atb_sequencer      block state, row issue, engine report matching, tile bookkeeping,
+                   flush start, GO
+atb_block_context  scale sample, derived c, t and output scales, one multiplier
+atb_drain          drain order and credits, scaling, drain FIFO, ``drain_`` output
+atb_band_pair      two stages each way for one engine pair, drain bus merge
+atb_reg_port       ``clk_reg`` side of the register port, its two reset synchronizers
+atb_reg_file       request synchronizer, register access, scales, BIST control,
+                   counters
+atb_bist           BIST start, done and fail collection, cycle counter
+=================  ==============================================================
+
+Data flow
+=========
+
+A stream beat is taken into the input register, moves to the broadcast
+register in the next cycle and reaches the input flip-flops of all eight
+engines three cycles later. The broadcast register also carries the control
+operations (CONTEXT, GO, DRAIN and BIST_START) that the sequencer, the drain
+unit and the BIST unit request. The engines report ``update_start`` and
+``update_done`` for every row, which the sequencer uses for the four-row limit,
+the flush start and the end of a block. dQ partials go through the band to the
+accumulator, which grants them, adds them into its banks and flushes each tile
+on ``dq_``. Drain beats go through the band to the drain unit, which scales them
+and sends them on ``drain_``. The register port crosses into the core domain,
+where the register file holds the scales and the BIST select and reads the
+status of the other units.
+
+Band
+====
+
+Every signal between the head and an engine passes exactly two registers in
+the band, in both directions, and the two stages are alike for all engines, so
+the engines receive every broadcast beat in the same cycle and their reports
+reach the head in the same cycle. With the engine's own input and output
+registers, a broadcast beat in the broadcast register is seen by an engine's
+logic three cycles later, and a report leaves the engine's output register
+two cycles before it is seen in the head.
+
+=====================================  ==========  ==========================================
+Signals                                Direction   Stages
+=====================================  ==========  ==========================================
+core reset, broadcast, ``bist_mode``   outward     two, shared by the engine pair
+``free_tile``, ``free_slots``          outward     two, shared by the engine pair
+grants, ``dbus_credit``                outward     two for each engine
+``part_``                              inward      two for each engine, then the accumulator's
+                                                   entry register
+reports, ``bist_done``, fail bits      inward      two for each engine
+``dbus_valid``, ``dbus_data``          inward      one for each engine, one for the pair
+                                                   after the merge
+=====================================  ==========  ==========================================
+
+``atb_band_pair`` holds the stages of engines ``2p`` (north) and ``2p+1``
+(south) for pair ``p`` and is placed at the mouth of that pair. Only one engine
+drains at a time, so the second inward stage of the drain bus holds the OR of
+the pair's two buses, each forced to zero while its valid is low, and the head
+ORs the four pair buses. ``test_mode``, ``scan_en`` and ``scan_in`` go to the
+engines without stages. Engine ``e`` receives ``engine_id`` = ``e`` as a
+constant.
+
+No band register is reset. While the core reset is asserted the head's
+registers hold their reset values, which fill the outward stages within two
+cycles. The engines enter reset three cycles after the head, and their reset
+output registers fill the inward stages two cycles later, so both directions
+carry reset values six cycles after the assertion. The minimum core reset of
+36 cycles covers this with margin. At release the head leaves reset two cycles
+before the engines, and in those cycles it still sees the engines' reset
+values, which carry no reports.
+
+Stream inputs and broadcast
+===========================
+
+``row_tready`` and ``kv_tready`` come from registers that are ANDed with the
+core reset synchronizer output and with the inverted BIST select, so a reset
+or a BIST select stops both streams from the cycle in which it is asserted. A
+high ready register means that the input register is free at the next edge,
+so the input register is loaded from the stream whose ready is set without
+looking at ``tvalid``. At most one of the two ready registers is set.
+
+A ready register falls for one cycle after every ROW beat, so ROW beats reach
+the broadcast bus at least two cycles apart. A KV beat may be taken every
+cycle. The ready registers also fall while a control operation waits for the
+bus, after the first KV beat of a block until that beat is released, and after
+beat 2,047 of a load.
+
+The input register moves to the broadcast register in the next cycle unless
+it holds the first KV beat of a block that has not been released. A control
+operation takes the bus only when the input register is empty or blocked, and
+because the ready registers fall as soon as one is requested, it waits at most
+two cycles behind a stream in full flow. When several wait, they leave in the
+order BIST_START, CONTEXT, GO, DRAIN.
+
+Sequencer
+=========
+
+State
+-----
+
+==================  ============================================================
+State               Meaning
+==================  ============================================================
+loading             the first KV beat of a block was taken, beat 2,047 not yet
+block loaded        all 2,048 KV beats were taken and the block's last row has
+                    not finished its updates (STATUS bit 1)
+last row issued     beat 16 of a row was taken with ``row_tlast`` set
+rows outstanding    rows whose beat 0 was taken and whose ``update_done`` has not
+                    come from every engine, 0 to 4
+tile row            rows of the current dQ tile taken so far, 0 to 31
+row entries         four entries, written at beat 16 of a row and read when it
+                    starts its updates: tile end and tile row count
+==================  ============================================================
+
+Each engine's ``update_start`` and ``update_done`` pulses are counted
+separately, and a row counts as started or finished in the cycle in which the
+last engine has reported it. In normal operation all eight reports arrive in
+one cycle. ROW_COUNT counts the finished rows.
+
+Interlocks
+----------
+
+=================  ===============================================================
+Event              Condition
+=================  ===============================================================
+first KV beat      no block is loading or loaded, no bank clear, no BIST select,
+                   no core reset
+KV beats 1-2,047   the first beat was released, no control operation waiting
+beat 0 of a row    block loaded, its last row not yet taken, fewer than four rows
+                   outstanding, no bank clear
+beats 1-16         always, one cycle after the previous beat at the earliest
+KV beat 0 release  after CONTEXT, and after GO when GO is due at once
+CONTEXT            when the derived scales are ready, about ten cycles after the
+                   first KV beat was taken
+GO                 right after CONTEXT when no drain is running, else right after
+                   the last beat of engine 7's drain has reached the head
+DRAIN to engine 0  in the cycle after the block's last row has finished its updates
+                   in every engine
+DRAIN to engine e  once engine ``e-1`` has received all its credits
+credits to e       after DRAIN to ``e`` has been sent and all 1,024 beats of engine
+                   ``e-1`` have reached the head
+flush start        see below
+=================  ===============================================================
+
+The end of a block's rows (block loaded, last row issued and no row
+outstanding) clears the loaded state, which opens the next load, and starts
+the drain in the next cycle. The next block's load therefore overlaps the
+drain, and its rows may be issued before GO. The engines hold the updates of
+the block's first row until GO.
+
+Flush start
+-----------
+
+``flush_start`` is a registered pulse in the cycle after the last engine's
+``update_start`` for the last row of a tile is seen in the head, which is three
+cycles after the engines raise ``update_start`` on their pins. It carries the
+tile's row count (``flush_rows``, 1 to 32) and the block's dQ scale
+(``flush_scale``). A tile ends at its 32nd row or at the row taken with
+``row_tlast``.
+
+No further wait is added. The accumulator reads a row slot only after every
+engine's partials of that row have committed, and it keeps a start that finds
+its previous flush still running, so an earlier start cannot read an
+incomplete row. An early start frees slot 0 for the next tile soonest: the next
+tile's row 0 enters its updates 768 cycles after this row at the earliest,
+while the flush passes slot 0 well within 100 cycles of its start when
+``dq_`` is ready. At most one flush can wait in the accumulator, because a tile's last row
+cannot finish its updates until the flush of the tile before it has passed that
+row's slot.
+
+Block context
+=============
+
+When the first KV beat of a block is taken, the five scale registers are
+copied into the five context registers, and one ``atb_fp32_mul`` computes the
+derived values in place over the next seven cycles. Each product is rounded
+once, in the order given.
+
+====  ===============================  =====================
+Step  Multiply                         Result written in step
+====  ===============================  =====================
+0     softmax scale x q scale          3, ``dk_scale``
+1     dO scale x V scale               4, ``t``
+2     softmax scale x K scale          5, ``dq_scale``
+3     ``dk_scale`` x K scale           6, ``c``
+====  ===============================  =====================
+
+``dv_scale`` is the dO scale itself. The context registers sit behind a clock
+gate that runs only during the sample and the seven steps.
+
+=============  ============================  =========================================
+Value          Used by                       Kept for the block by
+=============  ============================  =========================================
+c, t           engines (CONTEXT bits 31:0    the engines, from CONTEXT
+               and 63:32)
+dk_scale       drain beats 0-511 of each     drain registers loaded at drain start
+               engine
+dv_scale       drain beats 512-1,023         drain registers loaded at drain start
+dq_scale       every flush of the block      ``flush_scale`` at ``flush_start``, and
+                                             the accumulator's flush registers
+=============  ============================  =========================================
+
+A block's drain starts, and its last ``flush_start`` is sent, before the next
+block's first KV beat can be taken, so the next block's sample never reaches a
+value that the previous block still needs.
+
+Drain
+=====
+
+The drain unit sends DRAIN to engines 0 to 7 in order and gives each engine
+1,024 credits, one a cycle on that engine's ``dbus_credit``. Arriving beats
+are counted. Each half of a beat is multiplied by the drain scale register,
+which holds ``dk_scale`` for beats 0 to 511 of an engine and ``dv_scale`` for
+the rest, in two ``atb_fp32_mul``, and the product is written into a FIFO of
+16 entries. The FIFO feeds the ``drain_`` output register, and
+``drain_tlast`` is set on beat 8,191 of the block. ``drain_tvalid`` is the
+output register's valid ANDed with the core reset synchronizer output.
+
+A credit is given only while the credits given and not yet read out of the
+FIFO are fewer than 16, so every beat in flight has a FIFO entry. The round
+trip from a credit to the FIFO write is 12 cycles: the credit register, two
+band stages, three in the engine (input register, credit counter, output
+register), two band stages, three in the multipliers and the FIFO write. The 16
+entries therefore keep the drain at one beat a cycle while ``drain_tready`` is
+high. Each change of engine costs one round trip, because an engine's credits
+start only when the previous engine's beats have all arrived. A drain of 8,192
+beats takes 8,248 cycles with ``drain_tready`` held high.
+
+BLOCK_COUNT counts a block when its beat 8,191 leaves on ``drain_``. STATUS bit
+2 is set from the drain start until the last beat has left.
+
+Register port
+=============
+
+The handshake of :doc:`../interface` crosses between ``clk_reg`` and ``clk`` in
+four steps.
+
+#. ``reg_req`` passes a two-flop ``atb_sync`` in the core domain.
+#. In the first core cycle with the synchronized request high and the core
+   acknowledge low, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are taken
+   into core registers. They have been stable since before ``reg_req`` rose.
+   In the next cycle the access is made, the read data (zero for a write) is
+   loaded into the core read register and the core acknowledge is set.
+#. The core acknowledge passes a two-flop ``atb_sync`` in the ``clk_reg``
+   domain and then the acknowledge register. In the cycle in which the
+   synchronized acknowledge rises, the core read register is copied into the
+   ``clk_reg`` read register. It has been stable for two ``clk_reg`` edges.
+#. The core acknowledge falls when the synchronized request is low, and the
+   acknowledge and read registers in the ``clk_reg`` domain fall with it.
+
+``reg_ack`` is the acknowledge register ANDed with both ``clk_reg``-domain reset
+synchronizer outputs, and ``reg_rdata`` is the read register ANDed with
+``reg_ack``, so it is zero whenever ``reg_ack`` is low. A transfer takes about
+three ``clk_reg`` cycles and four core cycles from the rise of ``reg_req`` to
+the rise of ``reg_ack``.
+
+The ``clk_reg`` domain contains the two reset synchronizers, the acknowledge
+synchronizer, the acknowledge register and the read register. In
+``test_mode`` an ``atb_clock_mux`` puts them on ``clk``.
+
+Resets of the two domains
+-------------------------
+
+====================  ================================================================
+Reset                 Behaviour
+====================  ================================================================
+``rst_n`` alone       The core synchronizer output falls at once and cuts
+                      ``row_tready``, ``kv_tready``, ``drain_tvalid`` and
+                      ``dq_tvalid``. ``rst_n`` also enters the ``clk_reg`` domain
+                      through its own synchronizer, whose output cuts ``reg_ack`` at
+                      once and clears the acknowledge path. The core clears the
+                      request synchronizer and the core acknowledge. After release a
+                      request that is still high is served, so a read returns the
+                      reset value and a write takes effect, and its acknowledge
+                      passes once the ``clk_reg`` synchronizer has released, two
+                      ``clk_reg`` edges after ``rst_n`` rises.
+``rst_reg_n`` alone   Its synchronizer output cuts ``reg_ack`` at once and clears the
+                      acknowledge path. The core keeps running. A core access
+                      already made stays made, and its acknowledge is lost when the
+                      requester lowers ``reg_req``, which lets the core acknowledge
+                      fall.
+both                  Either reset holds the acknowledge path clear, so the path is
+                      released by the later of the two. The order of assertion and
+                      release is free.
+====================  ================================================================
+
+The synchronizers assert their outputs asynchronously and release them two
+edges after their input rises, so every synchronously reset flip-flop of the
+domain sees at least two edges with its reset low whatever the pulse length.
+The ``clk_reg`` domain needs no more than that, and the minimum of 4
+``clk_reg`` cycles for either reset is a margin above it. The core needs its
+reset long enough for the engines, which receive it three cycles late, and for
+the band, which is clean six cycles after the assertion. The minimum of 36
+core cycles covers both.
+
+Register file
+=============
+
+The registers and their addresses are listed in :doc:`../interface`. The five
+scale registers sit behind a clock gate that runs only on a write to one of
+them and during reset.
+
+========================  =========================================================
+Register or bit           Source
+========================  =========================================================
+STATUS bit 0              ``clear_busy`` of the accumulator
+STATUS bit 1              block loaded (see Sequencer)
+STATUS bit 2              drain running (see Drain)
+STATUS bit 3              ``flush_busy`` of the accumulator
+STATUS bit 4              BIST running, from the start write to the last done bit
+ROW_COUNT                 rows finished in every engine
+BLOCK_COUNT               blocks whose last drain beat has left
+PERF_COMMIT_MAX           ``perf_commit_max`` of the accumulator
+PERF_ROWS                 ``row_committed`` pulses
+PERF_FIRST_ROW            cycle counter at the first ``row_committed`` since reset
+PERF_LAST_ROW             cycle counter at the latest ``row_committed``
+========================  =========================================================
+
+The cycle counter is a 32-bit register that counts every core cycle from the
+release of the core reset. All counters wrap at 2^32.
+
+A write to BIST_CTRL sets the select from bit 0. It also starts the BIST when
+bits 0 and 1 are both set and the select was already set before the write.
+Bit 1 reads as 0.
+
+BIST
+====
+
+The BIST select drives ``bist_mode`` of the accumulator directly and of the
+engines through the band. A start pulse from the register file is registered
+once and then requests BIST_START on the broadcast bus and pulses
+``bist_start`` of the accumulator. The engines start five cycles after the
+accumulator.
+
+The BIST unit clears its results at the start. The nine done inputs (engines
+0 to 7 through the band, the accumulator as bit 8) are ORed into the done
+register, and each unit's fail bits are captured in the cycle in which its done
+bit is first seen. The unit sets BIST_STATUS bit 16 when all nine done bits are
+set. BIST_CYCLES counts from the cycle of the start write to that cycle, which
+includes the five cycles of the broadcast path and the two of the return
+path. With the March C- of the 256-word banks it reads about 2,570.
+
+Clock gates
+===========
+
+Clock gates are ``atb_clock_gate`` with the test enable on ``test_mode``.
+
+===================  =================================================
+Register group       Enable
+===================  =================================================
+scale registers      scale write or core reset
+context registers    first KV beat or context steps or core reset
+drain scales         drain start
+drain scale operand  drain start, and beats 511 and 1,023 of an engine
+drain FIFO entry     write to that entry (one gate per entry)
+===================  =================================================
+
+Checks
+======
+
+Assertions in the RTL check the rules that the ports do not show. They are
+disabled while the core reset is asserted or their inputs are unknown.
+
+======================  ================================================================
+Module                  Rule
+======================  ================================================================
+atb_sequencer           no two ROW, ROW_TAIL or ROW_LAST beats in consecutive cycles
+atb_sequencer           at most four rows outstanding
+atb_sequencer           no KV beat on the bus while a row is outstanding
+atb_sequencer           GO only while no drain is running
+atb_drain               no drain beat beyond the credits given
+atb_drain               no FIFO write into a full FIFO
+atb_drain               no drain beat outside a drain
+======================  ================================================================
+
+Unit testbenches
+================
+
+``tests/spine/run.sh`` runs two testbenches in the four-state simulator and in
+Verilator. ``reg_port_tb`` drives the register port and the register file
+with the core reset synchronizer at six ``clk_reg`` phases. It reads and writes
+every scale, the unmapped and read-only addresses and BIST_CTRL, and asserts a
+40 ns core reset at 60 offsets into a write and into a read, a port reset at 40
+offsets into a write, both resets at twelve spacings in both orders, and a
+core reset with a request raised during it. It checks that ``reg_ack`` is never
+high while either reset is low, that ``reg_rdata`` is zero while ``reg_ack``
+is low, and the outcome of every access. ``tile_smoke_tb`` runs the whole tile
+with two blocks (3 and 34 rows), the second loaded during the first block's
+drain, with ``drain_`` and ``dq_`` ready always or 70% of the cycles. It
+checks that no control output is unknown after reset, and the beat counts, the
+``tlast`` positions, the row spacing, the drain length and the counters. The model comparison is left to the tile testbench.
