@@ -1,0 +1,177 @@
+SHELL := /bin/bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD    := build
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/engine.mk
+include flow/tile.mk
+
+FLOW_DIR := $(abspath flow)
+
+export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES
+export DONT_USE_CELLS TAP_CELL SETRC_TCL MAKE_TRACKS NUM_CORES
+
+.PHONY: all clean FORCE
+.PHONY: synth-engine floorplan-engine place-engine report-engine abstract-engine image-engine ci-engine equiv-engine
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile ci-tile equiv-tile
+
+all: report-engine abstract-engine image-engine equiv-engine report-tile image-tile equiv-tile
+
+FORCE:
+
+space := $(subst ,, )
+comma := ,
+
+# content stamps
+# A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# stage environment of a level
+level_env = LEVEL=$(1) DESIGN_NAME=$($(1)_DESIGN) \
+  RESULTS_DIR=$(abspath $(BUILD)/$(1)) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
+  SDC_FILE=$(abspath $($(1)_SDC)) MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+  SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CORE_SITES=$($(1)_CORE_SITES) CORE_ROWS=$($(1)_CORE_ROWS) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
+  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)"
+
+# one place-and-route session: $(1) level, $(2) stage name, $(3) script, $(4) extra environment
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if $(call level_env,$(1)) STAGE=$(2) $(4) $(call run_pnr,$(3),$(BUILD)/$(1)/logs/$(2).log); then \
+	  echo "$(1): $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; fi
+endef
+
+# stages of one level
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SDC := constraints/$(1).sdc
+$(1)_MACRO_LEFS := $$(foreach m,$$($(1)_MACROS),$(MACRO_DIR)/$$(m).lef)
+$(1)_MACRO_LIBS := $$(foreach m,$$($(1)_MACROS),$(MACRO_LIB_DIR)/$$(m).lib)
+$(1)_SETTINGS := '$$(call level_env,$(1))' '$(VT_LIST)' '$(DONT_USE_CELLS)'
+$(1)_FLOW := flow/common.tcl tools/tools.mk $$(wildcard $(HOOK_DIR)/*.tcl)
+
+$$($(1)_DIR)/stamps/1_synth: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$$(call update_stamp,'$$($(1)_RTL)' '$$($(1)_BLOCKS)' '$(VT_LIST)' '$(DONT_USE_CELLS)')
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@echo "$(1): synthesis"
+	@start=$$$$(date +%s); \
+	if $$(call level_env,$(1)) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLOCKS)" NETLIST=$$(abspath $$@) STAGES_DIR=$$(abspath $$(@D)/synth_stages) \
+	  $$(call run_synth,,$$(@D)/logs/1_synth.log); then echo "$(1): synthesis done in $$$$(( $$$$(date +%s) - start )) s"; \
+	else echo "$(1): synthesis failed, see $$(@D)/logs/1_synth.log"; tail -20 $$(@D)/logs/1_synth.log; exit 1; fi
+
+$$($(1)_DIR)/stamps/2_1_floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_SDC) flow/floorplan.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl) $$($(1)_FLOW) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/2_1_floorplan.odb: $$($(1)_DIR)/stamps/2_1_floorplan
+	$$(call pnr_stage,$(1),2_1_floorplan,$(FLOW_DIR)/floorplan.tcl)
+
+$$($(1)_DIR)/stamps/2_2_scan: $$($(1)_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/2_2_scan.odb: $$($(1)_DIR)/stamps/2_2_scan
+	$$(call pnr_stage,$(1),2_2_scan,$(FLOW_DIR)/scan_swap.tcl)
+
+$$($(1)_DIR)/stamps/2_3_pdn: $$($(1)_DIR)/2_2_scan.odb flow/pdn.tcl flow/$(1)/grid.tcl $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/2_3_pdn.odb: $$($(1)_DIR)/stamps/2_3_pdn
+	$$(call pnr_stage,$(1),2_3_pdn,$(FLOW_DIR)/pdn.tcl)
+
+$$($(1)_DIR)/stamps/2_4_pins: $$($(1)_DIR)/2_3_pdn.odb flow/pins.tcl flow/$(1)/pins.tcl $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/2_4_pins.odb: $$($(1)_DIR)/stamps/2_4_pins
+	$$(call pnr_stage,$(1),2_4_pins,$(FLOW_DIR)/pins.tcl)
+
+$$($(1)_DIR)/stamps/3_1_global_place: $$($(1)_DIR)/2_4_pins.odb flow/global_place.tcl $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/3_1_global_place.odb: $$($(1)_DIR)/stamps/3_1_global_place
+	$$(call pnr_stage,$(1),3_1_global_place,$(FLOW_DIR)/global_place.tcl)
+
+# scan chains, stitched by location between global and detailed placement
+ifneq ($(wildcard flow/scan/stitch.tcl),)
+$$($(1)_DIR)/stamps/3_2_scan: $$($(1)_DIR)/3_1_global_place.odb $$(wildcard flow/scan/*.tcl) $$($(1)_FLOW) $$($(1)_SCAN_INPUTS) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/3_2_scan.odb: $$($(1)_DIR)/stamps/3_2_scan
+	$$(call pnr_stage,$(1),3_2_scan,$(FLOW_DIR)/scan/stitch.tcl,INPUT_DB=$$(abspath $$($(1)_DIR)/3_1_global_place.odb))
+$(1)_PLACED_GLOBAL := $$($(1)_DIR)/3_2_scan.odb
+else
+$(1)_PLACED_GLOBAL := $$($(1)_DIR)/3_1_global_place.odb
+endif
+
+$$($(1)_DIR)/stamps/3_3_detail_place: $$($(1)_PLACED_GLOBAL) flow/detail_place.tcl $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS) '$$(notdir $$($(1)_PLACED_GLOBAL))')
+$$($(1)_DIR)/3_3_detail_place.odb: $$($(1)_DIR)/stamps/3_3_detail_place
+	$$(call pnr_stage,$(1),3_3_detail_place,$(FLOW_DIR)/detail_place.tcl,INPUT_DB=$$(abspath $$($(1)_PLACED_GLOBAL)))
+
+# timing of the placement, one session a mode
+$$($(1)_DIR)/stamps/3_4_timing_%: $$($(1)_DIR)/3_3_detail_place.odb flow/report_timing.tcl $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS) $$*)
+$$($(1)_DIR)/reports/3_4_timing_%.rpt: $$($(1)_DIR)/stamps/3_4_timing_%
+	$$(call pnr_stage,$(1),3_4_timing_$$*,$(FLOW_DIR)/report_timing.tcl,MODE=$$*)
+
+# cell density and global routing of the placement
+$$($(1)_DIR)/stamps/3_5_congestion: $$($(1)_DIR)/3_3_detail_place.odb flow/congestion.tcl $$(wildcard flow/$(1)/regions.tcl flow/$(1)/macros.tcl) $$($(1)_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/reports/3_5_congestion.rpt: $$($(1)_DIR)/stamps/3_5_congestion
+	$$(call pnr_stage,$(1),3_5_congestion,$(FLOW_DIR)/congestion.tcl)
+
+# checks after global placement, for CI, one session a mode
+$$($(1)_DIR)/stamps/3_1_checks_%: $$($(1)_DIR)/3_1_global_place.odb flow/checks.tcl $$($(1)_FLOW) $$(CI_LOG_ERRORS) FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS) $$*)
+$$($(1)_DIR)/reports/3_1_checks_%.rpt: $$($(1)_DIR)/stamps/3_1_checks_%
+	$$(call pnr_stage,$(1),3_1_checks_$$*,$(FLOW_DIR)/checks.tcl,INPUT_DB=$$(abspath $$($(1)_DIR)/3_1_global_place.odb) MODE=$$*)
+	@if grep -H -f $$(CI_LOG_ERRORS) $$($(1)_DIR)/logs/2_*.log $$($(1)_DIR)/logs/3_1_global_place.log $$($(1)_DIR)/logs/3_1_checks_$$*.log; then \
+	  echo "$(1): the lines above name constraints that match nothing or ends without timing"; rm -f $$@; exit 1; fi
+
+$$($(1)_DIR)/stamps/picture: $$($(1)_DIR)/3_3_detail_place.odb flow/image.tcl flow/palette_png.py tools/tools.mk FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS) $$($(1)_IMAGE_WIDTH))
+$$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/stamps/picture
+	@echo "$(1): picture"
+	@$$(call level_env,$(1)) INPUT_DEF=$$(abspath $$($(1)_DIR)/3_3_detail_place.def) IMAGE=$$(abspath $$@) IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) \
+	  $$(call run_view,$(FLOW_DIR)/image.tcl,$$($(1)_DIR)/logs/image.log) || { tail $$($(1)_DIR)/logs/image.log; exit 1; }
+	@python3 flow/palette_png.py $$@
+	@ls -l $$@
+
+synth-$(1): $$($(1)_DIR)/1_synth.v
+floorplan-$(1): $$($(1)_DIR)/2_4_pins.odb
+place-$(1): $$($(1)_DIR)/3_3_detail_place.odb
+report-$(1): $$(foreach m,$$($(1)_MODES),$$($(1)_DIR)/reports/3_4_timing_$$(m).rpt) $$($(1)_DIR)/reports/3_5_congestion.rpt
+image-$(1): $$($(1)_DIR)/$(1)_placed.png
+ci-$(1): $$(foreach m,$$($(1)_MODES),$$($(1)_DIR)/reports/3_1_checks_$$(m).rpt)
+	@echo "$(1): checks passed"
+endef
+
+# the tile places the engine by its abstract
+ENGINE_ABSTRACT := $(BUILD)/engine/abstract
+tile_BLOCK_LEFS := $(ENGINE_ABSTRACT)/atb_engine.lef
+tile_BLOCK_LIBS := $(ENGINE_ABSTRACT)/atb_engine_slow.lib
+
+# the tile's chains run through the engines' own
+tile_SCAN_INPUTS := $(BUILD)/engine/3_2_scan.odb
+
+$(eval $(call level_rules,engine))
+$(eval $(call level_rules,tile))
+
+include tools/equiv.mk
+$(eval $(call equiv_rules,engine))
+$(eval $(call equiv_rules,tile))
+
+$(BUILD)/engine/stamps/abstract: $(BUILD)/engine/3_3_detail_place.odb flow/abstract.tcl $(engine_FLOW) FORCE
+	$(call update_stamp,$(engine_SETTINGS))
+$(tile_BLOCK_LEFS) $(tile_BLOCK_LIBS) &: $(BUILD)/engine/stamps/abstract
+	$(call pnr_stage,engine,4_abstract_slow,$(FLOW_DIR)/abstract.tcl,CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
+
+abstract-engine: $(tile_BLOCK_LEFS) $(tile_BLOCK_LIBS)
+
+clean:
+	rm -rf $(BUILD)/engine $(BUILD)/tile

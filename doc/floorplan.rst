@@ -1,0 +1,231 @@
+=========
+Floorplan
+=========
+
+The tile is built in two levels. The engine (``atb_engine``) is hardened once and placed
+eight times in the tile (``atb_tile``) as a block. Both levels use the ASAP7 rows of
+0.27 um and sites of 0.054 um, and every outline below is a whole number of rows and
+sites. The flow that builds them is described in ``tools/README.rst`` and runs from the
+Makefile (``make place-engine``, ``make place-tile``).
+
+Engine
+======
+
+Outline
+-------
+
+The outline follows from the placed area of the first synthesis of the engine RTL.
+
+===========================================  =============
+Quantity                                     Value
+===========================================  =============
+cells after synthesis                        32,079
+registers                                    8,367
+cell area after synthesis                    4,778 um2
+cell area after the scan swap                5,388 um2
+cell area after global placement             5,543 um2
+macro area (4 x 64x256, 3 x 128x64)          7,308 um2
+use after global placement, aimed at          53 %
+free core needed                             10,460 um2
+core needed                                  17,770 um2
+===========================================  =============
+
+The width is set by the row of four 64x256 macros and the two slots between them
+(4 x 33.25 + 2 x 23.57 = 180.144 um, or 3,336 sites). The height then follows from the
+core area, rounded up to 368 rows (99.36 um). The outline is 180.144 x 99.36 um, and the
+placed engine uses 52.8 % of its free core. The width is also a multiple of 0.432 um,
+the common step of the sites and of the M5 tracks, so every copy in the tile lands on
+the same tracks.
+
+The plan's outline of 165 x 85 um with 16 um slots was tried and does not hold this
+netlist. At that size the engine is 80 % full after the scan swap. With 16 um slots and
+the height needed for 54 %, the slots hold their cells but global routing overflows at
+the slot mouths, because the pins of two 64x256 macros face each slot. The slots were
+widened to 23.57 um instead. The table gives the global routing of each trial on M2 to
+M5 after placement.
+
+==============================  =========  =================  ==================  =================
+Outline and slot                Placed     Slot density       Overflow, slots     Overflow, mouths
+                                use        (dK, dV)           (dK, dV, tracks)    (dK, dV, tracks)
+==============================  =========  =================  ==================  =================
+165.024 x 106.65, 16.00 um      54.1 %     57.0 %, 60.2 %     147, 254            117, 222
+180.144 x 97.74, 23.57 um       54.1 %     60.1 %, 60.0 %     0, 0                0, 0
+180.144 x 99.36, 23.57 um       52.8 %     60.3 %, 59.8 %     0, 0                0, 0
+==============================  =========  =================  ==================  =================
+
+The first row left 993 tracks of overflow over the whole die, the last two none.
+
+Macros
+------
+
+The macros are found by their master and a pattern on the wrapper's instance path, so
+that the floorplan follows the RTL hierarchy without naming full paths
+(``flow/engine/macros.tcl``). Their origins lie on the 48 nm step of the M4 tracks, so
+that the macro pins sit on tracks.
+
+=========  ================  ====================  ======  ==========================
+Role       Master            Instance pattern      Orient  Position
+=========  ================  ====================  ======  ==========================
+dK even    fakeram7_64x256   ``dk*.u_even``        MY      north edge, west end
+dK odd     fakeram7_64x256   ``dk*.u_odd``         R0      north edge, east of slot dK
+dV even    fakeram7_64x256   ``dv*.u_even``        MY      north edge, back to dK odd
+dV odd     fakeram7_64x256   ``dv*.u_odd``         R0      north edge, east end
+K          fakeram7_128x64   ``u_k``, ``u_key``    MY      west edge, under dK even
+staging    fakeram7_128x64   ``stag``              MY      west edge, under K
+V          fakeram7_128x64   ``u_v``, ``u_value``  R0      east edge, under dV odd
+=========  ================  ====================  ======  ==========================
+
+The four 64x256 macros stand along the north edge, which is the far side from the spine.
+Each pair faces its slot with its pins, the backs of dK odd and dV even meet in the
+middle, and the backs of the outer macros lie on the west and east edges. The read data
+pins (``rd_out``) lie in the lowest 12.3 um of each macro, next to the logic band, so the
+read data registers are placed at the slot's mouth. The slot holds the pair's input
+registers, BIST multiplexers and the write data register that serves both macros.
+
+The three 128x64 macros hang under the pairs at the ends of the band, with their pins
+toward its middle, where the dot-product unit and the lanes are placed. K and staging are
+stacked on the west edge and V stands on the east edge. The band is then free of macros
+across its whole width, so the east-west wires of the lanes pass without a detour. A
+trial with the staging macro in the middle of the band, and the spare width between the
+pairs, overflowed by 9,857 tracks around the staging macro and in that middle gap.
+
+Keep-outs and taps
+------------------
+
+Every macro gets a hard placement blockage of 0.9 um all round, and tapcell cuts the rows
+by the same halo. Row pieces narrower than 14 um would get no tap, so tapcell drops them.
+The slots keep rows 21.8 um wide. Taps stand 50 um apart in each row, shifted by 25 um
+from one row to the next, and every row piece ends in a tap on both sides. Every site is
+then within 30 um of a tap on both of its wells, which the CI target checks on the rows.
+
+Pins
+----
+
+All 215 signal pins lie on the south edge, which faces the spine band, on M5 between the
+supply straps, at least two tracks apart. The clock enters at the middle of the edge. The
+pin placer orders the other pins by a trial placement of the engine's cells, and every
+copy in the tile shares that order. Every input goes to a flip-flop and every output
+comes from one, so the pin positions do not decide any path inside the engine.
+
+Power grid
+----------
+
+=========  =========  =========  =========  ========================================
+Layer      Width      Pitch      Offset     Use
+=========  =========  =========  =========  ========================================
+M1, M2     0.018 um   0.54 um    rows       rails along the cell rows
+M5         0.12 um    5.4 um     0.3 um     straps, VDD and VSS 0.192 um apart
+=========  =========  =========  =========  ========================================
+
+The M5 straps run the full height of the engine, over the macros, and are the engine's
+supply pins. They meet the rails by stacked vias and the macros' M4 supply rails by V4
+where they cross them. The engine has 0.5 % of static drop. Between two straps of one net
+5.4 um apart, a row carries under 0.1 % of drop, so most of the budget is left for the
+vias.
+
+Layers
+------
+
+Engine signals use M2 to M5, and the grid ends on M5. M6 and above are free for the top
+to route over the engine.
+
+Tile
+====
+
+Outline
+-------
+
+The tile is 770.256 x 213.84 um (14,264 sites by 792 rows), about 3.6 to 1.
+
+========================  ============  ==============================================
+Part                      Size          Note
+========================  ============  ==============================================
+head, west end            38.016 um     full height, stream interfaces, sequencer,
+                                        register port, dQ banks, spine BIST
+engines in a row          4 x 180.144   two rows, pins toward the band
+channels between engines  3 x 3.888 um  nine steps of 0.432 um
+band                      15.12 um      56 rows along the middle, west to east
+========================  ============  ==============================================
+
+The width is 38.016 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines and the
+band (2 x 99.36 + 15.12 um).
+
+Engines
+-------
+
+Engine ``e`` sits in pair ``e/2`` counted from the west. Even engines form the north row
+at R0, odd engines the south row mirrored about the x axis (MX). The south edge of every
+engine, which carries all of its pins, therefore faces the band. Mirroring keeps the x
+position of every pin, so both engines of a pair present their buses to the band at the
+same x. The engines start at multiples of 0.432 um from the west edge and keep their
+M5 tracks in step with the tile's.
+
+The channels between engines are 3.888 um wide and hold no cells, since their rows would
+be under 14 um wide. They carry the supply and the wires from the band to the engines
+above M5.
+
+dQ banks
+--------
+
+The four ``fakeram_256x64`` banks of the dQ accumulator stand in two stacked pairs in
+the head, against the first pair of engines. Banks 0 and 1 are above the band and banks
+2 and 3 below it, all at R0, so their pins face west toward the head's logic. The head
+keeps a column of 21.3 um west of the banks for the stream interfaces, the sequencer and
+the register port.
+
+Band
+----
+
+The band is 15.12 um high and runs from the head to the east edge. It holds the
+pipeline registers of the four band pairs, the repeaters of the broadcast and drain
+buses, and the clock trunk. Top signals run east-west on M4 and M6 in the band and on M6
+over the engines.
+
+Pins
+----
+
+Every port of the tile lies on the west edge, on M4 and M6, at least two tracks apart.
+The clock enters at the middle of the edge, where its trunk turns east along the band.
+No pin stands on the north, south or east edge.
+
+Power grid
+----------
+
+=========  =========  =========  ========================================================
+Layer      Width      Pitch      Use
+=========  =========  =========  ========================================================
+M1, M2     0.018 um   0.54 um    rails of the head and the band
+M5         0.12 um    5.4 um     straps of the head and the band, and over the dQ banks
+M6         0.288 um   5.4 um     straps over the whole tile, joining the engines' M5 pins
+M7         0.544 um   21.6 um    mesh
+M8         1.6 um     21.6 um    mesh, horizontal
+M9         1.6 um     21.6 um    mesh, vertical, fed by the chip grid
+=========  =========  =========  ========================================================
+
+The vias from M6 to M7 have a cut pitch of 0.078 um, to keep the spacing rule of V6, and
+those from M8 to M9 one of 0.114 um, which the GDS merge needs. M8 and M9 carry only
+supply. The tile has 2.5 % of static drop, with the macros at 3.5 mW (64x256), 2.0 mW
+(128x64) and 3.0 mW (256x64).
+
+Layers
+------
+
+Top signals use M2 to M7. M8 and M9 carry only the supply mesh.
+
+Placement results
+=================
+
+These are the results of the placement with estimated wires and ideal clocks, at the
+slow corner, with the scan flip-flops stitched, 5 % derates and 10 % on the macros.
+
+=========  ===============  ===========  ======  ==================  ===========
+Level      Cells (synth.)   Placed use   SLVT    Worst setup (func)  Overflow
+=========  ===============  ===========  ======  ==================  ===========
+engine     32,079           52.8 %       0 %     +52.9 ps            0 tracks
+tile       35,550           38.0 %       0 %     -3,086 ps           0 tracks
+=========  ===============  ===========  ======  ==================  ===========
+
+The tile's worst paths run from the register port's inputs and resets, whose port delays
+exceed the bound that the constraints set on the same paths. The reports
+``build/LEVEL/reports/3_4_timing_MODE.rpt`` list the worst paths by start, end and module,
+and ``make image-engine`` and ``make image-tile`` draw the placed levels.

@@ -1,0 +1,89 @@
+# engine chain lengths, from the engine's own stitch
+set engine_lengths {}
+set file [open [file join $results .. engine 3_2_scan_chains.txt]]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "chain"} {
+    dict set engine_lengths [lindex $line 1] [lindex $line 4]
+  }
+}
+close $file
+puts "scan: engine chains of [dict get $engine_lengths 0] and [dict get $engine_lengths 1] flip-flops"
+
+# spine share of each chain
+# Chain k takes engine k/2's chain k mod 2. The spine's flops are shared so that the sixteen
+# totals differ by one at most.
+set spine [unit_size $units]
+set total [expr {$spine + 8 * ([dict get $engine_lengths 0] + [dict get $engine_lengths 1])}]
+set target [expr {double($total) / 16}]
+set shares {}
+set fractions {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set wanted [expr {$target - [dict get $engine_lengths [expr {$chain % 2}]]}]
+  lappend shares [expr {int(floor($wanted))}]
+  lappend fractions [list $chain [expr {$wanted - floor($wanted)}]]
+}
+set missing [expr {$spine - [tcl::mathop::+ {*}$shares]}]
+foreach item [lrange [lsort -real -decreasing -index 1 $fractions] 0 [expr {$missing - 1}]] {
+  lset shares [lindex $item 0] [expr {[lindex $shares [lindex $item 0]] + 1}]
+}
+
+# groups by place
+# The spine's flops are cut by x into four groups, one for each pair of engines from the
+# west, then each group by y into the north engine's half and the south engine's half, then
+# each half by x into its two chains. Units never split, so a share can be one off.
+proc share_sum {shares first count} {
+  return [tcl::mathop::+ {*}[lrange $shares $first [expr {$first + $count - 1}]]]
+}
+
+set groups {}
+set rest $units
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [split_units $rest [share_sum $shares [expr {4 * $pair}] 4] 0] pair_units rest
+  lassign [split_units $pair_units [share_sum $shares [expr {4 * $pair + 2}] 2] 1] south north
+  foreach half [list $north $south] first [list [expr {4 * $pair}] [expr {4 * $pair + 2}]] {
+    lassign [split_units $half [lindex $shares $first] 0] west east
+    lappend groups $west $east
+  }
+}
+
+set lockup [[ord::get_db] findMaster DLLx1_$cell_suffix]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set group [lindex $groups $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set engine [$block findInst u_engine_[expr {$chain / 2}]]
+  set inner [expr {$chain % 2}]
+  set engine_in [$engine findITerm "scan_in\[$inner\]"]
+  set start [term_center $scan_in]
+  set end [term_center $engine_in]
+  set order [serpentine $group $start $end]
+
+  # the RTL joins scan_in straight to the engine
+  if {[$engine_in getNet] ne "NULL"} {
+    disconnect $engine_in
+  }
+  set last [stitch [$scan_in getNet] $order]
+
+  # lockup latch
+  # The engine's flops are clocked later than the spine's by the engine's own tree. A latch
+  # open while clk is low, on the clock of the spine flop before it, gives the crossing half a
+  # shift cycle of hold margin.
+  set elements [unit_elements $order]
+  if {[llength $order]} {
+    set final [lindex $order end end]
+    set latch [odb::dbInst_create $block $lockup scan_lockup_$chain]
+    [$latch findITerm D] connect $last
+    [$latch findITerm CLK] connect [[$final findITerm CLK] getNet]
+    set last [new_net $block scan_lockup_$chain]
+    [$latch findITerm Q] connect $last
+    place_near $latch [inst_center $final]
+    lappend elements "latch scan_lockup_$chain"
+  }
+  $engine_in connect $last
+
+  set length [expr {[unit_size $order] + [dict get $engine_lengths $inner]}]
+  lappend elements "partition [$engine getName] $inner [dict get $engine_lengths $inner]"
+  lappend chains [dict create name $chain scan_in [$scan_in getName] scan_out [$scan_out getName] \
+                    length $length flops [unit_size $order] \
+                    wire [um [order_length $order $start $end]] elements $elements]
+}

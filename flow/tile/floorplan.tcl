@@ -1,0 +1,50 @@
+lassign [core_box] x0 y0 x1 y1
+set height [expr {$y1 - $y0}]
+set macro_halo 1.0
+
+# engines: engine e in pair e/2 from the west, even ones in the north row at R0, odd ones
+# in the south row mirrored about x, so that every engine's pins face the band
+set head_width 38.016
+set channel 3.888
+set engines [find_macros atb_engine {u_engine_[0-9]+$}]
+if {[llength $engines] != 8} {
+  utl::error FLW 2 "expected eight engines, found [llength $engines]"
+}
+set engine_width [um [[[lindex $engines 0] getMaster] getWidth]]
+set engine_height [um [[[lindex $engines 0] getMaster] getHeight]]
+foreach engine $engines {
+  regexp {u_engine_([0-9]+)$} [$engine getName] -> index
+  set x [expr {$head_width + ($index / 2) * ($engine_width + $channel)}]
+  if {$index % 2 == 0} {
+    place_fixed $engine $x [expr {$height - $engine_height}] R0
+  } else {
+    place_fixed $engine $x 0 MX
+  }
+}
+set band_low $engine_height
+set band_high [expr {$height - $engine_height}]
+
+# dQ banks: two stacked pairs against the first engines, above and below the band, with
+# their pins toward the head's logic in the west
+set banks [find_macros fakeram_256x64 {g_bank\\?\[[0-9]}]
+if {[llength $banks] != 4} {
+  utl::error FLW 3 "expected four dQ banks, found [llength $banks]"
+}
+set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+set bank_x [expr {$head_width - $bank_width}]
+set bank_y [list \
+  [expr {floor(($height - 2 * $bank_height) / 0.048) * 0.048}] \
+  [expr {floor(($height - $bank_height) / 0.048) * 0.048}] \
+  0 \
+  $bank_height]
+foreach bank $banks {
+  regexp {g_bank\\?\[([0-9])} [$bank getName] -> index
+  place_fixed $bank $bank_x [lindex $bank_y $index] R0
+}
+
+foreach inst [concat $engines $banks] {
+  set box [$inst getBBox]
+  puts [format "macro %-44s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+          [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
