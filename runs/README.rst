@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst over the
+modes at the slow corner. Before the clock tree it is taken with ideal clocks and
+placement-estimated wires, so it is an estimate. Hold is before any hold repair.
+Overflow is global-route overflow in tracks. Area is standard-cell area. The run
+records below give the cause and the fix of each decision.
+
+=====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
+Run    Level       Stage reached           Commit     WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2    Decided
+=====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
+P1     engine      synthesis               7ebc224    -265      n/a       n/a      n/a       n/a    n/a         dot product split into 3 stages
+P2     engine      global route estimate   02d80f7    n/a       n/a       n/a      993       n/a    n/a         16 um slots overflow, outline grows
+P3     engine      detailed placement      03fde61    +52.9     0         -9.9     0         n/a    11,879 *    180.1 x 99.4 um outline kept
+P4     tile        detailed placement      03fde61    -3086     -291,614  +0.9     0         n/a    n/a         register-port constraints rewritten
+=====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
+
+Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`.
+
+An area marked * is the synthesized netlist's, before the scan swap and placement.
