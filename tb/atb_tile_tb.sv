@@ -1,0 +1,1548 @@
+module atb_tile_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [31:0] ID_VALUE = 32'h4154_4201;
+  localparam logic [31:0] FP32_ONE = 32'h3F80_0000;
+
+  localparam int KV_BEATS = 2048;
+  localparam int ROW_BEATS = 17;
+  localparam int DRAIN_BEATS = 8192;
+  localparam int DQ_ROW_BEATS = 32;
+  localparam int TILE_ROWS = 32;
+  localparam int MAX_ROWS = 100;
+  localparam int SLOTS = 4;
+  localparam int SCALES = 5;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int ROW_INTERVAL_MAX = 768;
+  localparam int COMMIT_MAX = 12;
+  localparam int BIST_CYCLES_MAX = 4000;
+  localparam int BIST_CYCLES_MIN = 2560;
+  localparam int MACROS = 60;
+  localparam real RESET_NS = 40.0;
+
+  localparam logic [9:0] REG_ID = 10'h000;
+  localparam logic [9:0] REG_STATUS = 10'h001;
+  localparam logic [9:0] REG_ROW_COUNT = 10'h002;
+  localparam logic [9:0] REG_BLOCK_COUNT = 10'h003;
+  localparam logic [9:0] REG_SCALE_Q = 10'h008;
+  localparam logic [9:0] REG_SCALE_SOFTMAX = 10'h00C;
+  localparam logic [9:0] REG_BIST_CTRL = 10'h010;
+  localparam logic [9:0] REG_BIST_STATUS = 10'h011;
+  localparam logic [9:0] REG_BIST_FAIL0 = 10'h012;
+  localparam logic [9:0] REG_BIST_FAIL1 = 10'h013;
+  localparam logic [9:0] REG_BIST_CYCLES = 10'h014;
+  localparam logic [9:0] REG_PERF_COMMIT_MAX = 10'h018;
+  localparam logic [9:0] REG_PERF_ROWS = 10'h019;
+  localparam logic [9:0] REG_PERF_FIRST_ROW = 10'h01A;
+  localparam logic [9:0] REG_PERF_LAST_ROW = 10'h01B;
+
+  localparam logic [9:0] UNMAPPED [8] = '{10'h004, 10'h007, 10'h00D, 10'h015, 10'h01C, 10'h020, 10'h208, 10'h3FF};
+
+  localparam int STATUS_CLEAR = 0;
+  localparam int STATUS_LOADED = 1;
+  localparam int STATUS_DRAIN = 2;
+  localparam int STATUS_FLUSH = 3;
+  localparam int STATUS_BIST = 4;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic clk_reg = 1'b0;
+  logic rst_reg_n = 1'b1;
+
+  logic row_tvalid = 1'b0;
+  wire row_tready;
+  logic [63:0] row_tdata = '0;
+  logic row_tlast = 1'b0;
+
+  logic kv_tvalid = 1'b0;
+  wire kv_tready;
+  logic [63:0] kv_tdata = '0;
+  logic kv_tlast = 1'b0;
+
+  wire drain_tvalid;
+  logic drain_tready = 1'b0;
+  wire [63:0] drain_tdata;
+  wire drain_tlast;
+
+  wire dq_tvalid;
+  logic dq_tready = 1'b0;
+  wire [63:0] dq_tdata;
+  wire dq_tlast;
+
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  atb_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .row_tvalid(row_tvalid),
+    .row_tready(row_tready),
+    .row_tdata(row_tdata),
+    .row_tlast(row_tlast),
+    .kv_tvalid(kv_tvalid),
+    .kv_tready(kv_tready),
+    .kv_tdata(kv_tdata),
+    .kv_tlast(kv_tlast),
+    .drain_tvalid(drain_tvalid),
+    .drain_tready(drain_tready),
+    .drain_tdata(drain_tdata),
+    .drain_tlast(drain_tlast),
+    .dq_tvalid(dq_tvalid),
+    .dq_tready(dq_tready),
+    .dq_tdata(dq_tdata),
+    .dq_tlast(dq_tlast),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  string fault_pattern = "";
+  real clk_period = 1.111;
+  real reg_period = 10.0;
+  real clk_low = 0.555;
+  real clk_high = 0.556;
+  real reg_shift = 0.0;
+  longint timeout_ns = 0;
+  int seed = 1;
+  bit keep_going = 1'b0;
+
+  // bench state
+
+  longint cycle = 0;
+  bit armed = 1'b0;
+  int core_epoch = 0;
+  int reg_epoch = 0;
+  realtime core_assert_time = 0;
+  realtime core_release_time = 0;
+  longint core_release_cycle = 0;
+
+  int error_count = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+
+  // case data, one slot a block
+
+  logic [63:0] kv_data [SLOTS * KV_BEATS];
+  logic [63:0] row_data [SLOTS * MAX_ROWS * ROW_BEATS];
+  logic [31:0] scale_data [SLOTS * SCALES];
+  logic [63:0] drain_data [SLOTS * DRAIN_BEATS];
+  logic [63:0] dq_data [SLOTS * MAX_ROWS * DQ_ROW_BEATS];
+  int slot_rows [SLOTS];
+  string slot_name [SLOTS];
+  int slots_used = 0;
+
+  localparam int FILE_BLOCKS = 2;
+
+  logic [63:0] file_kv [FILE_BLOCKS * KV_BEATS];
+  logic [63:0] file_rows [FILE_BLOCKS * MAX_ROWS * ROW_BEATS];
+  logic [63:0] file_drain [FILE_BLOCKS * DRAIN_BEATS];
+  logic [63:0] file_dq [FILE_BLOCKS * MAX_ROWS * DQ_ROW_BEATS];
+
+  // expected output beats
+
+  logic [64:0] dq_expect [$];
+  string dq_where [$];
+  logic [64:0] drain_expect [$];
+  string drain_where [$];
+  bit dq_ignore = 1'b0;
+  bit drain_ignore = 1'b0;
+  int dq_seen = 0;
+  int drain_seen = 0;
+  int dq_errors = 0;
+  int drain_errors = 0;
+
+  // stream progress
+
+  int kv_accepted = 0;
+  int row_beats_accepted = 0;
+  longint first_kv_ready_cycle = -1;
+  longint first_dq_valid_cycle = -1;
+  bit input_gaps = 1'b0;
+
+  // ready patterns
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_SWEEP = 2;
+
+  int dq_mode = READY_HIGH;
+  int drain_mode = READY_HIGH;
+  int dq_stall_left = 0;
+  int drain_stall_left = 0;
+  int dq_sweep_count = 0;
+  int drain_sweep_count = 0;
+
+  // reporting
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1)
+      first_error = $sformatf("%s at %t (cycle %0d)", message, $realtime, cycle);
+    if (error_count <= 20)
+      $display("[%t] MISMATCH %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("[%t] test %s: %0d dq beats (%0d wrong), %0d drain beats (%0d wrong), %0d errors", $realtime, test_name,
+             dq_seen, dq_errors, drain_seen, drain_errors, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endtask
+
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic void group(string name, int errors_before);
+    $display("[%t] check %s: %s", $realtime, name, pick(error_count == errors_before, "ok", "failed"));
+  endfunction
+
+  // clocks
+
+  task automatic drive_clk();
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  endtask
+
+  task automatic drive_clk_reg();
+    #(3.3);
+    forever begin
+      clk_reg = 1'b1;
+      #(reg_period / 2.0) clk_reg = 1'b0;
+      #(reg_period / 2.0 + reg_shift);
+      reg_shift = 0.0;
+    end
+  endtask
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // settings
+
+  task automatic configure();
+    real value;
+    int number;
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("cases=%s", text))
+      cases_dir = text;
+    if ($value$plusargs("sram_fault=%s", text))
+      fault_pattern = text;
+    if ($value$plusargs("period_ns=%f", value))
+      clk_period = value;
+    if ($value$plusargs("reg_period_ns=%f", value))
+      reg_period = value;
+    if ($value$plusargs("seed=%d", number))
+      seed = number;
+    if ($value$plusargs("timeout_us=%d", number))
+      timeout_ns = longint'(number) * 1000;
+    if ($test$plusargs("keep_going"))
+      keep_going = 1'b1;
+    clk_low = $floor(clk_period * 500.0) / 1000.0;
+    clk_high = clk_period - clk_low;
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 0);
+    $display("test %s, clk %0.3f ns, clk_reg %0.3f ns, seed %0d", test_name, clk_period, reg_period, seed);
+  endtask
+
+  task automatic watchdog();
+    longint limit = timeout_ns;
+    if (limit == 0)
+      limit = default_timeout_ns(test_name);
+    #(limit * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns (%0d kv_ and %0d row_ beats accepted, %0d dq_ and %0d drain_ beats seen)",
+                   test_name, limit, kv_accepted, row_beats_accepted, dq_seen, drain_seen));
+    finish_run();
+  endtask
+
+  task automatic stop_after_error();
+    wait (error_count > 0);
+    if (keep_going)
+      return;
+    repeat (2000) @(posedge clk);
+    finish_run();
+  endtask
+
+  function automatic longint default_timeout_ns(string name);
+    case (name)
+      "workload": return 200_000;
+      "two_blocks": return 300_000;
+      "dq_stall": return 150_000;
+      "stalls": return 200_000;
+      "bist", "bist_fault": return 60_000;
+      default: return 150_000;
+    endcase
+  endfunction
+
+  // case files
+
+  typedef struct {
+    int rows;
+    int first_row;
+    logic [31:0] scales [SCALES];
+  } block_entry_t;
+
+  // manifest lines: "block B rows R q_scale X k_scale X v_scale X do_scale X softmax_scale X"
+  function automatic bit read_manifest(string name, int block, output block_entry_t entry);
+    int fd;
+    int index;
+    int rows;
+    int first_row = 0;
+    bit found = 1'b0;
+    logic [31:0] word [SCALES];
+    string line;
+    entry.rows = 0;
+    entry.first_row = 0;
+    fd = $fopen($sformatf("%s/%s/manifest.txt", cases_dir, name), "r");
+    if (fd == 0)
+      return 1'b0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if ($sscanf(line, "block %d rows %d q_scale %h k_scale %h v_scale %h do_scale %h softmax_scale %h", index, rows,
+                  word[0], word[1], word[2], word[3], word[4]) == 7) begin
+        if (index == block) begin
+          entry.rows = rows;
+          entry.first_row = first_row;
+          entry.scales = word;
+          found = 1'b1;
+        end
+        first_row += rows;
+      end
+    end
+    $fclose(fd);
+    return found;
+  endfunction
+
+  function automatic int load_block(string name, int block);
+    int slot = slots_used;
+    block_entry_t entry;
+    if (!read_manifest(name, block, entry) || entry.rows < 1 || entry.rows > MAX_ROWS || slot >= SLOTS) begin
+      fail($sformatf("case %s block %0d: no usable manifest entry in %s", name, block, cases_dir));
+      return 0;
+    end
+    slots_used++;
+    $readmemh($sformatf("%s/%s/kv.hex", cases_dir, name), file_kv);
+    $readmemh($sformatf("%s/%s/rows.hex", cases_dir, name), file_rows);
+    $readmemh($sformatf("%s/%s/drain.hex", cases_dir, name), file_drain);
+    $readmemh($sformatf("%s/%s/dq.hex", cases_dir, name), file_dq);
+    for (int i = 0; i < KV_BEATS; i++)
+      kv_data[slot * KV_BEATS + i] = file_kv[block * KV_BEATS + i];
+    for (int i = 0; i < entry.rows * ROW_BEATS; i++)
+      row_data[slot * MAX_ROWS * ROW_BEATS + i] = file_rows[entry.first_row * ROW_BEATS + i];
+    for (int i = 0; i < SCALES; i++)
+      scale_data[slot * SCALES + i] = entry.scales[i];
+    for (int i = 0; i < DRAIN_BEATS; i++)
+      drain_data[slot * DRAIN_BEATS + i] = file_drain[block * DRAIN_BEATS + i];
+    for (int i = 0; i < entry.rows * DQ_ROW_BEATS; i++)
+      dq_data[slot * MAX_ROWS * DQ_ROW_BEATS + i] = file_dq[entry.first_row * DQ_ROW_BEATS + i];
+    slot_rows[slot] = entry.rows;
+    slot_name[slot] = $sformatf("%s block %0d", name, block);
+    $display("case %s block %0d: %0d rows from row %0d, scales %h %h %h %h %h", name, block, entry.rows,
+             entry.first_row, entry.scales[0], entry.scales[1], entry.scales[2], entry.scales[3], entry.scales[4]);
+    return slot;
+  endfunction
+
+  // expectations
+
+  function automatic void expect_dq(int slot, int rows);
+    int base = slot * MAX_ROWS * DQ_ROW_BEATS;
+    for (int row = 0; row < rows; row++) begin
+      for (int beat = 0; beat < DQ_ROW_BEATS; beat++) begin
+        bit last = beat == DQ_ROW_BEATS - 1 && (row % TILE_ROWS == TILE_ROWS - 1 || row == rows - 1);
+        dq_expect.push_back({last, dq_data[base + row * DQ_ROW_BEATS + beat]});
+        dq_where.push_back($sformatf("%s dq tile %0d row %0d beat %0d", slot_name[slot], row / TILE_ROWS, row,
+                                     beat));
+      end
+    end
+  endfunction
+
+  function automatic void expect_drain(int slot);
+    string part;
+    for (int beat = 0; beat < DRAIN_BEATS; beat++) begin
+      part = pick((beat % 1024) < 512, "dK", "dV");
+      drain_expect.push_back({beat == DRAIN_BEATS - 1, drain_data[slot * DRAIN_BEATS + beat]});
+      drain_where.push_back($sformatf("%s drain beat %0d (engine %0d %s key %0d)", slot_name[slot], beat,
+                                      beat / 1024, part, (beat % 512) / 32));
+    end
+  endfunction
+
+  function automatic void forget_outputs();
+    dq_expect.delete();
+    dq_where.delete();
+    drain_expect.delete();
+    drain_where.delete();
+  endfunction
+
+  // output monitors
+
+  function automatic void check_beat(string port, ref logic [64:0] expected [$], ref string where [$],
+                                     input logic [63:0] data, input logic last, inout int errors);
+    logic [64:0] wanted;
+    string place;
+    if (expected.size() == 0) begin
+      fail($sformatf("%s beat %h last %b with none expected", port, data, last));
+      errors++;
+      return;
+    end
+    wanted = expected.pop_front();
+    place = where.pop_front();
+    if (wanted !== {last, data}) begin
+      fail($sformatf("%s: %s_tdata %h %s_tlast %b, expected %h last %b", place, port, data, port, last,
+                     wanted[63:0], wanted[64]));
+      errors++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (armed && rst_n && dq_tvalid && first_dq_valid_cycle < 0)
+      first_dq_valid_cycle = cycle;
+    if (armed && rst_n && dq_tvalid && dq_tready) begin
+      dq_seen++;
+      if (!dq_ignore)
+        check_beat("dq", dq_expect, dq_where, dq_tdata, dq_tlast, dq_errors);
+    end
+    if (armed && rst_n && drain_tvalid && drain_tready) begin
+      drain_seen++;
+      if (!drain_ignore)
+        check_beat("drain", drain_expect, drain_where, drain_tdata, drain_tlast, drain_errors);
+    end
+  end
+
+  // a stalled output beat must stay as it is until taken
+
+  bit dq_held = 1'b0;
+  logic [64:0] dq_held_beat = '0;
+  bit drain_held = 1'b0;
+  logic [64:0] drain_held_beat = '0;
+
+  always @(posedge clk) begin
+    if (armed && rst_n && dq_held && !(dq_tvalid && {dq_tlast, dq_tdata} == dq_held_beat))
+      fail($sformatf("dq_ beat %h changed to valid %b data %h while dq_tready was low", dq_held_beat[63:0],
+                     dq_tvalid, dq_tdata));
+    if (armed && rst_n && drain_held && !(drain_tvalid && {drain_tlast, drain_tdata} == drain_held_beat))
+      fail($sformatf("drain_ beat %h changed to valid %b data %h while drain_tready was low",
+                     drain_held_beat[63:0], drain_tvalid, drain_tdata));
+    dq_held <= rst_n && dq_tvalid && !dq_tready;
+    dq_held_beat <= {dq_tlast, dq_tdata};
+    drain_held <= rst_n && drain_tvalid && !drain_tready;
+    drain_held_beat <= {drain_tlast, drain_tdata};
+  end
+
+  // no handshake while its reset is asserted
+
+  always @(posedge clk) begin
+    if (armed && !rst_n) begin
+      if (row_tvalid && row_tready)
+        fail("row_ beat accepted while rst_n is low");
+      if (kv_tvalid && kv_tready)
+        fail("kv_ beat accepted while rst_n is low");
+      if (drain_tvalid && drain_tready)
+        fail($sformatf("drain_ beat %h sent while rst_n is low", drain_tdata));
+      if (dq_tvalid && dq_tready)
+        fail($sformatf("dq_ beat %h sent while rst_n is low", dq_tdata));
+    end
+  end
+
+  bit reg_ack_before = 1'b0;
+  bit reg_req_before = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (armed) begin
+      if (reg_ack && !rst_n)
+        fail($sformatf("reg_ack high while rst_n is low (reg_rdata %h)", reg_rdata));
+      if (reg_ack && !rst_reg_n)
+        fail($sformatf("reg_ack high while rst_reg_n is low (reg_rdata %h)", reg_rdata));
+      if (!reg_ack && reg_rdata != 32'h0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (reg_ack && !reg_ack_before && !reg_req_before)
+        fail($sformatf("reg_ack rose with no request (reg_addr %h, reg_rdata %h)", reg_addr, reg_rdata));
+    end
+    reg_ack_before <= reg_ack && rst_reg_n;
+    reg_req_before <= reg_req;
+  end
+
+  // ready generators
+
+  // stalls of 1 to 96 cycles after the first beats, then a long one every 64 beats and short ones between
+  function automatic int dq_sweep_length(int count);
+    if (count <= 96)
+      return count;
+    if (count % 64 == 0)
+      return 128 * (1 + (count / 64) % 6);
+    return $urandom_range(0, 3) == 0 ? $urandom_range(1, 3) : 0;
+  endfunction
+
+  function automatic int drain_sweep_length(int count);
+    if (count <= 64)
+      return count;
+    if (count % 1024 == 0)
+      return 200 * (1 + (count / 1024) % 4);
+    return $urandom_range(0, 3) == 0 ? 1 : 0;
+  endfunction
+
+  always @(posedge clk) begin
+    case (dq_mode)
+      READY_HIGH: dq_tready <= 1'b1;
+      READY_LOW: dq_tready <= 1'b0;
+      default: begin
+        if (dq_stall_left > 0) begin
+          dq_stall_left--;
+          if (dq_stall_left == 0)
+            dq_tready <= 1'b1;
+        end else if (rst_n && dq_tvalid && dq_tready) begin
+          dq_sweep_count++;
+          dq_stall_left = dq_sweep_length(dq_sweep_count);
+          if (dq_stall_left > 0)
+            dq_tready <= 1'b0;
+        end else begin
+          dq_tready <= 1'b1;
+        end
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    case (drain_mode)
+      READY_HIGH: drain_tready <= 1'b1;
+      READY_LOW: drain_tready <= 1'b0;
+      default: begin
+        if (drain_stall_left > 0) begin
+          drain_stall_left--;
+          if (drain_stall_left == 0)
+            drain_tready <= 1'b1;
+        end else if (rst_n && drain_tvalid && drain_tready) begin
+          drain_sweep_count++;
+          drain_stall_left = drain_sweep_length(drain_sweep_count);
+          if (drain_stall_left > 0)
+            drain_tready <= 1'b0;
+        end else begin
+          drain_tready <= 1'b1;
+        end
+      end
+    endcase
+  end
+
+  // input streams
+
+  // the always blocks below own every bench-driven port, so sampling and driving never race the design
+  logic [64:0] kv_queue [$];
+  logic [64:0] row_queue [$];
+  bit kv_from_queue = 1'b0;
+  bit row_from_queue = 1'b0;
+  bit offer_kv = 1'b0;
+  bit offer_rows = 1'b0;
+  int offer_left = 0;
+
+  always @(posedge clk) begin
+    bit kv_took;
+    bit row_took;
+    bit offer;
+    kv_took = rst_n && kv_tvalid && kv_tready;
+    row_took = rst_n && row_tvalid && row_tready;
+
+    // beats taken on this edge
+    if (kv_took) begin
+      kv_accepted++;
+      if (kv_from_queue && kv_queue.size() > 0)
+        void'(kv_queue.pop_front());
+    end
+    if (row_took) begin
+      if (armed && kv_accepted < KV_BEATS)
+        fail($sformatf("row_ beat %h accepted after only %0d kv_ beats of the block", row_tdata, kv_accepted));
+      row_beats_accepted++;
+      if (row_from_queue && row_queue.size() > 0)
+        void'(row_queue.pop_front());
+    end
+    if (rst_n && kv_tready && first_kv_ready_cycle < 0)
+      first_kv_ready_cycle = cycle;
+
+    // handshakes are offered through a core reset and a few cycles beyond, so a missing gate shows
+    if (!rst_n)
+      offer_left = 8;
+    else if (offer_left > 0)
+      offer_left--;
+    offer = !rst_n || offer_left > 0;
+
+    // next kv_ beat
+    if (rst_n && kv_tvalid && !kv_took && kv_from_queue) begin
+    end else if (rst_n && kv_queue.size() > 0 && !(input_gaps && $urandom_range(0, 7) == 0)) begin
+      kv_tvalid <= 1'b1;
+      kv_tdata <= kv_queue[0][63:0];
+      kv_tlast <= kv_queue[0][64];
+      kv_from_queue = 1'b1;
+    end else if ((offer || offer_kv) && kv_queue.size() == 0) begin
+      kv_tvalid <= 1'b1;
+      kv_tdata <= {$urandom(), $urandom()};
+      kv_tlast <= 1'b0;
+      kv_from_queue = 1'b0;
+    end else begin
+      kv_tvalid <= 1'b0;
+      kv_from_queue = 1'b0;
+    end
+
+    // next row_ beat
+    if (rst_n && row_tvalid && !row_took && row_from_queue) begin
+    end else if (rst_n && row_queue.size() > 0 && !(input_gaps && $urandom_range(0, 7) == 0)) begin
+      row_tvalid <= 1'b1;
+      row_tdata <= row_queue[0][63:0];
+      row_tlast <= row_queue[0][64];
+      row_from_queue = 1'b1;
+    end else if ((offer || offer_rows) && row_queue.size() == 0) begin
+      row_tvalid <= 1'b1;
+      row_tdata <= {$urandom(), $urandom()};
+      row_tlast <= 1'b0;
+      row_from_queue = 1'b0;
+    end else begin
+      row_tvalid <= 1'b0;
+      row_from_queue = 1'b0;
+    end
+  end
+
+  task automatic send_kv(int slot, output bit complete);
+    int epoch = core_epoch;
+    for (int beat = 0; beat < KV_BEATS; beat++)
+      kv_queue.push_back({beat == KV_BEATS - 1, kv_data[slot * KV_BEATS + beat]});
+    while (kv_queue.size() > 0 && core_epoch == epoch)
+      @(posedge clk);
+    complete = core_epoch == epoch;
+  endtask
+
+  // rows first .. first+count-1 of a slot; the last one carries row_tlast when mark_last is set
+  task automatic send_rows(int slot, int first, int count, bit mark_last, output bit complete);
+    int epoch = core_epoch;
+    int base = slot * MAX_ROWS * ROW_BEATS;
+    for (int row = first; row < first + count; row++)
+      for (int beat = 0; beat < ROW_BEATS; beat++)
+        row_queue.push_back({mark_last && row == first + count - 1 && beat == ROW_BEATS - 1,
+                             row_data[base + row * ROW_BEATS + beat]});
+    while (row_queue.size() > 0 && core_epoch == epoch)
+      @(posedge clk);
+    complete = core_epoch == epoch;
+  endtask
+
+  // register port
+
+  localparam int REG_IDLE = 0;
+  localparam int REG_WAIT_ACK = 1;
+  localparam int REG_WAIT_LOW = 2;
+
+  int reg_state = REG_IDLE;
+  int reg_waited = 0;
+  int reg_completed = 0;
+  bit reg_timed_out = 1'b0;
+  logic [31:0] reg_result = '0;
+  realtime reg_ack_time = 0;
+  bit reg_busy = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_req <= 1'b0;
+      reg_state = REG_IDLE;
+    end else begin
+      case (reg_state)
+        REG_WAIT_ACK: begin
+          if (reg_ack) begin
+            reg_result = reg_rdata;
+            reg_ack_time = $realtime;
+            reg_req <= 1'b0;
+            reg_state = REG_WAIT_LOW;
+            reg_waited = 0;
+          end else if (++reg_waited > 400) begin
+            fail($sformatf("no reg_ack for the %s of address %h after %0d clk_reg cycles",
+                           pick(reg_write, "write", "read"), reg_addr, reg_waited));
+            reg_req <= 1'b0;
+            reg_timed_out = 1'b1;
+            reg_state = REG_IDLE;
+            reg_completed++;
+          end
+        end
+        REG_WAIT_LOW: begin
+          if (!reg_ack) begin
+            reg_state = REG_IDLE;
+            reg_completed++;
+          end else if (++reg_waited > 400) begin
+            fail($sformatf("reg_ack stuck high after the request for address %h was withdrawn", reg_addr));
+            reg_state = REG_IDLE;
+            reg_completed++;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // raises the request at once, so a call right at a reset release makes the first-cycle access
+  task automatic reg_transfer(input bit write, input logic [9:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output realtime ack_time, output bit done);
+    int epoch;
+    int count;
+    done = 1'b0;
+    rdata = '0;
+    ack_time = 0;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    wait (reg_state == REG_IDLE);
+    epoch = reg_epoch;
+    count = reg_completed;
+    if (!rst_reg_n) begin
+      reg_busy = 1'b0;
+      return;
+    end
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= write ? data : $urandom();
+    reg_timed_out = 1'b0;
+    reg_waited = 0;
+    reg_state = REG_WAIT_ACK;
+    while (reg_completed == count && reg_epoch == epoch)
+      @(reg_completed or reg_epoch);
+    if (reg_epoch == epoch && !reg_timed_out) begin
+      done = 1'b1;
+      rdata = reg_result;
+      ack_time = reg_ack_time;
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write_word(logic [9:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    realtime ack_time;
+    bit done;
+    reg_transfer(1'b1, address, data, rdata, ack_time, done);
+    if (!done)
+      fail($sformatf("write of %h to address %h did not complete", data, address));
+  endtask
+
+  task automatic reg_read_word(logic [9:0] address, output logic [31:0] rdata);
+    realtime ack_time;
+    bit done;
+    reg_transfer(1'b0, address, 32'h0, rdata, ack_time, done);
+    if (!done)
+      fail($sformatf("read of address %h did not complete", address));
+  endtask
+
+  task automatic reg_expect(logic [9:0] address, logic [31:0] wanted, string name);
+    logic [31:0] rdata;
+    reg_read_word(address, rdata);
+    if (rdata !== wanted)
+      fail($sformatf("%s: reg_rdata %h from address %h, expected %h", name, rdata, address, wanted));
+  endtask
+
+  task automatic poll_register(logic [9:0] address, logic [31:0] mask, logic [31:0] wanted, int limit_ns,
+                               string name, output logic [31:0] rdata);
+    realtime start = $realtime;
+    forever begin
+      reg_read_word(address, rdata);
+      if ((rdata & mask) == wanted)
+        return;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: address %h reads %h after %0d ns, expected %h under mask %h", name, address, rdata,
+                       limit_ns, wanted, mask));
+        return;
+      end
+    end
+  endtask
+
+  // resets
+
+  // asserts rst_n at the current time, which callers keep off the clock edges
+  task automatic core_reset(real length_ns);
+    rst_n = 1'b0;
+    core_epoch++;
+    core_assert_time = $realtime;
+    forget_outputs();
+    kv_queue.delete();
+    row_queue.delete();
+    #(length_ns);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    core_release_cycle = cycle;
+    first_kv_ready_cycle = -1;
+    first_dq_valid_cycle = -1;
+    kv_accepted = 0;
+    row_beats_accepted = 0;
+  endtask
+
+  task automatic reg_reset(real length_ns);
+    rst_reg_n = 1'b0;
+    reg_epoch++;
+    reg_req <= 1'b0;
+    #(length_ns);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic both_resets(real core_offset_ns, real core_length_ns, real reg_length_ns);
+    fork
+      reg_reset(reg_length_ns);
+      begin
+        #(core_offset_ns);
+        core_reset(core_length_ns);
+      end
+    join
+  endtask
+
+  task automatic off_edge(real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+  endtask
+
+  // both resets fall before the first clock edge, so the design never runs from its random start state, and
+  // they fall as an edge because a two-state start at 0 would not clear the asynchronous reset stages
+  task automatic power_on_reset();
+    #(0.1);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(61.9);
+    armed = 1'b1;
+    #(40.0);
+    rst_reg_n = 1'b1;
+    #(3.7);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    core_release_cycle = cycle;
+    first_kv_ready_cycle = -1;
+  endtask
+
+  // bank clear after a core reset
+
+  task automatic check_clear_time(string name);
+    int errors = error_count;
+    longint ready_after;
+    while (first_kv_ready_cycle < 0 && cycle - core_release_cycle < 2000)
+      @(posedge clk);
+    ready_after = first_kv_ready_cycle - core_release_cycle;
+    if (first_kv_ready_cycle < 0)
+      fail($sformatf("%s: kv_tready still low %0d cycles after rst_n was released", name, cycle - core_release_cycle));
+    else if (ready_after < CLEAR_CYCLES)
+      fail($sformatf("%s: kv_tready rose %0d cycles after rst_n was released, before the %0d-cycle bank clear",
+                     name, ready_after, CLEAR_CYCLES));
+    else
+      $display("[%t] %s: kv_tready %0d cycles after release", $realtime, name, ready_after);
+    group({name, " bank clear"}, errors);
+  endtask
+
+  // registers after a core reset
+
+  task automatic check_reset_values(string name);
+    int errors = error_count;
+    reg_expect(REG_ID, ID_VALUE, {name, " ID"});
+    for (int i = 0; i < SCALES; i++)
+      reg_expect(REG_SCALE_Q + i[9:0], FP32_ONE, {name, " scale"});
+    reg_expect(REG_ROW_COUNT, 32'h0, {name, " ROW_COUNT"});
+    reg_expect(REG_BLOCK_COUNT, 32'h0, {name, " BLOCK_COUNT"});
+    reg_expect(REG_BIST_CTRL, 32'h0, {name, " BIST_CTRL"});
+    reg_expect(REG_BIST_STATUS, 32'h0, {name, " BIST_STATUS"});
+    reg_expect(REG_BIST_FAIL0, 32'h0, {name, " BIST_FAIL0"});
+    reg_expect(REG_BIST_FAIL1, 32'h0, {name, " BIST_FAIL1"});
+    reg_expect(REG_BIST_CYCLES, 32'h0, {name, " BIST_CYCLES"});
+    reg_expect(REG_PERF_COMMIT_MAX, 32'h0, {name, " PERF_COMMIT_MAX"});
+    reg_expect(REG_PERF_ROWS, 32'h0, {name, " PERF_ROWS"});
+    reg_expect(REG_PERF_FIRST_ROW, 32'h0, {name, " PERF_FIRST_ROW"});
+    reg_expect(REG_PERF_LAST_ROW, 32'h0, {name, " PERF_LAST_ROW"});
+    group({name, " reset values"}, errors);
+  endtask
+
+  // the first access after a reset starts with the release itself
+  task automatic first_access(string name);
+    logic [31:0] rdata;
+    realtime ack_time;
+    bit done;
+    reg_transfer(1'b0, REG_ID, 32'h0, rdata, ack_time, done);
+    if (!done || rdata !== ID_VALUE)
+      fail($sformatf("%s: first read after release returned %h (done %b), expected ID %h", name, rdata, done,
+                     ID_VALUE));
+  endtask
+
+  // blocks
+
+  task automatic write_scales(int slot);
+    for (int i = 0; i < SCALES; i++)
+      reg_write_word(REG_SCALE_Q + i[9:0], scale_data[slot * SCALES + i]);
+  endtask
+
+  task automatic start_block(int slot, bit write_first);
+    bit complete;
+    if (write_first)
+      write_scales(slot);
+    expect_dq(slot, slot_rows[slot]);
+    expect_drain(slot);
+    send_kv(slot, complete);
+    if (complete)
+      send_rows(slot, 0, slot_rows[slot], 1'b1, complete);
+  endtask
+
+  task automatic wait_outputs(int limit_cycles, string name);
+    longint start = cycle;
+    int errors = error_count;
+    while ((dq_expect.size() > 0 || drain_expect.size() > 0) && cycle - start < limit_cycles)
+      @(posedge clk);
+    if (dq_expect.size() > 0 || drain_expect.size() > 0)
+      fail($sformatf("%s: %0d dq and %0d drain beats still missing after %0d cycles (next dq: %s, next drain: %s)",
+                     name, dq_expect.size(), drain_expect.size(), limit_cycles,
+                     dq_where.size() > 0 ? dq_where[0] : "none", drain_where.size() > 0 ? drain_where[0] : "none"));
+    wait_cycles(64);
+    $display("[%t] %s: %0d dq beats and %0d drain beats seen in all", $realtime, name, dq_seen, drain_seen);
+    group({name, " outputs"}, errors);
+  endtask
+
+  task automatic run_block(int slot, string name);
+    start_block(slot, 1'b1);
+    wait_outputs(40_000, name);
+  endtask
+
+  task automatic check_counts(int rows, int blocks, string name);
+    int errors = error_count;
+    logic [31:0] rdata;
+    poll_register(REG_BLOCK_COUNT, 32'hFFFF_FFFF, blocks, 2000, {name, " BLOCK_COUNT"}, rdata);
+    reg_expect(REG_ROW_COUNT, rows, {name, " ROW_COUNT"});
+    reg_expect(REG_PERF_ROWS, rows, {name, " PERF_ROWS"});
+    reg_read_word(REG_STATUS, rdata);
+    if (rdata[STATUS_CLEAR] || rdata[STATUS_DRAIN] || rdata[STATUS_FLUSH] || rdata[STATUS_BIST])
+      fail($sformatf("%s: STATUS %h with the tile idle", name, rdata));
+    group({name, " counters"}, errors);
+  endtask
+
+  task automatic check_register_map();
+    int errors = error_count;
+    logic [31:0] rdata;
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_write_word(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    foreach (UNMAPPED[i])
+      reg_expect(UNMAPPED[i], 32'h0, $sformatf("unmapped %h", UNMAPPED[i]));
+    reg_write_word(10'h20F, 32'hFFFF_FFFF);
+    reg_expect(10'h20F, 32'h0, "unmapped 0x20F after a write");
+    reg_write_word(REG_SCALE_SOFTMAX, 32'h3E00_0000);
+    reg_write_word(REG_SCALE_Q + 10'h200, 32'h4000_0000);
+    reg_expect(REG_SCALE_SOFTMAX, 32'h3E00_0000, "SCALE_SOFTMAX");
+    reg_expect(REG_SCALE_Q, FP32_ONE, "SCALE_Q after a write to an alias address");
+    reg_expect(REG_SCALE_Q + 10'h200, 32'h0, "unmapped 208 after a write");
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(REG_PERF_ROWS, 32'hFFFF_FFFF);
+    reg_expect(REG_PERF_ROWS, 32'h0, "PERF_ROWS after a write");
+    reg_read_word(REG_STATUS, rdata);
+    if (rdata[STATUS_CLEAR] || rdata[STATUS_LOADED] || rdata[STATUS_DRAIN] || rdata[STATUS_FLUSH] ||
+        rdata[STATUS_BIST])
+      fail($sformatf("STATUS %h after the bank clear with no traffic", rdata));
+    group("register map", errors);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int slot = load_block("workload", 0);
+    int errors;
+    logic [31:0] first_row;
+    logic [31:0] last_row;
+    logic [31:0] rows;
+    logic [31:0] commit;
+    check_clear_time("power-on");
+    check_register_map();
+    run_block(slot, "workload");
+    check_counts(slot_rows[slot], 1, "workload");
+
+    errors = error_count;
+    reg_read_word(REG_PERF_ROWS, rows);
+    reg_read_word(REG_PERF_FIRST_ROW, first_row);
+    reg_read_word(REG_PERF_LAST_ROW, last_row);
+    reg_read_word(REG_PERF_COMMIT_MAX, commit);
+    $display("PERF_ROWS %0d, PERF_FIRST_ROW %0d, PERF_LAST_ROW %0d, PERF_COMMIT_MAX %0d", rows, first_row, last_row,
+             commit);
+    if (rows != slot_rows[slot] || last_row <= first_row) begin
+      fail($sformatf("PERF_ROWS %0d, PERF_FIRST_ROW %0d and PERF_LAST_ROW %0d give no row interval", rows, first_row,
+                     last_row));
+    end else begin
+      int interval = (last_row - first_row + rows - 2) / (rows - 1);
+      $display("FIGURE row_interval %0d", interval);
+      if (interval > ROW_INTERVAL_MAX)
+        fail($sformatf("row interval %0d cycles exceeds %0d", interval, ROW_INTERVAL_MAX));
+    end
+    $display("FIGURE dq_commit_cycles %0d", commit);
+    if (commit == 0 || commit > COMMIT_MAX)
+      fail($sformatf("PERF_COMMIT_MAX %0d, expected 1 to %0d", commit, COMMIT_MAX));
+    group("workload figures", errors);
+  endtask
+
+  function automatic int fault_bit();
+    int engine = -1;
+    int macro = -1;
+    string names [7] = '{"u_key", "u_value", "u_stage", "u_dk.u_even", "u_dk.u_odd", "u_dv.u_even", "u_dv.u_odd"};
+    int plus;
+    if ($value$plusargs("bist_fail_bit=%d", plus))
+      return plus;
+    if (fault_pattern == "")
+      return -1;
+    for (int e = 0; e < 8; e++)
+      if (contains(fault_pattern, $sformatf("u_engine_%0d.", e)))
+        engine = e;
+    for (int m = 0; m < 7; m++)
+      if (contains(fault_pattern, names[m]))
+        macro = m;
+    if (engine >= 0 && macro >= 0)
+      return 7 * engine + macro;
+    return -2;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic test_bist(bit functional_after);
+    int errors = error_count;
+    int expected_fail = fault_bit();
+    logic [31:0] rdata;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    logic [31:0] cycles;
+    logic [63:0] fail_bits;
+    longint start_cycle;
+    longint done_cycle;
+    int slot;
+
+    if (expected_fail == -2)
+      fail($sformatf("+sram_fault=%s names no macro that the bench knows", fault_pattern));
+    check_clear_time("power-on");
+
+    // a start without the select is ignored
+    reg_write_word(REG_BIST_CTRL, 32'h2);
+    wait_cycles(200);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a start without select");
+    reg_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL after a start without select");
+
+    // select stops the input streams
+    reg_write_word(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL with select");
+    offer_kv = 1'b1;
+    offer_rows = 1'b1;
+    wait_cycles(100);
+    if (kv_accepted != 0 || row_beats_accepted != 0)
+      fail($sformatf("%0d kv_ and %0d row_ beats accepted with the BIST select set", kv_accepted,
+                     row_beats_accepted));
+    group("BIST select", errors);
+
+    // run
+    errors = error_count;
+    start_cycle = cycle;
+    reg_write_word(REG_BIST_CTRL, 32'h3);
+    reg_read_word(REG_STATUS, rdata);
+    if (!rdata[STATUS_BIST])
+      fail($sformatf("STATUS %h right after the BIST start, expected bit %0d set", rdata, STATUS_BIST));
+    poll_register(REG_BIST_STATUS, 32'h0001_0000, 32'h0001_0000, 10_000, "BIST_STATUS all done", rdata);
+    done_cycle = cycle;
+    if (rdata[8:0] != 9'h1FF)
+      fail($sformatf("BIST_STATUS %h, expected every done bit 8:0 set", rdata));
+    reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL after the run");
+    reg_read_word(REG_BIST_FAIL0, fail0);
+    reg_read_word(REG_BIST_FAIL1, fail1);
+    reg_read_word(REG_BIST_CYCLES, cycles);
+    if (kv_accepted != 0 || row_beats_accepted != 0)
+      fail($sformatf("%0d kv_ and %0d row_ beats accepted during BIST", kv_accepted, row_beats_accepted));
+    offer_kv = 1'b0;
+    offer_rows = 1'b0;
+
+    fail_bits = {4'b0, fail1, fail0[27:0]};
+    if (fail0[31:28] != 4'h0)
+      fail($sformatf("BIST_FAIL0 %h has bits above 27 set", fail0));
+    for (int m = 0; m < MACROS; m++) begin
+      bit wanted = m == expected_fail;
+      if (fail_bits[m] != wanted)
+        fail($sformatf("BIST macro %0d (%s): fail bit %b, expected %b", m, macro_name(m), fail_bits[m], wanted));
+    end
+    $display("BIST_FAIL0 %h, BIST_FAIL1 %h, expected failing macro %0d", fail0, fail1, expected_fail);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > BIST_CYCLES_MAX || cycles < BIST_CYCLES_MIN || cycles > done_cycle - start_cycle)
+      fail($sformatf("BIST_CYCLES %0d, expected %0d to %0d and at most the %0d cycles seen at the port", cycles,
+                     BIST_CYCLES_MIN, BIST_CYCLES_MAX, done_cycle - start_cycle));
+    group("BIST results", errors);
+
+    if (!functional_after)
+      return;
+
+    // a core reset restores functional operation
+    reg_write_word(REG_BIST_CTRL, 32'h0);
+    off_edge(0.4);
+    core_reset(RESET_NS);
+    check_clear_time("after BIST");
+    check_reset_values("after BIST");
+    slot = load_block("short", 0);
+    run_block(slot, "short after BIST");
+    check_counts(slot_rows[slot], 1, "short after BIST");
+  endtask
+
+  function automatic string macro_name(int m);
+    string names [7] = '{"K", "V", "staging", "dK even", "dK odd", "dV even", "dV odd"};
+    if (m >= 56)
+      return $sformatf("spine bank %0d", m - 56);
+    return $sformatf("engine %0d %s", m / 7, names[m % 7]);
+  endfunction
+
+  // core reset in the middle of a dQ tile, then a block from the start
+  task automatic test_core_reset();
+    int workload = load_block("workload", 0);
+    int short_slot = load_block("short", 0);
+    int errors;
+    bit complete;
+    check_clear_time("power-on");
+
+    write_scales(workload);
+    fork
+      begin
+        send_kv(workload, complete);
+        if (complete) begin
+          reg_write_word(REG_SCALE_Q, 32'h4000_0000);
+          send_rows(workload, 0, slot_rows[workload], 1'b1, complete);
+        end
+      end
+      begin
+        wait (row_beats_accepted >= 13 * ROW_BEATS + 9);
+        off_edge(0.3);
+        errors = error_count;
+        $display("[%t] rst_n asserted after %0d row beats", $realtime, row_beats_accepted);
+        core_reset(RESET_NS);
+      end
+    join
+    first_access("rst_n alone");
+    begin
+      logic [31:0] rdata;
+      realtime released = core_release_time;
+      reg_read_word(REG_STATUS, rdata);
+      if ($realtime - released < 200.0 && !rdata[STATUS_CLEAR])
+        fail($sformatf("STATUS %h %0.1f ns after rst_n release, expected the bank clear bit", rdata,
+                       $realtime - released));
+    end
+    check_clear_time("rst_n alone");
+    check_reset_values("rst_n alone");
+    group("rst_n alone", errors);
+
+    run_block(short_slot, "short after rst_n");
+    check_counts(slot_rows[short_slot], 1, "short after rst_n");
+  endtask
+
+  // register-port reset in the middle of transfers while the core runs
+  task automatic test_reg_reset();
+    int slot = load_block("short", 0);
+    int errors = error_count;
+    check_clear_time("power-on");
+    write_scales(slot);
+    expect_dq(slot, slot_rows[slot]);
+    expect_drain(slot);
+    fork
+      begin
+        bit complete;
+        send_kv(slot, complete);
+        send_rows(slot, 0, slot_rows[slot], 1'b1, complete);
+      end
+      begin
+        wait (kv_accepted >= 100);
+        for (int step = 0; step < 12; step++)
+          reg_reset_in_transfer(step);
+        group("rst_reg_n in transfers", errors);
+      end
+    join
+    wait_outputs(40_000, "short with rst_reg_n");
+    check_counts(slot_rows[slot], 1, "short with rst_reg_n");
+  endtask
+
+  // rst_reg_n cuts a write of SCALE_SOFTMAX after a number of clk_reg cycles and phase
+  task automatic reg_reset_in_transfer(int step);
+    logic [31:0] value = 32'h3C00_0000 + step;
+    logic [31:0] previous;
+    logic [31:0] current;
+    logic [31:0] rdata;
+    realtime ack_time;
+    bit done;
+    reg_read_word(REG_SCALE_SOFTMAX, previous);
+    fork
+      reg_transfer(1'b1, REG_SCALE_SOFTMAX, value, rdata, ack_time, done);
+      begin
+        wait (reg_req);
+        repeat (step / 2) @(posedge clk_reg);
+        #(reg_period * (step % 2 == 0 ? 0.3 : 0.8));
+        reg_reset(RESET_NS);
+      end
+    join
+
+    // the acknowledge of the cut write must not appear
+    if (step % 3 == 0) begin
+      repeat (4) @(posedge clk_reg);
+    end else begin
+      first_access($sformatf("rst_reg_n step %0d", step));
+    end
+    reg_read_word(REG_SCALE_SOFTMAX, current);
+    if (current !== previous && current !== value)
+      fail($sformatf("SCALE_SOFTMAX %h after rst_reg_n cut its write, expected %h or %h", current, previous, value));
+  endtask
+
+  // both resets together at their minimum length
+  task automatic test_both_resets();
+    int slot = load_block("short", 0);
+    int errors;
+    check_clear_time("power-on");
+    for (int order = 0; order < 3; order++) begin
+      real core_offset = order == 0 ? 0.0 : (order == 1 ? 7.3 : -7.3);
+      bit complete;
+      errors = error_count;
+      write_scales(slot);
+      fork
+        begin
+          expect_dq(slot, slot_rows[slot]);
+          expect_drain(slot);
+          send_kv(slot, complete);
+        end
+        begin
+          wait (kv_accepted >= 300 + 500 * order);
+          off_edge(0.2 + 0.25 * order);
+          if (core_offset >= 0.0) begin
+            both_resets(core_offset, RESET_NS, RESET_NS);
+          end else begin
+            fork
+              core_reset(RESET_NS);
+              begin
+                #(-core_offset);
+                reg_reset(RESET_NS);
+              end
+            join
+          end
+        end
+      join
+      first_access($sformatf("both resets, order %0d", order));
+      check_clear_time($sformatf("both resets, order %0d", order));
+      check_reset_values($sformatf("both resets, order %0d", order));
+      group($sformatf("both resets, order %0d", order), errors);
+    end
+    run_block(slot, "short after both resets");
+    check_counts(slot_rows[slot], 1, "short after both resets");
+  endtask
+
+  int acked_before = 0;
+  int acked_after = 0;
+
+  // core reset at every core cycle of a register transfer, at several clk_reg phases
+  task automatic test_reset_sweep_register();
+    int errors = error_count;
+    logic [31:0] model_value = FP32_ONE;
+    longint span;
+    check_clear_time("power-on");
+    transfer_cycles(span);
+    $display("a register transfer takes %0d core cycles", span);
+    for (int phase = 0; phase < 3; phase++) begin
+      reg_shift = clk_period * (0.3 + 0.25 * phase);
+      @(posedge clk_reg);
+      acked_before = 0;
+      acked_after = 0;
+      for (int offset = 0; offset <= span + 2; offset++)
+        core_reset_in_transfer(offset, phase, model_value);
+      $display("clk_reg phase %0d: %0d transfers acknowledged before the reset, %0d after it", phase, acked_before,
+               acked_after);
+      if (acked_before == 0 || acked_after == 0)
+        fail($sformatf("clk_reg phase %0d: the sweep did not reach both outcomes", phase));
+    end
+    group("rst_n in register transfers", errors);
+    check_reset_values("after the sweep");
+  endtask
+
+  task automatic transfer_cycles(output longint span);
+    logic [31:0] rdata;
+    realtime ack_time;
+    bit done;
+    longint start;
+    @(posedge clk_reg);
+    start = cycle;
+    reg_transfer(1'b0, REG_ID, 32'h0, rdata, ack_time, done);
+    span = cycle - start;
+  endtask
+
+  task automatic core_reset_in_transfer(int offset, int phase, inout logic [31:0] model_value);
+    bit write = offset % 2 == 0;
+    logic [31:0] value = 32'h4100_0000 + (offset << 8) + phase;
+    logic [31:0] rdata;
+    logic [31:0] current;
+    realtime ack_time;
+    bit done;
+    string name = $sformatf("rst_n %0d core cycles into a %s at clk_reg phase %0d", offset, pick(write, "write", "read"),
+                            phase);
+
+    if (!write) begin
+      reg_write_word(REG_SCALE_Q, value);
+      model_value = value;
+    end
+    fork
+      reg_transfer(write, REG_SCALE_Q, value, rdata, ack_time, done);
+      begin
+        wait (reg_req);
+        repeat (offset) @(posedge clk);
+        #(clk_period * (0.15 + 0.2 * phase));
+        core_reset(RESET_NS);
+      end
+    join
+
+    if (!done) begin
+      fail($sformatf("%s: transfer did not complete", name));
+    end else if (ack_time < core_assert_time) begin
+      acked_before++;
+      if (!write && rdata !== model_value)
+        fail($sformatf("%s: acknowledged before the reset with reg_rdata %h, expected %h", name, rdata, model_value));
+      model_value = FP32_ONE;
+    end else if (ack_time > core_release_time) begin
+      acked_after++;
+      if (write) begin
+        model_value = value;
+      end else begin
+        if (rdata !== FP32_ONE)
+          fail($sformatf("%s: acknowledged after the reset with reg_rdata %h, expected the reset value %h", name,
+                         rdata, FP32_ONE));
+        model_value = FP32_ONE;
+      end
+    end else begin
+      fail($sformatf("%s: reg_ack seen during the core reset", name));
+      model_value = FP32_ONE;
+    end
+    reg_read_word(REG_SCALE_Q, current);
+    if (current !== model_value)
+      fail($sformatf("%s: SCALE_Q reads %h afterwards, expected %h", name, current, model_value));
+  endtask
+
+  // core reset at several phases of kv_, row_, dq_ and drain_ beats
+  task automatic test_reset_sweep_stream();
+    int slot = load_block("short", 0);
+    int errors;
+    bit complete;
+    check_clear_time("power-on");
+    for (int phase = 0; phase < 4; phase++) begin
+      real fraction = 0.1 + 0.25 * phase;
+
+      // kv_
+      errors = error_count;
+      write_scales(slot);
+      fork
+        send_kv(slot, complete);
+        begin
+          wait (kv_accepted >= 50 + 7 * phase);
+          off_edge(fraction);
+          core_reset(RESET_NS);
+        end
+      join
+      check_clear_time($sformatf("kv_ phase %0d", phase));
+      group($sformatf("rst_n during kv_ at phase %0d", phase), errors);
+
+      // row_
+      errors = error_count;
+      fork
+        begin
+          send_kv(slot, complete);
+          if (complete)
+            send_rows(slot, 0, 2, 1'b1, complete);
+        end
+        begin
+          wait (row_beats_accepted >= 5 + 5 * phase);
+          off_edge(fraction);
+          core_reset(RESET_NS);
+        end
+      join
+      check_clear_time($sformatf("row_ phase %0d", phase));
+      group($sformatf("rst_n during row_ at phase %0d", phase), errors);
+
+      // dq_ and drain_ of a one-row block, whose data are not compared
+      for (int port = 0; port < 2; port++) begin
+        string port_name = pick(port == 0, "dq_", "drain_");
+        int seen = port == 0 ? dq_seen : drain_seen;
+        errors = error_count;
+        dq_ignore = 1'b1;
+        drain_ignore = 1'b1;
+        fork
+          begin
+            send_kv(slot, complete);
+            if (complete)
+              send_rows(slot, 0, 1, 1'b1, complete);
+          end
+          begin
+            longint start = cycle;
+            while ((port == 0 ? dq_seen : drain_seen) < seen + 9 + 3 * phase && cycle - start < 20_000)
+              @(posedge clk);
+            if (cycle - start >= 20_000)
+              fail($sformatf("%s of a one-row block did not start", port_name));
+            off_edge(fraction);
+            core_reset(RESET_NS);
+          end
+        join
+        check_clear_time($sformatf("%s phase %0d", port_name, phase));
+        dq_ignore = 1'b0;
+        drain_ignore = 1'b0;
+        group($sformatf("rst_n during %s at phase %0d", port_name, phase), errors);
+      end
+    end
+    run_block(slot, "short after the sweep");
+    check_counts(slot_rows[slot], 1, "short after the sweep");
+  endtask
+
+  // long dq_ stall from the first beat of a tile's flush, so the next tile's partials back up
+  task automatic test_dq_stall();
+    int slot = load_block("two_blocks", 1);
+    int errors = error_count;
+    int rows_at_end;
+    longint stall_start;
+    logic [31:0] status;
+    check_clear_time("power-on");
+    dq_mode = READY_LOW;
+    fork
+      start_block(slot, 1'b1);
+      begin
+        while (first_dq_valid_cycle < 0)
+          @(posedge clk);
+        stall_start = cycle;
+        $display("[%t] dq_tvalid first high with dq_tready low, %0d row beats accepted", $realtime,
+                 row_beats_accepted);
+        wait_cycles(4000);
+        reg_read_word(REG_STATUS, status);
+        if (!status[STATUS_FLUSH] || !status[STATUS_LOADED] || status[STATUS_DRAIN])
+          fail($sformatf("STATUS %h during a stalled flush, expected the flush and loaded bits and no drain", status));
+        while (cycle - stall_start < 5000)
+          @(posedge clk);
+        for (int i = 0; i < 1000; i++) begin
+          @(posedge clk);
+          if (row_tready)
+            fail($sformatf("row_tready high %0d cycles into a dq_ stall", cycle - stall_start));
+        end
+        rows_at_end = row_beats_accepted / ROW_BEATS;
+        if (rows_at_end > TILE_ROWS + 4)
+          fail($sformatf("%0d rows accepted during a dq_ stall at the start of a flush, at most %0d can be",
+                         rows_at_end, TILE_ROWS + 4));
+        if (dq_seen != 0)
+          fail($sformatf("%0d dq_ beats seen while dq_tready was low", dq_seen));
+        dq_mode = READY_HIGH;
+        $display("[%t] dq_tready high again after %0d cycles, %0d rows accepted", $realtime, cycle - stall_start,
+                 rows_at_end);
+      end
+    join
+    wait_outputs(40_000, "dq_ stall");
+    check_counts(slot_rows[slot], 1, "dq_ stall");
+    group("dq_ stall", errors);
+  endtask
+
+  // stalls of every length on dq_ and drain_, and gaps on the inputs
+  task automatic test_stalls();
+    int slot = load_block("two_blocks", 1);
+    dq_mode = READY_SWEEP;
+    drain_mode = READY_SWEEP;
+    input_gaps = 1'b1;
+    start_block(slot, 1'b1);
+    wait_outputs(80_000, "stalls");
+    $display("stall patterns ran over %0d dq_ and %0d drain_ beats", dq_sweep_count, drain_sweep_count);
+    check_counts(slot_rows[slot], 1, "stalls");
+  endtask
+
+  // two blocks with new scales written during the first drain, which stalls for 10,000 cycles
+  task automatic test_two_blocks();
+    int first = load_block("two_blocks", 0);
+    int second = load_block("two_blocks", 1);
+    int errors = error_count;
+    bit complete;
+    check_clear_time("power-on");
+    fork
+      start_block(first, 1'b1);
+      begin
+        wait (drain_seen >= 1536);
+        drain_mode = READY_LOW;
+        $display("[%t] drain_tready held low after %0d drain beats", $realtime, drain_seen);
+        fork
+          wait_cycles(10_000);
+          begin
+            logic [31:0] rdata;
+            reg_read_word(REG_STATUS, rdata);
+            if (!rdata[STATUS_DRAIN])
+              fail($sformatf("STATUS %h during a stalled drain, expected bit %0d", rdata, STATUS_DRAIN));
+            write_scales(second);
+            wait (row_beats_accepted == slot_rows[first] * ROW_BEATS);
+            expect_dq(second, slot_rows[second]);
+            expect_drain(second);
+            kv_accepted = 0;
+            send_kv(second, complete);
+            if (kv_accepted != KV_BEATS)
+              fail("the second block's load did not complete under the stalled drain");
+          end
+        join
+        drain_mode = READY_HIGH;
+        $display("[%t] drain_tready high again, %0d kv beats of the second block accepted", $realtime,
+                 kv_accepted);
+        send_rows(second, 0, slot_rows[second], 1'b1, complete);
+      end
+    join
+    wait_outputs(40_000, "two blocks");
+    check_counts(slot_rows[first] + slot_rows[second], 2, "two blocks");
+    group("two blocks", errors);
+  endtask
+
+  // main
+
+  initial begin
+    configure();
+    fork
+      drive_clk();
+      drive_clk_reg();
+      watchdog();
+      stop_after_error();
+    join_none
+    power_on_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "bist": test_bist(1'b1);
+      "bist_fault": test_bist(1'b0);
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "both_resets": test_both_resets();
+      "reset_sweep_register": test_reset_sweep_register();
+      "reset_sweep_stream": test_reset_sweep_stream();
+      "dq_stall": test_dq_stall();
+      "stalls": test_stalls();
+      "two_blocks": test_two_blocks();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
