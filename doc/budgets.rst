@@ -36,18 +36,18 @@ cells, a scan flip-flop (``SDFHx1``) at each end and 340 um of M4 cut into
 four segments by three ``BUFx6f`` repeaters, using the platform's layer
 resistance and capacitance. On M6 the same path is 40 ps shorter.
 
-=========================================  ========
-Item                                       ps
-=========================================  ========
-band flip-flop clock to output              179
-three repeaters and wire to the engine pin  227
-wire from the pin to the engine flip-flop    13
-setup of the engine flip-flop                53
-path at SS                                  472
-same, with the 5% late derate               496
-=========================================  ========
+===========================================  ========
+Item                                            ps
+===========================================  ========
+band flip-flop clock to output                 179
+three repeaters and wire to the engine pin     227
+wire from the pin to the engine flip-flop       13
+setup of the engine flip-flop                   53
+path at SS                                     472
+same, with the 5% late derate                  496
+===========================================  ========
 
-The top's clock reaches the band registers and the engine's clock pin, and
+The top's clock reaches the band registers and the engine's clock pin,    and
 the engine adds its own insertion delay. The top balances the two, and a
 skew of 50 ps between the band registers and the engine's boundary registers
 is allowed for at setup.
