@@ -17,7 +17,7 @@ The top module is ``atb_dq_accum`` in ``rtl/spine/atb_dq_accum.sv``.
 Module        Contents
 ============  ==========================================================
 atb_dq_accum  clear, commit latency monitor, BIST controller, wiring
-atb_dq_table  phase counters, grants and the free bank cycles
+atb_dq_table  phase counters, grants, crossbar routes and the free bank cycles
 atb_dq_xbar   link entry registers and the routing of links to banks
 atb_dq_bank   bank pipeline, hazard compare, forward select, bank wrapper
 atb_dq_flush  flush sequencer, scaling, output buffer, free-slot pointer
@@ -148,6 +148,12 @@ bank step then stays idle.
 The ``grant`` register is driven from a second pair of counters that runs
 eight cycles ahead of the arrival counters, so the table and the grants
 follow from the same parameters.
+
+The crossbar takes each bank's partial from the entry registers through an
+AND-OR multiplexer. Its select is a route register of eight bits for each
+bank, one bit for each engine, which the table loads in step 5 for the round
+that starts in the next cycle and clears otherwise. The phase counters
+therefore drive no multiplexer, and a route bit only reaches its own bank.
 
 Bank pipeline
 =============
@@ -307,11 +313,13 @@ BIST
 ====
 
 The spine BIST controller ``atb_bist_ctrl`` (ADDR_WIDTH 8, NUM_MACROS 4,
-HALF_DEPTH_MASK 0) drives the BIST ports of the four bank wrappers, whose
-``bist_error`` outputs return in bank order. ``bist_ce_half`` is not used. The
-test takes 2,566 cycles from ``bist_start``, within the limit of 2,600. It
-leaves every bank at +0, but a core reset must still follow before functional
-use.
+HALF_DEPTH_MASK 0, DATA_COPIES 4) drives the BIST ports of the four bank
+wrappers, whose ``bist_error`` outputs return in bank order. The background is
+written to all 64 bits of a bank, so the controller keeps one copy of its
+background register for each bank, and each copy drives one wrapper.
+``bist_ce_half`` is not used. The test takes 2,566 cycles from ``bist_start``,
+within the limit of 2,600. It leaves every bank at +0, but a core reset must
+still follow before functional use.
 
 Monitors
 ========

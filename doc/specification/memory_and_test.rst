@@ -188,6 +188,7 @@ Parameter        Meaning                                           Engine  Spine
 ADDR_WIDTH       address width of the deepest macro                7       8
 NUM_MACROS       macros, one ``error_in`` and ``fail`` bit each     7       4
 HALF_DEPTH_MASK  set for each macro of half depth                  0x78    0x0
+DATA_COPIES      copies of the background register                 1       4
 ===============  ================================================  ======  =======
 
 Ports
@@ -204,7 +205,7 @@ bist_ce_full   out  1           access for macros of full depth
 bist_ce_half   out  1           access for macros of half depth
 bist_we        out  1           write
 bist_addr      out  ADDR_WIDTH  address, the lower bits for half-depth macros
-bist_data      out  1           background to write
+bist_data      out  copies      background to write, DATA_COPIES bits
 bist_check     out  1           compare read data in this cycle
 bist_expect    out  1           background expected
 error_in       in   NUM_MACROS  ``bist_error`` of each macro

@@ -14,12 +14,13 @@ band pairs, the accumulator and the engines ``u_engine_0`` to
 =================  ==============================================================
 Module             Contents
 =================  ==============================================================
-atb_broadcast      stream ready registers, beat counters, input register,
-                   control operations, broadcast register
+atb_broadcast      stream ready registers, capture register, beat counters, input
+                   register, control operations, broadcast register
 atb_sequencer      block state, row issue, engine report matching, tile bookkeeping,
                    flush start, GO
 atb_block_context  scale sample, derived c, t and output scales, one multiplier
-atb_drain          drain order and credits, scaling, drain FIFO, ``drain_`` output
+atb_drain          drain order and credits, head register, scaling, drain FIFO,
+                   output pair
 atb_band_pair      two stages each way for one engine pair, drain bus merge
 atb_reg_port       ``clk_reg`` side of the register port, its two reset synchronizers
 atb_reg_file       request synchronizer, register access, scales, BIST control,
@@ -30,18 +31,18 @@ atb_bist           BIST start, done and fail collection, cycle counter
 Data flow
 =========
 
-A stream beat is taken into the input register, moves to the broadcast
-register in the next cycle and reaches the input flip-flops of all eight
-engines three cycles later. The broadcast register also carries the control
-operations (CONTEXT, GO, DRAIN and BIST_START) that the sequencer, the drain
-unit and the BIST unit request. The engines report ``update_start`` and
-``update_done`` for every row, which the sequencer uses for the four-row limit,
-the flush start and the end of a block. dQ partials go through the band to the
-accumulator, which grants them, adds them into its banks and flushes each tile
-on ``dq_``. Drain beats go through the band to the drain unit, which scales them
-and sends them on ``drain_``. The register port crosses into the core domain,
-where the register file holds the scales and the BIST select and reads the
-status of the other units.
+A stream beat is taken into the capture register, moves to the input register
+and then to the broadcast register in the next two cycles, and reaches the
+input flip-flops of all eight engines three cycles later. The broadcast
+register also carries the control operations (CONTEXT, GO, DRAIN and
+BIST_START) that the sequencer, the drain unit and the BIST unit request. The
+engines report ``update_start`` and ``update_done`` for every row, which the
+sequencer uses for the four-row limit, the flush start and the end of a block.
+dQ partials go through the band to the accumulator, which grants them, adds
+them into its banks and flushes each tile on ``dq_``. Drain beats go through
+the band to the drain unit, which scales them and sends them on ``drain_``.
+The register port crosses into the core domain, where the register file holds
+the scales and the BIST select and reads the status of the other units.
 
 Band
 ====
@@ -64,7 +65,8 @@ grants, ``dbus_credit``                outward     two for each engine
                                                    entry register
 reports, ``bist_done``, fail bits      inward      two for each engine
 ``dbus_valid``, ``dbus_data``          inward      one for each engine, one for the pair
-                                                   after the merge
+                                                   after the merge, then the drain unit's
+                                                   head register
 =====================================  ==========  ==========================================
 
 ``atb_band_pair`` holds the stages of engines ``2p`` (north) and ``2p+1``
@@ -90,21 +92,30 @@ Stream inputs and broadcast
 ``row_tready`` and ``kv_tready`` come from registers that are ANDed with the
 core reset synchronizer output and with the inverted BIST select, so a reset
 or a BIST select stops both streams from the cycle in which it is asserted. A
-high ready register means that the input register is free at the next edge,
-so the input register is loaded from the stream whose ready is set without
+high ready register means that the capture register is free at the next edge,
+so the capture register is loaded from the stream whose ready is set without
 looking at ``tvalid``. At most one of the two ready registers is set.
+``row_tvalid`` and ``kv_tvalid`` reach only the capture register's valid bit
+and the two ready registers. The beat counters, the input register and the
+sequencer act on the captured beat one cycle later.
 
-A ready register falls for one cycle after every ROW beat, so ROW beats reach
-the broadcast bus at least two cycles apart. A KV beat may be taken every
-cycle. The ready registers also fall while a control operation waits for the
-bus, after the first KV beat of a block until that beat is released, and after
-beat 2,047 of a load.
+The capture register moves to the input register in the next cycle. The beat
+counters therefore lag the ports by the captured beat, and the ready logic
+finds the number of the beat at the ports from a counter and the capture
+register. A ready register falls for one cycle after every ROW beat, so ROW
+beats reach the broadcast bus at least two cycles apart. A KV beat may be taken
+every cycle. Beat 0 of a row or of a block is taken only while the capture
+register is empty, so the sequencer has seen the previous beat before it
+allows the next row or load. Beat 0 of a row therefore follows beat 16 of the
+previous row by at least three cycles. The ready registers also fall while a
+control operation waits for the bus, after the first KV beat of a block until
+that beat is released, and after beat 2,047 of a load.
 
 The input register moves to the broadcast register in the next cycle unless
 it holds the first KV beat of a block that has not been released. A control
 operation takes the bus only when the input register is empty or blocked, and
 because the ready registers fall as soon as one is requested, it waits at most
-two cycles behind a stream in full flow. When several wait, they leave in the
+three cycles behind a stream in full flow. When several wait, they leave in the
 order BIST_START, CONTEXT, GO, DRAIN.
 
 Sequencer
@@ -145,8 +156,8 @@ beat 0 of a row    block loaded, its last row not yet taken, fewer than four row
                    outstanding, no bank clear
 beats 1-16         always, one cycle after the previous beat at the earliest
 KV beat 0 release  after CONTEXT, and after GO when GO is due at once
-CONTEXT            when the derived scales are ready, about ten cycles after the
-                   first KV beat was taken
+CONTEXT            when the derived scales are ready, about twelve cycles after
+                   the first KV beat was taken
 GO                 right after CONTEXT when no drain is running, else right after
                    the last beat of engine 7's drain has reached the head
 DRAIN to engine 0  in the cycle after the block's last row has finished its updates
@@ -186,22 +197,26 @@ row's slot.
 Block context
 =============
 
-When the first KV beat of a block is taken, the five scale registers are
-copied into the five context registers, and one ``atb_fp32_mul`` computes the
-derived values in place over the next seven cycles. Each product is rounded
-once, in the order given.
+When the first KV beat of a block leaves the capture register, the five scale
+registers are copied into the five context registers, and one
+``atb_fp32_mul`` computes the derived values in place over the next eight
+cycles. The multiplier reads two operand registers, which are loaded one step
+ahead of each multiply (the first pair with the sample), so the step counter
+does not reach the multiplier. The last multiply needs the first product and
+starts one step after it appears. Each product is rounded once, in the order
+given.
 
-====  ===============================  =====================
-Step  Multiply                         Result written in step
-====  ===============================  =====================
-0     softmax scale x q scale          3, ``dk_scale``
-1     dO scale x V scale               4, ``t``
-2     softmax scale x K scale          5, ``dq_scale``
-3     ``dk_scale`` x K scale           6, ``c``
-====  ===============================  =====================
+====  ===============================  ===============  =====================
+Step  Multiply                         Operands loaded  Result written in step
+====  ===============================  ===============  =====================
+0     softmax scale x q scale          sample           3, ``dk_scale``
+1     dO scale x V scale               step 0           4, ``t``
+2     softmax scale x K scale          step 1           5, ``dq_scale``
+4     ``dk_scale`` x K scale           step 3           7, ``c``
+====  ===============================  ===============  =====================
 
 ``dv_scale`` is the dO scale itself. The context registers sit behind a clock
-gate that runs only during the sample and the seven steps.
+gate that runs only during the sample and the eight steps.
 
 =============  ============================  =========================================
 Value          Used by                       Kept for the block by
@@ -223,26 +238,38 @@ Drain
 =====
 
 The drain unit sends DRAIN to engines 0 to 7 in order and gives each engine
-1,024 credits, one a cycle on that engine's ``dbus_credit``. Arriving beats
-are counted. Each half of a beat is multiplied by the drain scale register,
-which holds ``dk_scale`` for beats 0 to 511 of an engine and ``dv_scale`` for
-the rest, in two ``atb_fp32_mul``, and the product is written into a FIFO of
-16 entries. The FIFO feeds the ``drain_`` output register, and
-``drain_tlast`` is set on beat 8,191 of the block. ``drain_tvalid`` is the
-output register's valid ANDed with the core reset synchronizer output.
+1,024 credits, one a cycle on that engine's ``dbus_credit``. The merged drain
+bus from the band enters the head register, because the band pairs lie far
+from the head. Arriving beats are counted at the head register. Each half of a
+beat is multiplied by the drain scale, which is ``dk_scale`` for beats 0 to
+511 of an engine and ``dv_scale`` for the rest, in two ``atb_fp32_mul``. Each
+multiplier reads its own copy of the scale register, and the copies switch
+after beats 511 and 1,023. The product is written into a FIFO of 16 entries.
 
-A credit is given only while the credits given and not yet read out of the
+The FIFO feeds an output pair of two registers, which is filled from
+registered state whenever it holds fewer than two beats. A push counter and a
+pop counter, both two bits, select the entry that is written and the entry
+that is shown on ``drain_tdata`` and ``drain_tlast``. ``drain_tvalid`` is high
+while the pair holds a beat, ANDed with the core reset synchronizer output.
+``drain_tready`` reaches only the pop counter, which advances on every
+transfer, so the next beat is shown in the following cycle and a beat can
+leave every cycle. ``drain_tlast`` is set on beat 8,191 of the block.
+
+A credit is given only while the credits given and not yet moved out of the
 FIFO are fewer than 16, so every beat in flight has a FIFO entry. The round
-trip from a credit to the FIFO write is 12 cycles: the credit register, two
+trip from a credit to the FIFO write is 13 cycles: the credit register, two
 band stages, three in the engine (input register, credit counter, output
-register), two band stages, three in the multipliers and the FIFO write. The 16
-entries therefore keep the drain at one beat a cycle while ``drain_tready`` is
-high. Each change of engine costs one round trip, because an engine's credits
-start only when the previous engine's beats have all arrived. A drain of 8,192
-beats takes 8,248 cycles with ``drain_tready`` held high.
+register), two band stages, the head register, three in the multipliers and
+the FIFO write. A credit is returned in the cycle after its FIFO write at the
+earliest, so the 16 entries keep the drain at one beat a cycle while
+``drain_tready`` is high. Each change of engine costs one round trip, because
+an engine's credits start only when the previous engine's beats have all
+arrived. A drain of 8,192 beats takes 8,255 cycles with ``drain_tready``
+held high.
 
-BLOCK_COUNT counts a block when its beat 8,191 leaves on ``drain_``. STATUS bit
-2 is set from the drain start until the last beat has left.
+BLOCK_COUNT counts a block in the cycle after its beat 8,191 leaves on
+``drain_``. STATUS bit 2 is set from the drain start until the last beat has
+left.
 
 Register port
 =============
@@ -366,7 +393,7 @@ Register group       Enable
 scale registers      scale write or core reset
 context registers    first KV beat or context steps or core reset
 drain scales         drain start
-drain scale operand  drain start, and beats 511 and 1,023 of an engine
+drain scale copies   drain start, and beats 511 and 1,023 of an engine
 drain FIFO entry     write to that entry (one gate per entry)
 ===================  =================================================
 

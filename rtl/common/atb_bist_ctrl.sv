@@ -1,7 +1,8 @@
 module atb_bist_ctrl #(
   parameter int ADDR_WIDTH = 7,
   parameter int NUM_MACROS = 7,
-  parameter logic [NUM_MACROS-1:0] HALF_DEPTH_MASK = '0
+  parameter logic [NUM_MACROS-1:0] HALF_DEPTH_MASK = '0,
+  parameter int DATA_COPIES = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -11,7 +12,7 @@ module atb_bist_ctrl #(
   output logic                  bist_ce_half,
   output logic                  bist_we,
   output logic [ADDR_WIDTH-1:0] bist_addr,
-  output logic                  bist_data,
+  output logic [DATA_COPIES-1:0] bist_data,
   output logic                  bist_check,
   output logic                  bist_expect,
   input  logic [NUM_MACROS-1:0] error_in,
@@ -40,7 +41,7 @@ module atb_bist_ctrl #(
   logic                  req_half_q;
   logic                  req_we_q;
   logic [ADDR_WIDTH-1:0] req_addr_q;
-  logic                  req_data_q;
+  logic [DATA_COPIES-1:0] req_data_q;
   logic                  req_last_q;
 
   logic [4:1]            read_pipe_q;
@@ -110,20 +111,21 @@ module atb_bist_ctrl #(
   end
 
   // request registers
+  // the background register has one copy for each group of macros that it must reach
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ce_q <= 1'b0;
       req_half_q <= 1'b0;
       req_we_q <= 1'b0;
       req_addr_q <= '0;
-      req_data_q <= 1'b0;
+      req_data_q <= '0;
       req_last_q <= 1'b0;
     end else begin
       req_ce_q <= issue;
       req_half_q <= issue & ~address_q[ADDR_WIDTH-1];
       req_we_q <= issue & op_write;
       req_addr_q <= address_q;
-      req_data_q <= op_data;
+      req_data_q <= {DATA_COPIES{op_data}};
       req_last_q <= issue & last_op;
     end
   end
@@ -146,7 +148,7 @@ module atb_bist_ctrl #(
       read_pipe_q <= {read_pipe_q[3:1], req_ce_q & ~req_we_q};
       upper_pipe_q <= {upper_pipe_q[3:1], req_addr_q[ADDR_WIDTH-1]};
       last_pipe_q <= {last_pipe_q[3:1], req_last_q};
-      expect_pipe_q <= {expect_pipe_q[2:1], req_data_q};
+      expect_pipe_q <= {expect_pipe_q[2:1], req_data_q[0]};
     end
   end
 

@@ -19,12 +19,14 @@ module atb_block_context (
 );
 
   // the context registers take the sampled scales and then the products in
-  // place: softmax x q, dO x v, softmax x k and dk_scale x k in steps 0 to 3
+  // place: softmax x q, dO x v, softmax x k and dk_scale x k
+  // The operands are registered one step ahead of each multiply, so the step counter
+  // never reaches the multiplier. The last multiply waits one step for the first product.
 
   logic [2:0]  step_q;
   logic        busy_q;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
+  logic [31:0] operand_a_q;
+  logic [31:0] operand_b_q;
   logic [31:0] product;
 
   always_ff @(posedge clk) begin
@@ -33,43 +35,46 @@ module atb_block_context (
       step_q <= 3'd0;
       ready <= 1'b0;
     end else begin
-      ready <= busy_q && step_q == 3'd6;
+      ready <= busy_q && step_q == 3'd7;
       if (sample) begin
         busy_q <= 1'b1;
         step_q <= 3'd0;
       end else if (busy_q) begin
-        busy_q <= step_q != 3'd6;
+        busy_q <= step_q != 3'd7;
         step_q <= step_q + 3'd1;
       end
     end
   end
 
-  always_comb begin
-    case (step_q)
-      3'd0: begin
-        operand_a = c;
-        operand_b = dk_scale;
-      end
-      3'd1: begin
-        operand_a = dv_scale;
-        operand_b = t;
-      end
-      3'd2: begin
-        operand_a = c;
-        operand_b = dq_scale;
-      end
-      default: begin
-        operand_a = product;
-        operand_b = dq_scale;
-      end
-    endcase
+  // operand registers
+  always_ff @(posedge clk) begin
+    if (sample) begin
+      operand_a_q <= scale_softmax;
+      operand_b_q <= scale_q;
+    end else if (busy_q) begin
+      case (step_q)
+        3'd0: begin
+          operand_a_q <= dv_scale;
+          operand_b_q <= t;
+        end
+        3'd1: begin
+          operand_a_q <= c;
+          operand_b_q <= dq_scale;
+        end
+        3'd3: begin
+          operand_a_q <= product;
+          operand_b_q <= dq_scale;
+        end
+        default: ;
+      endcase
+    end
   end
 
   atb_fp32_mul u_multiplier (
     .clk    (clk),
     .enable (busy_q),
-    .a      (operand_a),
-    .b      (operand_b),
+    .a      (operand_a_q),
+    .b      (operand_b_q),
     .y      (product)
   );
 
@@ -106,7 +111,7 @@ module atb_block_context (
         t <= product;
       if (step_q == 3'd5)
         dq_scale <= product;
-      if (step_q == 3'd6)
+      if (step_q == 3'd7)
         c <= product;
     end
   end

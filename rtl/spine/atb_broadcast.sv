@@ -66,11 +66,40 @@ module atb_broadcast (
 
   assign row_accept = row_tvalid & row_tready;
   assign kv_accept = kv_tvalid & kv_tready;
-  assign row_first = row_accept & (row_beat_q == 5'd0);
-  assign row_end = row_accept & (row_beat_q == 5'd16);
-  assign row_end_last = row_end & row_tlast;
-  assign kv_first = kv_accept & (kv_beat_q == 11'd0);
-  assign kv_final = kv_accept & (kv_beat_q == 11'd2047);
+
+  // capture register
+  // The ports reach only this register and the two ready registers. Every other decision
+  // is taken one cycle later from the captured beat.
+  logic        capture_valid_q;
+  logic        capture_kv_q;
+  logic [63:0] capture_data_q;
+  logic        capture_last_q;
+  logic        capture_row;
+  logic        capture_kv;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      capture_valid_q <= 1'b0;
+    else
+      capture_valid_q <= row_accept | kv_accept;
+  end
+
+  // a ready register is high only when the capture register frees at this edge
+  always_ff @(posedge clk) begin
+    if (row_ready_q || kv_ready_q) begin
+      capture_kv_q <= kv_ready_q;
+      capture_data_q <= kv_ready_q ? kv_tdata : row_tdata;
+      capture_last_q <= row_tlast;
+    end
+  end
+
+  assign capture_row = capture_valid_q & ~capture_kv_q;
+  assign capture_kv = capture_valid_q & capture_kv_q;
+  assign row_first = capture_row & (row_beat_q == 5'd0);
+  assign row_end = capture_row & (row_beat_q == 5'd16);
+  assign row_end_last = row_end & capture_last_q;
+  assign kv_first = capture_kv & (kv_beat_q == 11'd0);
+  assign kv_final = capture_kv & (kv_beat_q == 11'd2047);
 
   // beat counters
   always_ff @(posedge clk) begin
@@ -80,9 +109,9 @@ module atb_broadcast (
     end else begin
       if (row_end)
         row_beat_q <= 5'd0;
-      else if (row_accept)
+      else if (capture_row)
         row_beat_q <= row_beat_q + 5'd1;
-      if (kv_accept)
+      if (capture_kv)
         kv_beat_q <= kv_beat_q + 11'd1;
     end
   end
@@ -95,16 +124,13 @@ module atb_broadcast (
   logic [2:0]  hold_sel_q;
   logic [63:0] hold_data_q;
   logic        hold_issue;
-  logic        stream_accept;
-
-  assign stream_accept = row_accept | kv_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
       hold_blocked_q <= 1'b0;
     end else begin
-      if (stream_accept)
+      if (capture_valid_q)
         hold_valid_q <= 1'b1;
       else if (hold_issue)
         hold_valid_q <= 1'b0;
@@ -115,16 +141,15 @@ module atb_broadcast (
     end
   end
 
-  // a ready register is high only when the input register frees at this edge
   always_ff @(posedge clk) begin
-    if (row_ready_q || kv_ready_q) begin
-      hold_data_q <= kv_ready_q ? kv_tdata : row_tdata;
+    if (capture_valid_q) begin
+      hold_data_q <= capture_data_q;
       hold_sel_q <= kv_beat_q[10:8];
-      if (kv_ready_q)
+      if (capture_kv_q)
         hold_op_q <= OP_KV;
       else if (row_beat_q != 5'd16)
         hold_op_q <= OP_ROW;
-      else if (row_tlast)
+      else if (capture_last_q)
         hold_op_q <= OP_ROW_LAST;
       else
         hold_op_q <= OP_ROW_TAIL;
@@ -182,20 +207,30 @@ module atb_broadcast (
   end
 
   // ready registers
+  // The beat counters lag the ports by the captured beat, so the beat at the ports is told
+  // from the counters and the capture register. The first beat of a row or a block is taken
+  // only with the capture register empty, so the sequencer has seen every earlier beat.
   logic control_waits;
   logic row_ready_next;
   logic kv_ready_next;
+  logic row_port_first;
+  logic kv_port_first;
+  logic kv_port_final;
 
   assign control_waits = bist_pending_next | context_pending_next | go_pending_next | drain_pending_next;
 
+  assign row_port_first = capture_row ? row_beat_q == 5'd16 : row_beat_q == 5'd0;
+  assign kv_port_first = capture_kv ? kv_beat_q == 11'd2047 : kv_beat_q == 11'd0;
+  assign kv_port_final = capture_kv ? kv_beat_q == 11'd2046 : kv_beat_q == 11'd2047;
+
   // row beats at most every other cycle
   always_comb begin
-    kv_ready_next = ~control_waits & ~hold_blocked_q & ~kv_first & ~kv_final;
-    if (kv_beat_q == 11'd0)
-      kv_ready_next = kv_ready_next & load_start_allowed;
+    kv_ready_next = ~control_waits & ~hold_blocked_q & ~kv_first & ~(kv_accept & (kv_port_first | kv_port_final));
+    if (kv_port_first)
+      kv_ready_next = kv_ready_next & load_start_allowed & ~capture_valid_q;
     row_ready_next = ~control_waits & ~row_accept & ~kv_ready_next;
-    if (row_beat_q == 5'd0)
-      row_ready_next = row_ready_next & row_start_allowed;
+    if (row_port_first)
+      row_ready_next = row_ready_next & row_start_allowed & ~capture_valid_q;
   end
 
   always_ff @(posedge clk) begin

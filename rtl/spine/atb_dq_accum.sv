@@ -44,6 +44,7 @@ module atb_dq_accum #(
 
   logic         arrival;
   logic [2:0]   round;
+  logic [31:0]  route;
   logic         free_phase;
 
   logic [3:0]   part_valid;
@@ -80,7 +81,7 @@ module atb_dq_accum #(
   logic         bist_ce;
   logic         bist_we;
   logic [7:0]   bist_addr;
-  logic         bist_data;
+  logic [3:0]   bist_data;
   logic         bist_check;
   logic         bist_expect;
   logic [3:0]   bist_error;
@@ -97,6 +98,7 @@ module atb_dq_accum #(
     .grant_bank   (grant_bank),
     .arrival      (arrival),
     .round        (round),
+    .route        (route),
     .free_phase   (free_phase)
   );
 
@@ -111,6 +113,7 @@ module atb_dq_accum #(
     .link_row_end (link_row_end),
     .arrival      (arrival),
     .round        (round),
+    .route        (route),
     .part_valid   (part_valid),
     .part_addr    (part_addr),
     .part_half    (part_half),
@@ -170,7 +173,7 @@ module atb_dq_accum #(
       .bist_ce        (bist_ce),
       .bist_we        (bist_we),
       .bist_addr      (bist_addr),
-      .bist_data      (bist_data),
+      .bist_data      (bist_data[b]),
       .bist_check     (bist_check),
       .bist_expect    (bist_expect),
       .bist_error     (bist_error[b])
@@ -263,7 +266,8 @@ module atb_dq_accum #(
   atb_bist_ctrl #(
     .ADDR_WIDTH      (8),
     .NUM_MACROS      (4),
-    .HALF_DEPTH_MASK (4'b0000)
+    .HALF_DEPTH_MASK (4'b0000),
+    .DATA_COPIES     (4)
   ) u_bist (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -9,6 +9,7 @@ module atb_dq_table #(
   output logic [15:0] grant_bank,
   output logic        arrival,
   output logic [2:0]  round,
+  output logic [31:0] route,
   output logic        free_phase
 );
 
@@ -49,6 +50,22 @@ module atb_dq_table #(
   assign arrival = (step_q == 3'd0);
   assign round = round_q;
   assign free_phase = (step_q != 3'd0) && (step_q != WRITE_STEP);
+
+  // routes, bit 8b + e set while bank b takes the partial of engine e
+  // They are decoded a step ahead, so the phase counters stay off the crossbar's select path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int e = 0; e < 8; e++) begin
+          logic [2:0] offset;
+          offset = round_q + 3'd1 - 3'(e);
+          route[8*b + e] <= (step_q == 3'd5) && offset == 3'(2 * b);
+        end
+      end
+    end
+  end
 
   // grants
   // engine e reaches bank b in round e + 2b, so a round serves the engines of one parity

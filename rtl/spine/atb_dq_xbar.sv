@@ -8,6 +8,7 @@ module atb_dq_xbar (
   input  logic [7:0]   link_row_end,
   input  logic         arrival,
   input  logic [2:0]   round,
+  input  logic [31:0]  route,
   output logic [3:0]   part_valid,
   output logic [31:0]  part_addr,
   output logic [3:0]   part_half,
@@ -42,14 +43,20 @@ module atb_dq_xbar (
   // static routing, bank b takes engine round - 2b
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [2:0] engine;
-      engine = round - 3'(2 * b);
-      part_valid[b] = arrival && entry_valid_q[engine];
-      part_addr[8*b +: 8] = {entry_slot_q[engine], entry_dim_q[engine][5:3]};
-      part_half[b] = entry_dim_q[engine][2];
-      part_value[32*b +: 32] = entry_value_q[engine];
-      part_engine[3*b +: 3] = engine;
-      part_row_end[b] = entry_row_end_q[engine];
+      part_valid[b] = |(route[8*b +: 8] & entry_valid_q);
+      part_addr[8*b +: 8] = '0;
+      part_half[b] = 1'b0;
+      part_value[32*b +: 32] = '0;
+      part_row_end[b] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (route[8*b + e]) begin
+          part_addr[8*b +: 8] = part_addr[8*b +: 8] | {entry_slot_q[e], entry_dim_q[e][5:3]};
+          part_half[b] = part_half[b] | entry_dim_q[e][2];
+          part_value[32*b +: 32] = part_value[32*b +: 32] | entry_value_q[e];
+          part_row_end[b] = part_row_end[b] | entry_row_end_q[e];
+        end
+      end
+      part_engine[3*b +: 3] = round - 3'(2 * b);
     end
   end
 

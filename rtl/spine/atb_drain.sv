@@ -33,6 +33,21 @@ module atb_drain #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  // head register
+  // the merged bus comes from the far band pairs, so it is registered before the multipliers
+  logic        beat_valid_q;
+  logic [63:0] beat_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid_q <= 1'b0;
+    else
+      beat_valid_q <= dbus_valid;
+  end
+
+  always_ff @(posedge clk)
+    beat_data_q <= dbus_data;
+
   // engine order
   // an engine's credits start only when all beats of the engine before it
   // have arrived, because the engines share the bus and their first-beat
@@ -53,7 +68,7 @@ module atb_drain #(
   assign drain_engine = sent_q[2:0];
   assign credits_running = active && !credited_q[3] && sent_q > credited_q && arrived_q == credited_q;
   assign credit_issue = credits_running && reserved_q != COUNT_BITS'(DEPTH);
-  assign engine_arrived = dbus_valid && arrivals_q == 10'd1023;
+  assign engine_arrived = beat_valid_q && arrivals_q == 10'd1023;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +105,7 @@ module atb_drain #(
           credited_q <= credited_q + 4'd1;
       end
 
-      if (dbus_valid)
+      if (beat_valid_q)
         arrivals_q <= arrivals_q + 10'd1;
       if (engine_arrived)
         arrived_q <= arrived_q + 4'd1;
@@ -106,11 +121,13 @@ module atb_drain #(
   end
 
   // scaling, dK for beats 0 to 511 of an engine and dV after
-  // the operand register switches after beats 511 and 1023 to keep the
-  // select out of the multiplier's first stage
+  // the operand registers switch after beats 511 and 1023 to keep the select out of the
+  // multipliers' first stage, and each multiplier has its own copy to halve the fan-out
   logic [31:0] scale_dk_q;
   logic [31:0] scale_dv_q;
-  logic [31:0] scale_q;
+  logic [31:0] scale_low_q;
+  logic [31:0] scale_high_q;
+  logic [31:0] scale_next;
   logic [2:0]  product_valid_q;
   logic [63:0] product;
   logic        block_clk;
@@ -118,7 +135,7 @@ module atb_drain #(
   logic        switch_clk;
   logic        multiply_enable;
 
-  assign switch_enable = start | (dbus_valid && arrivals_q[8:0] == 9'h1ff);
+  assign switch_enable = start | (beat_valid_q && arrivals_q[8:0] == 9'h1ff);
   assign multiply_enable = active | (|product_valid_q);
 
   atb_clock_gate u_block_gate (
@@ -140,28 +157,33 @@ module atb_drain #(
     scale_dv_q <= dv_scale;
   end
 
-  always_ff @(posedge switch_clk) begin
+  always_comb begin
     if (start)
-      scale_q <= dk_scale;
+      scale_next = dk_scale;
     else if (arrivals_q[9])
-      scale_q <= scale_dk_q;
+      scale_next = scale_dk_q;
     else
-      scale_q <= scale_dv_q;
+      scale_next = scale_dv_q;
+  end
+
+  always_ff @(posedge switch_clk) begin
+    scale_low_q <= scale_next;
+    scale_high_q <= scale_next;
   end
 
   atb_fp32_mul u_low (
     .clk    (clk),
     .enable (multiply_enable),
-    .a      (dbus_data[31:0]),
-    .b      (scale_q),
+    .a      (beat_data_q[31:0]),
+    .b      (scale_low_q),
     .y      (product[31:0])
   );
 
   atb_fp32_mul u_high (
     .clk    (clk),
     .enable (multiply_enable),
-    .a      (dbus_data[63:32]),
-    .b      (scale_q),
+    .a      (beat_data_q[63:32]),
+    .b      (scale_high_q),
     .y      (product[63:32])
   );
 
@@ -169,7 +191,7 @@ module atb_drain #(
     if (!rst_n)
       product_valid_q <= 3'd0;
     else
-      product_valid_q <= {product_valid_q[1:0], dbus_valid & active};
+      product_valid_q <= {product_valid_q[1:0], beat_valid_q & active};
   end
 
   // fifo, one clock gate per entry
@@ -178,7 +200,6 @@ module atb_drain #(
   logic [COUNT_BITS-1:0]   fill_q;
   logic [63:0]             entry_data [DEPTH];
   logic                    fifo_push;
-  logic                    output_load;
 
   assign fifo_push = product_valid_q[2];
 
@@ -199,12 +220,19 @@ module atb_drain #(
     assign entry_data[i] = entry_q;
   end
 
-  // output register
-  logic       output_valid_q;
+  // output pair
+  // drain_tready goes only to the pop counter. The pair is filled from registered state, and
+  // the port shows the entry that the pop counter points at, so a beat leaves every cycle.
+  logic [1:0]  push_count_q;
+  logic [1:0]  pop_count_q;
+  logic [1:0]  used;
+  logic [63:0] pair_data_q [2];
+  logic        pair_last_q [2];
   logic [12:0] output_count_q;
+  logic        last_pending_q;
 
-  assign output_load = ~output_valid_q | drain_tready;
-  assign fifo_pop = output_load && fill_q != '0;
+  assign used = push_count_q - pop_count_q;
+  assign fifo_pop = fill_q != '0 && used != 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,10 +240,11 @@ module atb_drain #(
       read_pointer_q <= '0;
       fill_q <= '0;
       reserved_q <= '0;
-      output_valid_q <= 1'b0;
+      push_count_q <= 2'd0;
+      pair_last_q[0] <= 1'b0;
+      pair_last_q[1] <= 1'b0;
       output_count_q <= 13'd0;
-      drain_tdata <= 64'd0;
-      drain_tlast <= 1'b0;
+      last_pending_q <= 1'b0;
       block_sent <= 1'b0;
     end else begin
       if (fifo_push)
@@ -224,31 +253,46 @@ module atb_drain #(
         read_pointer_q <= read_pointer_q + POINTER_BITS'(1);
       fill_q <= fill_q + COUNT_BITS'(fifo_push) - COUNT_BITS'(fifo_pop);
       reserved_q <= reserved_q + COUNT_BITS'(credit_issue) - COUNT_BITS'(fifo_pop);
-      block_sent <= drain_tvalid && drain_tready && drain_tlast;
-      if (output_load) begin
-        output_valid_q <= fill_q != '0;
-        if (fill_q != '0) begin
-          drain_tdata <= entry_data[read_pointer_q];
-          drain_tlast <= output_count_q == 13'd8191;
-          output_count_q <= output_count_q + 13'd1;
-        end
+      if (fifo_pop) begin
+        push_count_q <= push_count_q + 2'd1;
+        pair_last_q[push_count_q[0]] <= output_count_q == 13'd8191;
+        output_count_q <= output_count_q + 13'd1;
       end
+      block_sent <= last_pending_q && used == 2'd0;
+      if (fifo_pop && output_count_q == 13'd8191)
+        last_pending_q <= 1'b1;
+      else if (used == 2'd0)
+        last_pending_q <= 1'b0;
     end
   end
 
-  assign drain_tvalid = output_valid_q & rst_async_n;
-  assign busy = active | output_valid_q | (fill_q != '0) | (|product_valid_q);
+  always_ff @(posedge clk) begin
+    if (fifo_pop)
+      pair_data_q[push_count_q[0]] <= entry_data[read_pointer_q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pop_count_q <= 2'd0;
+    else if (drain_tvalid && drain_tready)
+      pop_count_q <= pop_count_q + 2'd1;
+  end
+
+  assign drain_tvalid = (used != 2'd0) & rst_async_n;
+  assign drain_tdata = pair_data_q[pop_count_q[0]];
+  assign drain_tlast = pair_last_q[pop_count_q[0]];
+  assign busy = active | beat_valid_q | (|product_valid_q) | (fill_q != '0) | (used != 2'd0);
 
   // checks, off while their inputs are unknown before the first reset
   assert property (@(posedge clk)
-      disable iff (rst_n !== 1'b1 || $isunknown({dbus_valid, arrived_q, arrivals_q, credited_q, credits_issued_q}))
-      dbus_valid |-> {arrived_q, arrivals_q} < {credited_q, credits_issued_q})
+      disable iff (rst_n !== 1'b1 || $isunknown({beat_valid_q, arrived_q, arrivals_q, credited_q, credits_issued_q}))
+      beat_valid_q |-> {arrived_q, arrivals_q} < {credited_q, credits_issued_q})
     else $error("drain beat without a credit");
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({fifo_push, fill_q}))
       !(fifo_push && fill_q == COUNT_BITS'(DEPTH)))
     else $error("drain fifo overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({dbus_valid, active}))
-      dbus_valid |-> active)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({beat_valid_q, active}))
+      beat_valid_q |-> active)
     else $error("drain beat outside a drain");
 
 endmodule
