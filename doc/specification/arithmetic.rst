@@ -273,7 +273,9 @@ reset, so ``y`` is undefined until L enabled cycles have passed.
 Module                Ports besides clk and enable        L    Stages
 ====================  ==================================  ===  =========================
 atb_fp32_add          a[31:0], b[31:0], y[31:0]           3    align, add, round
-atb_fp32_mul          a[31:0], b[31:0], y[31:0]           3    partial products, sum,
+atb_fp32_mul          a[31:0], b[31:0], y[31:0]           3    partial products and
+                                                               five carry-save levels,
+                                                               last two levels and sum,
                                                                round
 atb_fp32_mul_fp8      a[31:0], b[7:0], y[31:0]            2    multiply, round
 atb_fp32_exp          z[31:0], y[31:0]                    6    multiply by LOG2E, sum,
@@ -287,15 +289,18 @@ atb_fix_to_fp32       x[42:0] signed, y[31:0]             2    magnitude and lea
 
 The table below gives each primitive on its own, synthesized at the slow
 corner (0.63 V, 100 C) with RVT and LVT cells, 33.3 ps of uncertainty, a 5%
-late derate and 100 ps of input delay. Every stage also met a 700 ps clock
-under the same conditions, which leaves a third of the 1111 ps period for
-placement and wiring.
+late derate and 100 ps of input delay. The multiplier's row is from a later
+synthesis with 150 ps of input delay, after its first stage was cut back to
+carry-save form, because an operand multiplexer in front of the earlier first
+stage (a 24x8 product with a full add) missed the clock in the spine. Its
+first stage now keeps 199 ps of slack with that input delay. The row of the
+dot product is from before it was split into three stages.
 
 ====================  =====  =========  ============
 Module                Cells  Registers  Area (µm²)
 ====================  =====  =========  ============
 atb_fp32_add          1146   139        143.0
-atb_fp32_mul          2065   202        271.6
+atb_fp32_mul          2083   222        287.4
 atb_fp32_mul_fp8      598    74         76.4
 atb_fp32_exp          3874   361        494.2
 atb_fp8_dot8          2708   336        354.5

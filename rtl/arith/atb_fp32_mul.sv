@@ -6,7 +6,16 @@ module atb_fp32_mul (
   output logic [31:0] y
 );
 
-  // stage 1: classify, partial products
+  // three rows in, sum and carry rows out, modulo 2^48
+  function automatic logic [95:0] compress(input logic [47:0] x, input logic [47:0] z, input logic [47:0] w);
+    logic [47:0] sum;
+    logic [47:0] carry;
+    sum = x ^ z ^ w;
+    carry = ((x & z) | (x & w) | (z & w)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // stage 1: classify, partial products reduced to four rows
 
   logic        a_zero;
   logic        b_zero;
@@ -16,15 +25,22 @@ module atb_fp32_mul (
   logic        b_nan;
   logic [23:0] a_significand;
   logic [23:0] b_significand;
+  logic [47:0] rows [24];
+  logic [47:0] level1 [16];
+  logic [47:0] level2 [11];
+  logic [47:0] level3 [8];
+  logic [47:0] level4 [6];
+  logic [47:0] level5 [4];
 
   logic        s1_nan;
   logic        s1_inf;
   logic        s1_zero;
   logic        s1_sign;
-  logic [8:0]  s1_exponent;
-  logic [31:0] s1_low;
-  logic [31:0] s1_middle;
-  logic [31:0] s1_high;
+  logic [9:0]  s1_exponent;
+  logic [46:0] s1_row0;
+  logic [38:6] s1_row1;
+  logic [46:15] s1_row2;
+  logic [45:22] s1_row3;
 
   always_comb begin
     a_zero = a[30:23] == '0;
@@ -35,6 +51,36 @@ module atb_fp32_mul (
     b_nan = b[30:23] == 8'hff && b[22:0] != '0;
     a_significand = {1'b1, a[22:0]};
     b_significand = {1'b1, b[22:0]};
+
+    for (int i = 0; i < 24; i++) begin
+      rows[i] = {24'd0, a_significand & {24{b_significand[i]}}} << i;
+    end
+
+    // wallace tree, five of its seven levels
+    for (int i = 0; i < 8; i++) begin
+      {level1[2 * i + 1], level1[2 * i]} = compress(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+    end
+
+    for (int i = 0; i < 5; i++) begin
+      {level2[2 * i + 1], level2[2 * i]} = compress(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+    end
+    level2[10] = level1[15];
+
+    for (int i = 0; i < 3; i++) begin
+      {level3[2 * i + 1], level3[2 * i]} = compress(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+    end
+    level3[6] = level2[9];
+    level3[7] = level2[10];
+
+    for (int i = 0; i < 2; i++) begin
+      {level4[2 * i + 1], level4[2 * i]} = compress(level3[3 * i], level3[3 * i + 1], level3[3 * i + 2]);
+    end
+    level4[4] = level3[6];
+    level4[5] = level3[7];
+
+    for (int i = 0; i < 2; i++) begin
+      {level5[2 * i + 1], level5[2 * i]} = compress(level4[3 * i], level4[3 * i + 1], level4[3 * i + 2]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -43,21 +89,37 @@ module atb_fp32_mul (
       s1_inf <= a_inf || b_inf;
       s1_zero <= a_zero || b_zero;
       s1_sign <= a[31] ^ b[31];
-      s1_exponent <= {1'b0, a[30:23]} + {1'b0, b[30:23]};
-      s1_low <= a_significand * b_significand[7:0];
-      s1_middle <= a_significand * b_significand[15:8];
-      s1_high <= a_significand * b_significand[23:16];
+      s1_exponent <= {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
+      // the rows are zero outside these spans
+      s1_row0 <= level5[0][46:0];
+      s1_row1 <= level5[1][38:6];
+      s1_row2 <= level5[2][46:15];
+      s1_row3 <= level5[3][45:22];
     end
   end
 
-  // stage 2: sum the partial products
+  // stage 2: last two levels, carry-propagate add, normalize by one
+
+  logic [47:0] level6 [3];
+  logic [47:0] level7 [2];
+  logic [47:0] product;
 
   logic        s2_nan;
   logic        s2_inf;
   logic        s2_zero;
   logic        s2_sign;
-  logic [8:0]  s2_exponent;
-  logic [47:0] s2_product;
+  logic [9:0]  s2_exponent;
+  logic [23:0] s2_kept;
+  logic        s2_guard;
+  logic        s2_sticky;
+
+  always_comb begin
+    {level6[1], level6[0]} = compress({1'd0, s1_row0}, {9'd0, s1_row1, 6'd0}, {1'd0, s1_row2, 15'd0});
+    level6[2] = {2'd0, s1_row3, 22'd0};
+
+    {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
+    product = level7[0] + level7[1];
+  end
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -65,31 +127,30 @@ module atb_fp32_mul (
       s2_inf <= s1_inf;
       s2_zero <= s1_zero;
       s2_sign <= s1_sign;
-      s2_exponent <= s1_exponent;
-      s2_product <= {16'd0, s1_low} + {8'd0, s1_middle, 8'd0} + {s1_high, 16'd0};
+      if (product[47]) begin
+        s2_exponent <= s1_exponent + 10'd1;
+        s2_kept <= product[47:24];
+        s2_guard <= product[23];
+        s2_sticky <= product[22:0] != '0;
+      end else begin
+        s2_exponent <= s1_exponent;
+        s2_kept <= product[46:23];
+        s2_guard <= product[22];
+        s2_sticky <= product[21:0] != '0;
+      end
     end
   end
 
-  // stage 3: normalize, round, pack
+  // stage 3: round, pack
 
-  logic [23:0] kept;
-  logic        guard;
-  logic        sticky;
+  logic        round_up;
   logic [24:0] rounded;
   logic [9:0]  exponent;
 
   always_comb begin
-    if (s2_product[47]) begin
-      kept = s2_product[47:24];
-      guard = s2_product[23];
-      sticky = s2_product[22:0] != '0;
-    end else begin
-      kept = s2_product[46:23];
-      guard = s2_product[22];
-      sticky = s2_product[21:0] != '0;
-    end
-    rounded = {1'b0, kept} + 25'(guard && (sticky || kept[0]));
-    exponent = {1'b0, s2_exponent} - 10'd127 + {9'd0, s2_product[47]} + {9'd0, rounded[24]};
+    round_up = s2_guard && (s2_sticky || s2_kept[0]);
+    rounded = {1'b0, s2_kept} + 25'(round_up);
+    exponent = s2_exponent + {9'd0, rounded[24]};
   end
 
   always_ff @(posedge clk) begin
