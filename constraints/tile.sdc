@@ -85,33 +85,49 @@ port_budget drain_* clk 500
 port_budget dq_* clk 560
 
 # register port
+set reg_budget 4000
 if {$functional} {
-    port_budget reg_* clk_reg 4000
+    port_budget reg_* clk_reg $reg_budget
 } else {
-    port_budget reg_* clk 4000
+    port_budget reg_* clk $reg_budget
 }
 
 # scan and test
 if {$functional} {
     port_budget {scan_* test_mode} clk 450
-
-    # both resets are asserted asynchronously and released through two-flop synchronizers, so
-    # their paths to the synchronizers and to the gated handshake outputs get one core period
-    # and no hold check
-    set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
-    set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 } else {
     port_budget {scan_* test_mode rst_n rst_reg_n} clk 5000
 }
 
+# resets
+if {$functional} {
+    set resets [get_ports {rst_n rst_reg_n}]
+
+    # both resets assert asynchronously and release through two-flop synchronizers, so their
+    # paths to the synchronizers and to the gated stream handshakes get one core period and
+    # no hold check
+    set_max_delay $period -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+
+    # either reset also cuts reg_ack and reg_rdata through the clk_reg synchronizers, and a
+    # bound to a port counts its output delay, so this one is the port budget plus one period
+    set_max_delay [expr {$reg_budget + $period}] -ignore_clock_latency -from $resets \
+        -to [get_ports {reg_ack reg_rdata[*]}]
+}
+
 # register port crossings
 if {$functional} {
-    # request and acknowledge cross by two-flop synchronizers, and the four-phase handshake
-    # holds address, write data and read data stable until the far side samples them, so the
-    # crossing wires are bounded to one core period and carry no hold check
-    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
-    # the acknowledge and read data return the same way
-    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+    set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+
+    # reg_req enters a two-flop synchronizer and the handshake holds write, address and data
+    # from before the request until the acknowledge, so none needs a hold check against clk.
+    # The bound counts the input delay and is the port budget plus one core period.
+    set_max_delay [expr {$reg_budget + $period}] -ignore_clock_latency -from $reg_inputs \
+        -to [get_clocks clk]
+    set_false_path -hold -from $reg_inputs -to [get_clocks clk]
+
+    # the core acknowledge enters a two-flop synchronizer on clk_reg and the core read data
+    # stays stable until the acknowledge falls, so both get one core period and no hold check
+    set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 }

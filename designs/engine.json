@@ -71,7 +71,7 @@
       "+test=stalls",
       "+test=dq_stall",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_engine_3.u_sram_dv.u_odd",
+      "+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets",

@@ -83,23 +83,41 @@ BIST select (tile, ``func`` and ``bist``)
    ever exercised and the value held does not change any other path.
 
 ``rst_n`` and ``rst_reg_n`` (tile, ``func`` and ``bist``)
-   ``set_max_delay 1111 -ignore_clock_latency`` from the ports, with
-   ``set_false_path -hold``. Each reset is asserted asynchronously and
-   released through a two-stage synchronizer in each domain that it reaches.
-   The bound covers the wires to the synchronizers and the path through the
-   gated handshake outputs (``row_tready``, ``kv_tready``, ``drain_tvalid``,
-   ``dq_tvalid``, ``reg_ack``), which also keep their output delay. In the
-   test modes the synchronizers are bypassed and the tester drives both
-   resets with the scan pins, so they are timed as ordinary inputs.
+   Each reset is asserted asynchronously and released through a two-stage
+   synchronizer in each domain that it reaches. The paths from both ports
+   carry ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+   The gated stream handshakes (``row_tready``, ``kv_tready``, ``drain_tvalid``
+   and ``dq_tvalid``) keep their output delays inside the bound of one core
+   period. ``reg_ack`` and ``reg_rdata`` are cut by the ``clk_reg``-domain
+   synchronizers and keep the 4.0 ns budget of the register port, so their
+   bound is one core period beyond that budget. In the test modes the
+   synchronizers are bypassed and the tester drives both resets with the scan
+   pins, so they are timed as ordinary inputs.
 
 Register-port crossing (tile, ``func`` and ``bist``)
-   ``set_max_delay 1111 -ignore_clock_latency`` with ``set_false_path -hold``
-   from ``clk_reg`` to ``clk`` and from ``clk`` to ``clk_reg``. The request
-   and the acknowledge cross through two-flop synchronizers. Address, write
-   data and read data are held by the four-phase handshake until the far side
-   has sampled them. The bound keeps every crossing wire within one core
-   period, and the handshake makes the hold check meaningless. Clock groups
-   and full false paths are not used, because they would remove the bound.
+   ``reg_req`` enters a two-flop synchronizer on ``clk``. The four-phase
+   handshake holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from before
+   the request rises until the acknowledge rises, and core registers take them
+   only in a cycle of the synchronized request. In the other direction the
+   core acknowledge enters a two-flop synchronizer on ``clk_reg``, and the core
+   read data stays stable until the acknowledge falls. Every crossing path
+   carries ``set_max_delay -ignore_clock_latency`` and ``set_false_path
+   -hold``. Clock groups and full false paths are not used, because they would
+   remove the bound.
+
+A ``set_max_delay`` that starts or ends at a port counts the port's input or
+output delay, so a bound from or to a register-port pin is the 4.0 ns budget
+plus one core period. Each bound leaves the tile one core period for its own
+part of the path.
+
+=======================================================  ================================  =======
+From                                                     To                                Bound
+=======================================================  ================================  =======
+``rst_n``, ``rst_reg_n``                                 synchronizers, stream handshakes  1111 ps
+``rst_n``, ``rst_reg_n``                                 ``reg_ack``, ``reg_rdata``        5111 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``clk`` registers                 5111 ps
+``clk`` registers                                        ``clk_reg`` registers             1111 ps
+=======================================================  ================================  =======
 
 Capture check
 =============

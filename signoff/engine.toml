@@ -40,7 +40,7 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement, and the test enables of the inferred clock gates move to test_mode"

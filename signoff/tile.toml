@@ -1,6 +1,10 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# engine views
+[vars]
+engine_views = "build/engine/abstract"
+
 [files]
 synth = "build/tile/1_synth.v"
 def = "build/tile/6_final.def"
@@ -37,15 +41,25 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "atb_engine"
-lef = "build/engine/abstract/atb_engine.lef"
+lef = "$engine_views/atb_engine.lef"
 gds = "build/engine/6_final.gds"
-lib = { slow = "build/engine/abstract/atb_engine_slow.lib", typical = "build/engine/abstract/atb_engine_typical.lib", fast = "build/engine/abstract/atb_engine_fast.lib" }
+lib = { slow = "$engine_views/atb_engine_slow.lib", typical = "$engine_views/atb_engine_typical.lib", fast = "$engine_views/atb_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement, and the test enables of the inferred clock gates move to test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch (DLLx1) ahead of each engine opens while clk is low, so the shift into the engine, whose own tree clocks it later than the spine, has half a cycle of hold margin"
+
+[[allow]]
+what = "unread_input"
+names = ["kv_tlast"]
+reason = "kv_tlast marks beat 2,047 of a load, which the tile finds by counting beats, so the input is not used"
 
 [[crossing]]
 scheme = "reset"
@@ -58,3 +72,27 @@ scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "with test_mode set the synchronizers are bypassed and the reset pins drive the flip-flops directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+modes = ["func", "bist"]
+reason = "the request enters u_reg_file.u_request_sync, two flip-flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.core_ack"]
+modes = ["func", "bist"]
+reason = "the core acknowledge enters u_reg_port.u_ack_sync, two flip-flops on clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+modes = ["func", "bist"]
+reason = "the requester holds direction, address and data from before reg_req rises until reg_ack rises, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.core_rdata"]
+modes = ["func", "bist"]
+reason = "the core read data is loaded with the core acknowledge and stays until the acknowledge falls, and the clk_reg side copies it as the synchronized acknowledge rises"
