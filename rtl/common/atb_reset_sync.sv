@@ -19,6 +19,18 @@ module atb_reset_sync (
   end
 
   // scan drives the reset directly
-  assign rst_sync_n = test_mode ? rst_async_n : second_q;
+  // The bypass is one kit cell so that synthesis cannot merge it into the logic behind it,
+  // which would let the raw reset reach every flip-flop with test_mode low.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_async_n),
+    .A2 (test_mode),
+    .B1 (second_q),
+    .B2 (test_mode_n),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
