@@ -96,7 +96,15 @@ if {$functional} {
 if {$functional} {
     port_budget {scan_* test_mode} clk 450
 } else {
-    port_budget {scan_* test_mode rst_n rst_reg_n} clk 5000
+    port_budget {scan_* test_mode} clk 5000
+}
+
+# resets in scan
+# the tester holds both resets high through shift and capture, so they keep the default budget
+# and not the half period of the scan pins, which would leave the reset gate from rst_n to
+# reg_rdata 700 ps
+if {!$functional} {
+    port_budget {rst_n rst_reg_n} clk 450
 }
 
 # resets

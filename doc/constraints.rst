@@ -55,11 +55,19 @@ Ports (tile)                    Clock       func, bist          shift, capture
 ``dq_*``                        clk         560 ps              560 ps
 ``reg_*``                       clk_reg     4.0 ns              4.0 ns on clk
 ``scan_*``, ``test_mode``       clk         450 ps              5.0 ns
-``rst_n``, ``rst_reg_n``        none        bounded, see below  5.0 ns
+``rst_n``, ``rst_reg_n``        none        bounded, see below  450 ps
 ==============================  ==========  ==================  ==================
 
 The ``tready`` of an input stream and of an output stream keeps the budget of
 its interface. The engine's budgets are derived in :doc:`budgets`.
+
+In ``shift`` and ``capture`` the reset synchronizers pass both resets straight
+through, and the tester holds them high for the whole scan session. They are
+therefore not given the 5.0 ns of the scan pins but the tile's default input
+budget of 450 ps. The path from ``rst_n`` through the reset gate of the
+register port to ``reg_rdata``, which keeps its 4.0 ns output delay on
+``clk``, then has 5.25 ns for about 1 ns of logic and wire, where the scan
+pins' budget would leave it 700 ps.
 
 Case analysis and exceptions
 ============================
@@ -91,8 +99,8 @@ BIST select (tile, ``func`` and ``bist``)
    period. ``reg_ack`` and ``reg_rdata`` are cut by the ``clk_reg``-domain
    synchronizers and keep the 4.0 ns budget of the register port, so their
    bound is one core period beyond that budget. In the test modes the
-   synchronizers are bypassed and the tester drives both resets with the scan
-   pins, so they are timed as ordinary inputs.
+   synchronizers are bypassed and the tester holds both resets high, so they
+   are timed as ordinary inputs with the default budget.
 
 Register-port crossing (tile, ``func`` and ``bist``)
    ``reg_req`` enters a two-flop synchronizer on ``clk``. The four-phase
