@@ -88,18 +88,28 @@ module atb_sram_256x64 (
 
   // bist compare
   // reduce the word first so that bist_expect drives one gate and not every bit
+  // The flag has no reset and no bist_mode term. bist_check is cleared by the reset and rises
+  // only for the controller's own reads, and keeping the held bist select out of the cone lets
+  // func timing cover the flag.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      error_q <= 1'b0;
-    else
-      error_q <= bist_mode & bist_check & (bist_expect ? ~&rd_data_q : |rd_data_q);
+    error_q <= bist_check & (bist_expect ? ~&rd_data_q : |rd_data_q);
   end
 
   assign bist_error = error_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // port conflict
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_mode)
+    if (rst_n && reset_seen_q && !bist_mode)
       assert (!(rd_en && wr_en))
       else $error("%m: read and write requested in one cycle");
   end
