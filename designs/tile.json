@@ -83,6 +83,7 @@
       "+test=dq_stall",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd",
+      "+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets",

@@ -85,7 +85,8 @@ after its rows are sent (80,000 in the stalls run). Each group of checks prints 
      - seed of the random stalls and input gaps
    * - ``+sram_fault=P``
      - read by the macro models, and by the bench to know which BIST
-       result bit must fail
+       result bit must fail: ``u_engine_E.`` with a macro name gives bit
+       ``7E+m``, ``g_bank[B].`` gives bit ``56+B``
    * - ``+bist_fail_bit=N``
      - the expected failing bit, for a pattern that the bench cannot map
    * - ``+timeout_us=N``
@@ -126,8 +127,26 @@ Checks in every run
 During a core reset and for eight cycles after it the bench holds
 ``kv_tvalid``, ``row_tvalid``, ``dq_tready`` and ``drain_tready`` high, so a
 handshake output that is not gated by the reset shows as a completed beat.
+
+Design assertions
+-----------------
+
 The design's own assertions (macro port conflicts, commit latency, flush
-interlocks, drain and GO order) are live in every run.
+interlocks, drain and GO order, the engine's schedule) are live in every run
+once their module has seen its reset. Each module that holds assertions has
+two registers that only the assertions read, ``reset_history_q`` (the last
+four samples of the local reset) and ``reset_seen_q``, which is set when the
+reset has been asserted at four clock edges in a row. A check is evaluated
+only while the reset is released and ``reset_seen_q`` is set.
+
+Four samples are needed because a reset that crosses stages without reset
+shows their power-up values first. The engine's reset passes the two band
+stages and its own input register, and the spine's passes the two stages of
+the core synchronizer, so at most three samples can come from the start
+state. Both registers have a declaration initializer of zero, which
+Verilator keeps under ``+verilator+rand+reset`` (only variables without one
+are randomized) and which the four-state simulator keeps as well. Synthesis
+removes the registers, because nothing but the assertions reads them.
 
 Runs
 ====
@@ -152,20 +171,24 @@ the rule of :doc:`interface` that it covers.
        run gives the activity for power.
      - R1, R3, R4
    * - test=two_blocks
-     - Block 0 of two_blocks (100 rows). ``drain_tready`` falls after drain beat
-       1,536 (engine 1, dV) for 10,000 cycles. During that stall STATUS must show
-       the drain, block 1's scales are written and its 2,048 load beats must be
-       taken. Then its 40 rows. Every dq beat of both blocks, with rows 96 to 99
-       in a tile of four rows, and all 16,384 drain beats of every engine are
-       compared.
+     - Block 0 of two_blocks (100 rows). From drain beat 200, block 1's scales
+       are written and its load starts, so load beats meet the DRAIN operations
+       of the broadcast. ``drain_tready`` falls after drain beat 1,536
+       (engine 1, dV) for 10,000 cycles, during which STATUS must show the
+       drain and by whose end all 2,048 load beats must be taken. Then its 40
+       rows. Every dq beat of both blocks, with rows 96 to 99 in a tile of four
+       rows, and all 16,384 drain beats of every engine are compared, so the
+       new scales must not reach block 0's drain.
      - R5, R7, C1
    * - test=stalls
      - Block 1 of two_blocks. ``dq_tready`` is low for 1, 2, ... 96 cycles after
        each of the first 96 beats, for 128 to 768 cycles every 64 beats, and for
        random 1 to 3 cycles in between. ``drain_tready`` is low for 1 to 64
        cycles after each of the first 64 beats, then for 200 to 800 cycles every
-       1,024 beats. ``kv_tvalid`` and ``row_tvalid`` have random gaps. All outputs
-       are compared.
+       1,024 beats. ``kv_tvalid`` and ``row_tvalid`` have random gaps, and the
+       rows are offered from the first load beat on: no row beat may be taken
+       before the 2,048th load beat, and STATUS read during the load must not
+       show the block loaded. All outputs are compared.
      - C2, R1
    * - test=dq_stall
      - Block 1 of two_blocks with ``dq_tready`` low from reset until 6,000 cycles
@@ -175,25 +198,42 @@ the rule of :doc:`interface` that it covers.
        rows). All outputs are compared after the stall.
      - R1
    * - test=bist
-     - A start with the select clear must be ignored. With the select set no
-       ``kv_`` or ``row_`` beat may be taken, although both are offered. After
-       the start STATUS must show BIST running, BIST_STATUS is polled for bit 16,
-       and all nine done bits and all 60 fail bits are checked.
-       ``FIGURE bist_cycles`` must lie between 2,560 and 4,000 and within the
-       cycles seen at the port. A core reset follows, with the reset value of
-       every register, and the short block is compared.
+     - A start with the select clear must be ignored, both as a write of 0x2
+       and as a write of 0x3, which sets the select and must leave BIST idle.
+       With the select set no ``kv_`` or ``row_`` beat may be taken, although
+       both are offered. After the start STATUS must show BIST running,
+       BIST_STATUS is polled for bit 16, and all nine done bits and all 60
+       fail bits are checked. ``FIGURE bist_cycles`` must lie between 2,560
+       and 4,000 and within the cycles seen at the port. A core reset
+       follows, with the reset value of every register, and the short block
+       is compared.
      - BIST
    * - test=bist_fault
-     - As bist with ``+sram_fault=u_engine_3.u_dv.u_odd``. Exactly bit 27
-       (engine 3, dV odd) of the 60 must fail.
+     - With ``+sram_fault=u_engine_3.u_dv.u_odd``. The workload block streams
+       until 300 beats of tile 0's flush have left, then the select is
+       written and BIST is started. No ``kv_`` or ``row_`` beat may be taken
+       after the select's acknowledge, although both stay offered. While the
+       controllers run, STATUS must show BIST and the loaded block, ID is
+       read, and SCALE_DO is written and read back. Exactly bit 27 (engine 3,
+       dV odd) of the 60 must fail, and the flush must end with tile 0,
+       1,024 beats with one ``tlast``. Output data are counted and not
+       compared, because the faulty macro spoils them. A core reset follows
+       with the reset value of every register.
+     - BIST, requests that meet
+   * - test=bist_fault (bank)
+     - As bist_fault with ``+sram_fault=g_bank[2].u_bank.u_sram``, a fault in
+       spine bank 2, whose bit 58 (BIST_FAIL1 bit 30) alone must fail. This
+       run is not yet in ``designs/tile.json``.
      - BIST
    * - test=core_reset
      - The workload block, with a scale write during it, is cut by ``rst_n``
        (40 ns) after 230 row beats, in row 13 of tile 0. ID is read in the first
        ``clk_reg`` cycle after the release, STATUS must show the bank clear, and
        every register must hold its reset value. The short block is then compared.
-       Its rows use the row slots that held the cut tile's sums.
-     - R2
+       Its rows use the row slots that held the cut tile's sums. The short block
+       follows once more with SCALE_SOFTMAX set to a NaN (0x7FC00000), and every
+       dq and drain word must be 0x7FC00000, which the model gives as well.
+     - R2, NaN
    * - test=reg_reset
      - During the short block's load, twelve writes of SCALE_SOFTMAX are cut by
        ``rst_reg_n`` (40 ns) at six ``clk_reg`` cycles and two phases. The value
@@ -224,69 +264,76 @@ the rule of :doc:`interface` that it covers.
 Results
 =======
 
-All eleven runs pass on the RTL. Run times are wall-clock times of the
-Verilator binary on a shared machine, build excluded.
+All twelve runs pass on the RTL. Run times are wall-clock times of the
+Verilator binary with four runs at a time on a shared machine, build
+excluded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 15 10
+   :widths: 40 20 15 10
 
    * - Run
      - Simulated time
      - Wall time
      - Result
    * - test=workload
-     - 100 us
-     - 3.3 s
+     - 101 us
+     - 3.5 s
      - pass
    * - test=two_blocks
      - 153 us
-     - 6.0 s
+     - 5.9 s
      - pass
    * - test=stalls
      - 58 us
-     - 2.6 s
+     - 1.5 s
      - pass
    * - test=dq_stall
      - 53 us
-     - 1.4 s
+     - 1.7 s
      - pass
    * - test=bist
-     - 23 us
+     - 24 us
      - 0.8 s
      - pass
-   * - test=bist_fault
-     - 4 us
-     - 0.2 s
+   * - test=bist_fault (engine 3, dV odd)
+     - 36 us
+     - 1.8 s
+     - pass
+   * - test=bist_fault (bank 2)
+     - 36 us
+     - 1.1 s
      - pass
    * - test=core_reset
-     - 31 us
-     - 0.8 s
+     - 48 us
+     - 1.5 s
      - pass
    * - test=reg_reset
      - 17 us
-     - 0.4 s
+     - 0.6 s
      - pass
    * - test=both_resets
      - 26 us
-     - 0.7 s
+     - 0.9 s
      - pass
    * - test=reset_sweep_register
      - 59 us
-     - 1.4 s
+     - 2.3 s
      - pass
    * - test=reset_sweep_stream
      - 63 us
-     - 1.5 s
+     - 2.0 s
      - pass
    * - total
-     - 587 us
-     - 19 s
-     - 
+     - 674 us
+     - 23.6 s
+     -
 
-The sign-off bench check (``--only design,bench``) passes all eleven runs
-and measured 15.8 s of simulation for them together, within its 40 s. The
-build takes about 90 s with three jobs.
+The sign-off bench check (``--only design,bench``) passes the eleven runs of
+``designs/tile.json`` and measured 23.3 s of simulation for them together,
+against 16.7 s before the longer bist_fault, core_reset and two_blocks runs.
+With the bank run added the total stays near 25 s, within the 40 s limit. The
+build takes about 60 s with four jobs.
 
 =========================  ======  =====  =============================================
 Figure                     Value   Limit  Source
@@ -297,12 +344,119 @@ Figure                     Value   Limit  Source
 ``bist_cycles``            2,567   4,000  BIST_CYCLES
 =========================  ======  =====  =============================================
 
-The workload, core_reset, bist, two_blocks and reset_sweep_stream runs also
-pass with every register and macro word starting random
-(``+verilator+rand+reset+2``, two seeds) and all ones
-(``+verilator+rand+reset+1``) when the design's assertions are compiled out.
-With the assertions in, a random start stops at the first clock edge, see
-`Open items`_.
+Random and all-ones starts
+--------------------------
+
+All twelve runs pass with the design's assertions compiled in, from random
+starts (``+verilator+rand+reset+2`` with ``+verilator+seed+4``, 5 and 6, the
+seeds that the sign-off gate-level check uses) and from all ones
+(``+verilator+rand+reset+1``), 48 runs in all. Before the assertion enable,
+every one of them stopped at the first clock edges, for example on
+``lanes touched dK or dV during the drain`` in ``atb_engine``,
+``softmax wrote a bank that the lanes are reading`` in
+``atb_engine_results`` and ``partial sent without a grant of its bank`` in
+``atb_engine_sender``.
+
+A scratch top that leaves both resets released for 3, 10 or 40 clock cycles
+after time zero, asserts them for 40 ns and then idles for 3,000 cycles
+passes from eight random seeds at each delay and from all ones. The RTL
+without the enable fails the same 24 random starts, mostly in
+``atb_engine_sender`` and ``atb_engine_softmax``, and the all-ones start in
+``atb_sequencer``. Two copies of the RTL with a defect show that the
+assertions still act after the enable: GO sent during a drain stops
+two_blocks on ``GO before the drain finished`` (``atb_sequencer``), and an
+engine that ignores GO stops it on ``lanes touched dK or dV during the
+drain`` (``atb_engine``), both from a random start.
+
+Coverage
+========
+
+Line and branch coverage is measured by ``signoff run signoff/tile.toml
+--only coverage`` over the runs of ``designs/tile.json``, with the instances
+of a module counted as one.
+
+=====================  ===================  ===================  ======
+Measure                Before (11 runs)     After (11 runs)      Bar
+=====================  ===================  ===================  ======
+lines                  99.69 % (1957/1963)  99.91 % (2110/2112)  90 %
+branches               99.38 % (957/963)    99.70 % (998/1001)   90 %
+=====================  ===================  ===================  ======
+
+The NaN block of core_reset reaches the NaN arms of ``atb_fp32_exp`` and
+``atb_fp32_mul_fp8``. The test-mode arm of ``atb_reset_sync`` left the count
+when the bypass became a kit cell. The point counts grew with the assertion
+enables and with the carry-save multiplier. Three branches stay uncovered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Branch
+     - Reason
+   * - ``atb_fp32_add.sv:151``, overflow to infinity
+     - No case drives a finite sum past 2^128. The arithmetic unit benches
+       cover it, and a tile case with large scales would reach it.
+   * - ``atb_block_context.sv:107``, the arm after ``busy_q``
+     - The context registers are clocked through a gate that is enabled only
+       by ``sample``, ``busy_q`` or the reset, so the remaining arm needs
+       ``test_mode``, which only scan sets.
+   * - ``atb_dq_bank.sv:110``, the hazard forward
+     - A bank takes one message a round of 6 cycles, and an engine works on
+       dQ groups two apart from its neighbour's (group = round + 2
+       ``engine_id``). Two messages to one word are therefore at least 42
+       cycles apart in every run, long ``dq_`` stalls included, while the
+       forward serves a distance of 6.
+
+Mutants
+=======
+
+Mutants are drawn and run by ``signoff run signoff/tile.toml --only
+mutants``, which took 879 s before and 867 s after the bench changes with
+four cores. The draw covers every module of the tile, the engine's included.
+
+=============  ================  ================  ======
+Draw           Before            After             Bar
+=============  ================  ================  ======
+all modules    26 of 30 caught   26 of 30 caught   26
+control        17 of 20 caught   18 of 20 caught   14
+=============  ================  ================  ======
+
+One further mutant of the draw over all modules was proved equivalent and
+replaced. The mutant that ends a load at every beat is now caught by stalls.
+The six that survive are listed below, each with the reason that no port
+shows it in these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - 3, ``atb_fp32_add.sv:94``, bit 1 of the larger exponent stuck at 0 in
+       its zero test
+     - It changes only operands with exponent field 2, which no tile case
+       reaches. The arithmetic unit benches catch it.
+   * - 15, ``atb_drain.sv:98``, ``request_waiting_q`` inverted where it is
+       cleared
+     - The flag then toggles while a DRAIN request waits. DRAIN leaves the
+       broadcast one or three cycles after its request in every run, load
+       traffic of two_blocks included, and only an even wait repeats the
+       request.
+   * - 24, ``atb_dq_xbar.sv:52``, ``part_row_end`` of bank 0 stuck at 0
+     - An engine marks the row end only on its bank-3 partial, so bank 0
+       never carries it.
+   * - 25, ``atb_dq_accum.sv:252``, the compare of banks 0 and 1 (2 and 3)
+       stuck at 0
+     - Every bank has the same pipeline from the engine's output register to
+       its commit, so the four maxima are equal and PERF_COMMIT_MAX is
+       unchanged.
+   * - 93, ``atb_engine_dot.sv:68``, ``waiting_q`` never set
+     - The staging read is repeated while K or V is busy, which gives the
+       same operands one cycle later, inside the row's schedule.
+   * - 109, ``atb_engine_softmax.sv:99``, the load of ``centered_q``
+       inverted
+     - ``add_y`` holds the centred value for the cycles before its use, and
+       keys are far enough apart that no other key's value replaces it.
 
 Checks seen to fail
 ===================
@@ -336,6 +490,40 @@ sums.
    * - GO sent during the drain (R7)
      - two_blocks
      - drain beat 1,936 (engine 1, dV key 12), and 1,666 more beats wrong
+   * - ``row_tready`` not gated by the BIST select
+     - bist_fault
+     - 0 ``kv_`` and 85 ``row_`` beats accepted after the BIST select was
+       acknowledged
+   * - ``dq_tvalid`` held low while the select is set
+     - bist_fault
+     - 303 ``dq_`` beats with 0 ``tlast`` after a BIST start during the
+       flush, expected tile 0's 1,024 with one
+   * - scale writes ignored while BIST runs
+     - bist_fault
+     - SCALE_DO written during BIST reads ``3a800000``, expected
+       ``40800000``
+   * - a write of 0x3 starts BIST with the select clear
+     - bist
+     - STATUS ``00000010`` after a start that set the select, expected BIST
+       idle
+   * - spine bank fail bits not reported
+     - bist_fault (bank 2)
+     - BIST macro 58 (spine bank 2): fail bit 0, expected 1
+   * - STATUS bit 1 set during the load
+     - stalls
+     - STATUS ``00000002`` after 560 of 2,048 load beats, expected the loaded
+       bit clear
+   * - exponential of a NaN gives +inf
+     - core_reset
+     - NaN block drain beat 521 is ``ff8000007fc00000``, expected
+       ``7fc000007fc00000``
+   * - no load accepted while a drain runs
+     - two_blocks
+     - the second block's load stands at 0 beats after the stalled drain
+
+The mutant of the broadcast that ends a load at every beat
+(``kv_beat_q == 11'd2047`` stuck at 1) is caught by stalls, which now offers
+rows during the load: a row beat is accepted after one load beat.
 
 The other checks were first exercised against a behavioural stand-in of the
 tile with one defect at a time: an ungated or stale ``reg_ack``, a bank clear
@@ -376,18 +564,17 @@ non-zero on a failure.
 Open items
 ==========
 
-* With a random two-state start (``+verilator+rand+reset+2``) the RTL stops
-  at the first clock edge on its own assertions, for example
-  ``lanes touched dK or dV during the drain`` in ``atb_engine`` and the commit
-  latency check in ``atb_dq_accum``. The engines receive the core reset
-  through the band pipeline, so they run a few cycles on their start state
-  before it arrives, and the assertions are enabled by a reset that is not yet
-  valid. The outputs are correct in these runs. The four-state simulation
-  shows the same assertions when the resets are first asserted a few clock
-  cycles after time zero.
+* The bank-fault run needs its entry in the ``plusargs`` of
+  ``designs/tile.json`` and ``designs/engine.json``. Until then it runs only
+  by hand, and the coverage and mutant figures above come from the other
+  eleven.
 * The gate-level runs on the synthesized and routed netlists have not yet
-  been made with this bench.
-* Not exercised by any run: a BIST start during traffic, a register access
-  while BIST runs, a fault in a dQ bank (the documents give no instance name
-  for the spine macros, so ``+bist_fail_bit`` must be set for such a
-  pattern), and scan, which has its own shift simulation.
+  been made with this bench. The RTL runs from random and all-ones starts
+  stand in for them.
+* No tile case holds values at the ends of the FP32 range: an operand with
+  exponent field 1 or 2 in the lanes' adders, a finite sum past 2^128, or a
+  row whose L or D is infinite or NaN. Such a case would reach the adder's
+  overflow arm and one surviving mutant.
+* The engine's own mutant draw (``signoff run signoff/engine.toml --only
+  mutants``) has not been run since these changes.
+* Scan is not exercised here and has its own shift simulation.

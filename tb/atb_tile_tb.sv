@@ -5,6 +5,7 @@ module atb_tile_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4154_4201;
   localparam logic [31:0] FP32_ONE = 32'h3F80_0000;
+  localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
 
   localparam int KV_BEATS = 2048;
   localparam int ROW_BEATS = 17;
@@ -27,6 +28,7 @@ module atb_tile_tb;
   localparam logic [9:0] REG_ROW_COUNT = 10'h002;
   localparam logic [9:0] REG_BLOCK_COUNT = 10'h003;
   localparam logic [9:0] REG_SCALE_Q = 10'h008;
+  localparam logic [9:0] REG_SCALE_DO = 10'h00B;
   localparam logic [9:0] REG_SCALE_SOFTMAX = 10'h00C;
   localparam logic [9:0] REG_BIST_CTRL = 10'h010;
   localparam logic [9:0] REG_BIST_STATUS = 10'h011;
@@ -173,6 +175,7 @@ module atb_tile_tb;
   bit dq_ignore = 1'b0;
   bit drain_ignore = 1'b0;
   int dq_seen = 0;
+  int dq_tlast_seen = 0;
   int drain_seen = 0;
   int dq_errors = 0;
   int drain_errors = 0;
@@ -308,7 +311,7 @@ module atb_tile_tb;
       "two_blocks": return 300_000;
       "dq_stall": return 150_000;
       "stalls": return 200_000;
-      "bist", "bist_fault": return 60_000;
+      "bist": return 60_000;
       default: return 150_000;
     endcase
   endfunction
@@ -406,6 +409,20 @@ module atb_tile_tb;
     end
   endfunction
 
+  // a block whose every output word is the same, as with a NaN scale
+  function automatic void expect_filled(int rows, logic [31:0] word, string name);
+    for (int row = 0; row < rows; row++)
+      for (int beat = 0; beat < DQ_ROW_BEATS; beat++) begin
+        bit last = beat == DQ_ROW_BEATS - 1 && (row % TILE_ROWS == TILE_ROWS - 1 || row == rows - 1);
+        dq_expect.push_back({last, word, word});
+        dq_where.push_back($sformatf("%s dq tile %0d row %0d beat %0d", name, row / TILE_ROWS, row, beat));
+      end
+    for (int beat = 0; beat < DRAIN_BEATS; beat++) begin
+      drain_expect.push_back({beat == DRAIN_BEATS - 1, word, word});
+      drain_where.push_back($sformatf("%s drain beat %0d", name, beat));
+    end
+  endfunction
+
   function automatic void forget_outputs();
     dq_expect.delete();
     dq_where.delete();
@@ -438,6 +455,8 @@ module atb_tile_tb;
       first_dq_valid_cycle = cycle;
     if (armed && rst_n && dq_tvalid && dq_tready) begin
       dq_seen++;
+      if (dq_tlast)
+        dq_tlast_seen++;
       if (!dq_ignore)
         check_beat("dq", dq_expect, dq_where, dq_tdata, dq_tlast, dq_errors);
     end
@@ -1021,6 +1040,11 @@ module atb_tile_tb;
         macro = m;
     if (engine >= 0 && macro >= 0)
       return 7 * engine + macro;
+
+    // spine banks, dut.u_dq_accum.g_bank[b].u_bank.u_sram
+    for (int b = 0; b < 4; b++)
+      if (contains(fault_pattern, $sformatf("g_bank[%0d].", b)))
+        return 56 + b;
     return -2;
   endfunction
 
@@ -1031,31 +1055,28 @@ module atb_tile_tb;
     return 1'b0;
   endfunction
 
-  task automatic test_bist(bit functional_after);
+  task automatic test_bist();
     int errors = error_count;
-    int expected_fail = fault_bit();
     logic [31:0] rdata;
-    logic [31:0] fail0;
-    logic [31:0] fail1;
-    logic [31:0] cycles;
-    logic [63:0] fail_bits;
     longint start_cycle;
-    longint done_cycle;
     int slot;
 
-    if (expected_fail == -2)
-      fail($sformatf("+sram_fault=%s names no macro that the bench knows", fault_pattern));
     check_clear_time("power-on");
 
-    // a start without the select is ignored
+    // a start without the select is ignored, also when the same write sets the select
     reg_write_word(REG_BIST_CTRL, 32'h2);
     wait_cycles(200);
     reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a start without select");
     reg_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL after a start without select");
+    reg_write_word(REG_BIST_CTRL, 32'h3);
+    wait_cycles(200);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a start that set the select");
+    reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL after a start that set the select");
+    reg_read_word(REG_STATUS, rdata);
+    if (rdata[STATUS_BIST])
+      fail($sformatf("STATUS %h after a start that set the select, expected BIST idle", rdata));
 
     // select stops the input streams
-    reg_write_word(REG_BIST_CTRL, 32'h1);
-    reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL with select");
     offer_kv = 1'b1;
     offer_rows = 1'b1;
     wait_cycles(100);
@@ -1065,12 +1086,40 @@ module atb_tile_tb;
     group("BIST select", errors);
 
     // run
-    errors = error_count;
     start_cycle = cycle;
     reg_write_word(REG_BIST_CTRL, 32'h3);
     reg_read_word(REG_STATUS, rdata);
     if (!rdata[STATUS_BIST])
       fail($sformatf("STATUS %h right after the BIST start, expected bit %0d set", rdata, STATUS_BIST));
+    check_bist_results(fault_bit(), start_cycle);
+    if (kv_accepted != 0 || row_beats_accepted != 0)
+      fail($sformatf("%0d kv_ and %0d row_ beats accepted during BIST", kv_accepted, row_beats_accepted));
+    offer_kv = 1'b0;
+    offer_rows = 1'b0;
+
+    // a core reset restores functional operation
+    reg_write_word(REG_BIST_CTRL, 32'h0);
+    off_edge(0.4);
+    core_reset(RESET_NS);
+    check_clear_time("after BIST");
+    check_reset_values("after BIST");
+    slot = load_block("short", 0);
+    run_block(slot, "short after BIST");
+    check_counts(slot_rows[slot], 1, "short after BIST");
+  endtask
+
+  // polls for the end of a run started at start_cycle and checks every done and fail bit
+  task automatic check_bist_results(int expected_fail, longint start_cycle);
+    int errors = error_count;
+    logic [31:0] rdata;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    logic [31:0] cycles;
+    logic [63:0] fail_bits;
+    longint done_cycle;
+
+    if (expected_fail == -2)
+      fail($sformatf("+sram_fault=%s names no macro that the bench knows", fault_pattern));
     poll_register(REG_BIST_STATUS, 32'h0001_0000, 32'h0001_0000, 10_000, "BIST_STATUS all done", rdata);
     done_cycle = cycle;
     if (rdata[8:0] != 9'h1FF)
@@ -1079,10 +1128,6 @@ module atb_tile_tb;
     reg_read_word(REG_BIST_FAIL0, fail0);
     reg_read_word(REG_BIST_FAIL1, fail1);
     reg_read_word(REG_BIST_CYCLES, cycles);
-    if (kv_accepted != 0 || row_beats_accepted != 0)
-      fail($sformatf("%0d kv_ and %0d row_ beats accepted during BIST", kv_accepted, row_beats_accepted));
-    offer_kv = 1'b0;
-    offer_rows = 1'b0;
 
     fail_bits = {4'b0, fail1, fail0[27:0]};
     if (fail0[31:28] != 4'h0)
@@ -1098,19 +1143,92 @@ module atb_tile_tb;
       fail($sformatf("BIST_CYCLES %0d, expected %0d to %0d and at most the %0d cycles seen at the port", cycles,
                      BIST_CYCLES_MIN, BIST_CYCLES_MAX, done_cycle - start_cycle));
     group("BIST results", errors);
+  endtask
 
-    if (!functional_after)
-      return;
+  // BIST selected while the workload streams and tile 0 flushes, with register accesses during the run
+  task automatic test_bist_fault();
+    int errors = error_count;
+    int slot = load_block("workload", 0);
+    int kv_taken;
+    int rows_taken;
+    int dq_before;
+    bit complete;
+    bit streaming = 1'b1;
+    logic [31:0] rdata;
+    longint start_cycle;
+    longint quiet_start;
 
-    // a core reset restores functional operation
+    check_clear_time("power-on");
+    write_scales(slot);
+    expect_dq(slot, slot_rows[slot]);
+    expect_drain(slot);
+
+    // a faulty macro spoils the data before BIST too, so then only beats and tlast are counted
+    dq_ignore = fault_bit() >= 0;
+    drain_ignore = dq_ignore;
+    fork
+      begin
+        send_kv(slot, complete);
+        if (complete)
+          send_rows(slot, 0, slot_rows[slot], 1'b1, complete);
+        streaming = 1'b0;
+      end
+    join_none
+
+    // select in the middle of tile 0's flush, whose data are undefined from here on
+    while (dq_seen < 300 && streaming)
+      @(posedge clk);
+    if (!streaming)
+      fail("the workload block ended before tile 0's flush was half done");
+    dq_before = dq_seen;
+    dq_ignore = 1'b1;
+    drain_ignore = 1'b1;
+    reg_write_word(REG_BIST_CTRL, 32'h1);
+    kv_taken = kv_accepted;
+    rows_taken = row_beats_accepted;
+    $display("[%t] BIST select set after %0d row beats and %0d dq beats", $realtime, rows_taken, dq_before);
+    row_queue.delete();
+    offer_kv = 1'b1;
+    offer_rows = 1'b1;
+
+    // run, with register accesses while the controllers work
+    start_cycle = cycle;
+    reg_write_word(REG_BIST_CTRL, 32'h3);
+    reg_read_word(REG_STATUS, rdata);
+    if (!rdata[STATUS_BIST] || !rdata[STATUS_LOADED])
+      fail($sformatf("STATUS %h right after a BIST start during a block, expected the BIST and loaded bits", rdata));
+    reg_expect(REG_ID, ID_VALUE, "ID during BIST");
+    reg_write_word(REG_SCALE_DO, 32'h4080_0000);
+    reg_expect(REG_SCALE_DO, 32'h4080_0000, "SCALE_DO written during BIST");
+    reg_read_word(REG_BIST_STATUS, rdata);
+    if (rdata[16])
+      fail($sformatf("BIST_STATUS %h %0d cycles after the start, before any controller can finish", rdata,
+                     cycle - start_cycle));
+    check_bist_results(fault_bit(), start_cycle);
+
+    // the flush that was running ends with its tile, and the stalled rows stay out
+    quiet_start = cycle;
+    while (cycle - quiet_start < 500) begin
+      @(posedge clk);
+      if (dq_tvalid)
+        quiet_start = cycle;
+    end
+    if (dq_seen != TILE_ROWS * DQ_ROW_BEATS || dq_tlast_seen != 1)
+      fail($sformatf("%0d dq_ beats with %0d tlast after a BIST start during the flush, expected tile 0's %0d with one",
+                     dq_seen, dq_tlast_seen, TILE_ROWS * DQ_ROW_BEATS));
+    if (kv_accepted != kv_taken || row_beats_accepted != rows_taken)
+      fail($sformatf("%0d kv_ and %0d row_ beats accepted after the BIST select was acknowledged",
+                     kv_accepted - kv_taken, row_beats_accepted - rows_taken));
+    offer_kv = 1'b0;
+    offer_rows = 1'b0;
+    group("BIST during a block", errors);
+
+    // the faulty macro stays faulty, so only the reset state is checked afterwards
     reg_write_word(REG_BIST_CTRL, 32'h0);
     off_edge(0.4);
     core_reset(RESET_NS);
     check_clear_time("after BIST");
     check_reset_values("after BIST");
-    slot = load_block("short", 0);
-    run_block(slot, "short after BIST");
-    check_counts(slot_rows[slot], 1, "short after BIST");
   endtask
 
   function automatic string macro_name(int m);
@@ -1160,6 +1278,14 @@ module atb_tile_tb;
 
     run_block(short_slot, "short after rst_n");
     check_counts(slot_rows[short_slot], 1, "short after rst_n");
+
+    // a NaN softmax scale makes every P and dS NaN, and so every output word
+    write_scales(short_slot);
+    reg_write_word(REG_SCALE_SOFTMAX, FP32_NAN);
+    expect_filled(slot_rows[short_slot], FP32_NAN, "short with a NaN softmax scale");
+    send_kv(short_slot, complete);
+    send_rows(short_slot, 0, slot_rows[short_slot], 1'b1, complete);
+    wait_outputs(40_000, "short with a NaN softmax scale");
   endtask
 
   // register-port reset in the middle of transfers while the core runs
@@ -1466,16 +1592,33 @@ module atb_tile_tb;
   // stalls of every length on dq_ and drain_, and gaps on the inputs
   task automatic test_stalls();
     int slot = load_block("two_blocks", 1);
+    bit complete;
     dq_mode = READY_SWEEP;
     drain_mode = READY_SWEEP;
     input_gaps = 1'b1;
-    start_block(slot, 1'b1);
+
+    // rows are offered from the first load beat on and must wait for the whole load
+    write_scales(slot);
+    expect_dq(slot, slot_rows[slot]);
+    expect_drain(slot);
+    fork
+      send_kv(slot, complete);
+      send_rows(slot, 0, slot_rows[slot], 1'b1, complete);
+      begin
+        logic [31:0] status;
+        wait (kv_accepted >= 500);
+        reg_read_word(REG_STATUS, status);
+        if (status[STATUS_LOADED] && kv_accepted < KV_BEATS)
+          fail($sformatf("STATUS %h after %0d of %0d load beats, expected the loaded bit clear", status,
+                         kv_accepted, KV_BEATS));
+      end
+    join
     wait_outputs(80_000, "stalls");
     $display("stall patterns ran over %0d dq_ and %0d drain_ beats", dq_sweep_count, drain_sweep_count);
     check_counts(slot_rows[slot], 1, "stalls");
   endtask
 
-  // two blocks with new scales written during the first drain, which stalls for 10,000 cycles
+  // two blocks, the second written and loaded while the first drains, with a drain stall of 10,000 cycles
   task automatic test_two_blocks();
     int first = load_block("two_blocks", 0);
     int second = load_block("two_blocks", 1);
@@ -1484,10 +1627,24 @@ module atb_tile_tb;
     check_clear_time("power-on");
     fork
       start_block(first, 1'b1);
+
+      // the load runs into the drain's control operations, and finishes under the stall
+      begin
+        wait (drain_seen >= 200);
+        write_scales(second);
+        wait (row_beats_accepted == slot_rows[first] * ROW_BEATS);
+        expect_dq(second, slot_rows[second]);
+        expect_drain(second);
+        kv_accepted = 0;
+        send_kv(second, complete);
+        $display("[%t] second block loaded with %0d drain beats seen", $realtime, drain_seen);
+      end
+
       begin
         wait (drain_seen >= 1536);
         drain_mode = READY_LOW;
-        $display("[%t] drain_tready held low after %0d drain beats", $realtime, drain_seen);
+        $display("[%t] drain_tready held low after %0d drain beats, %0d kv beats of the second block taken",
+                 $realtime, drain_seen, kv_accepted);
         fork
           wait_cycles(10_000);
           begin
@@ -1495,22 +1652,14 @@ module atb_tile_tb;
             reg_read_word(REG_STATUS, rdata);
             if (!rdata[STATUS_DRAIN])
               fail($sformatf("STATUS %h during a stalled drain, expected bit %0d", rdata, STATUS_DRAIN));
-            write_scales(second);
-            wait (row_beats_accepted == slot_rows[first] * ROW_BEATS);
-            expect_dq(second, slot_rows[second]);
-            expect_drain(second);
-            kv_accepted = 0;
-            send_kv(second, complete);
-            if (kv_accepted != KV_BEATS)
-              fail("the second block's load did not complete under the stalled drain");
           end
         join
+        if (kv_accepted != KV_BEATS)
+          fail($sformatf("the second block's load stands at %0d beats after the stalled drain", kv_accepted));
         drain_mode = READY_HIGH;
-        $display("[%t] drain_tready high again, %0d kv beats of the second block accepted", $realtime,
-                 kv_accepted);
-        send_rows(second, 0, slot_rows[second], 1'b1, complete);
       end
     join
+    send_rows(second, 0, slot_rows[second], 1'b1, complete);
     wait_outputs(40_000, "two blocks");
     check_counts(slot_rows[first] + slot_rows[second], 2, "two blocks");
     group("two blocks", errors);
@@ -1530,8 +1679,8 @@ module atb_tile_tb;
 
     case (test_name)
       "workload": test_workload();
-      "bist": test_bist(1'b1);
-      "bist_fault": test_bist(1'b0);
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "both_resets": test_both_resets();

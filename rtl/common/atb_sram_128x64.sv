@@ -97,9 +97,19 @@ module atb_sram_128x64 (
 
   assign bist_error = error_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // port conflict
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_mode)
+    if (rst_n && reset_seen_q && !bist_mode)
       assert (!(rd_en && wr_en))
       else $error("%m: read and write requested in one cycle");
   end

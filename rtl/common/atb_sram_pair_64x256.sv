@@ -124,9 +124,19 @@ module atb_sram_pair_64x256 (
 
   assign bist_error = error_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // port conflicts
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_mode) begin
+    if (rst_n && reset_seen_q && !bist_mode) begin
       assert (!(rd_en[0] && wr_en[0]))
       else $error("%m: even macro read and written in one cycle");
       assert (!(rd_en[1] && wr_en[1]))

@@ -479,9 +479,22 @@ module atb_engine (
     .bist_error   (bist_error[6:5])
   );
 
+  // assertion enable
+  // The checks start once the reset has been seen in four cycles in a row and released. A reset
+  // that crosses stages without reset (the band pipeline, a synchronizer) shows their power-up
+  // values in the first cycles.
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // shared ports
   always_ff @(posedge clk) begin
-    if (!reset && !bist_mode) begin
+    if (!reset && reset_seen_q && !bist_mode) begin
       assert (!(lanes_stage_rd_en && dot_stage_rd_en))
       else $error("%m: lanes and dot-product unit read staging in one cycle");
       assert (!(lanes_key_rd_en && dot_key_rd_en))

@@ -163,8 +163,18 @@ module atb_engine_dot (
   assign sum_is_dp = convert_second_q[2];
   assign sum_value = converted;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset)
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen_q)
       assert (!(start && active_q))
       else $error("%m: dot products of a row started while the previous row was in progress");
   end

@@ -124,8 +124,18 @@ module atb_engine_drain (
   assign dbus_valid = dbus_valid_q;
   assign dbus_data = dbus_data_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen_q) begin
       assert (!(credit && credits_q == 6'h3f))
       else $error("%m: drain credit counter overflow");
       assert (!(start && active_q))

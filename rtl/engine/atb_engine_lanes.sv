@@ -283,7 +283,17 @@ module atb_engine_lanes (
   logic [5:0] round_cycle;
   assign round_cycle = {step_q, 2'b00} - {2'b00, step_q} + {4'd0, phase_q};
 
-  assert property (@(posedge clk) disable iff (reset)
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
     active_q && !boundary |=> active_q && round_cycle == $past(round_cycle) + 6'd1)
   else $error("%m: lanes stopped inside a round");
 

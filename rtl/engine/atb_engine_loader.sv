@@ -88,8 +88,18 @@ module atb_engine_loader (
   assign stage_wr_addr = pending_addr_q;
   assign stage_wr_data = pending_data_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen_q) begin
       assert (!(row_beat && pending_q && !stage_wr_en))
       else $error("%m: row beat arrived while the staging buffer was full");
     end

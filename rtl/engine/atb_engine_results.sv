@@ -12,6 +12,16 @@ module atb_engine_results (
   output logic [1:0][31:0] ds_head
 );
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // two banks of P and dS, one a row; the softmax shifts a new row in at the tail while the
   // lanes rotate the other bank, so the value in use is always at the head
   for (genvar b = 0; b < 2; b++) begin : bank
@@ -49,7 +59,7 @@ module atb_engine_results (
     assign ds_head[b] = ds_q[0];
 
     always_ff @(posedge clk) begin
-      if (!reset)
+      if (!reset && reset_seen_q)
         assert (!(fill && (p_rotate[b] || ds_rotate[b])))
         else $error("%m: softmax wrote a bank that the lanes are reading");
     end

@@ -183,8 +183,18 @@ module atb_engine_sender (
     free_slots_seen_q <= free_slots;
   end
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen_q) begin
       assert (!(push && count_q == 2'(ROUNDS)))
       else $error("%m: dQ fifo overflow");
       assert (!(round_start && credit_q < 4'd4))

@@ -173,9 +173,19 @@ module atb_engine_sequencer (
   assign lanes_slot = entry_slot[lanes_row_q[1:0]];
   assign lanes_first = entry_first[lanes_row_q[1:0]];
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // more than four rows in the engine break the row-entry and staging-slot reuse
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen_q) begin
       assert (!(tail && receive_row_q - lanes_row_q >= 3'd4))
       else $error("%m: a fifth row arrived before the oldest row started its updates");
       assert (!(softmax_done && !dot_busy_q))

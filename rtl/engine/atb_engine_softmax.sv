@@ -121,9 +121,19 @@ module atb_engine_softmax (
   assign out_ds = mul_y;
   assign row_done = stage_q[RESULT_READY] && key_q == 4'd15;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], reset};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // the schedule above needs the sums of two keys at least this far apart
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset && reset_seen_q)
       assert (!(in_valid && in_is_dp && |stage_q[PRODUCT_ISSUE:1]))
       else $error("%m: next key arrived while the multiplier schedule was busy");
   end

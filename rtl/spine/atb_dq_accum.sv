@@ -287,8 +287,18 @@ module atb_dq_accum #(
     .fail         (bist_fail)
   );
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen_q) begin
       for (int b = 0; b < 4; b++) begin
         if (commit_valid[b])
           assert (latency[b] <= 5'(COMMIT_LIMIT))

@@ -202,11 +202,21 @@ module atb_dq_bank #(
     .bist_error  (bist_error)
   );
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // port and hazard window checks
   // a second message to a word is safe exactly 6 cycles after the first, when the forward
   // catches it, or once the first has been written back
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen_q) begin
       assert ($onehot0({part_valid, flush_read, back_valid_q, zero_write}))
       else $error("%m: two accesses to the bank port in one cycle");
       for (int i = 1; i <= READ_LATENCY; i++) begin

@@ -50,8 +50,18 @@ module atb_dq_fifo #(
   assign out_valid = head_valid_q;
   assign out_data = head_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen_q)
       assert (!(push && !advance && count_q == (POINTER_WIDTH+1)'(DEPTH)))
       else $error("%m: push into a full buffer");
   end

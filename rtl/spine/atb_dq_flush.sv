@@ -277,8 +277,18 @@ module atb_dq_flush #(
 
   assign busy = active_q || pending_q || reserved_q != '0;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen_q) begin
       assert (!(hold_start && pending_q && !launch))
       else $error("%m: flush start while another one is still queued");
       assert ((zero_pending_q & bank_read) == '0)

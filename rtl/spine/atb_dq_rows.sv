@@ -61,9 +61,19 @@ module atb_dq_rows (
 
   assign row_committed = committed_q;
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // interlock checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen_q) begin
       for (int b = 0; b < 4; b++) begin
         // a further partial of an engine whose row in this slot has committed belongs to the next tile
         if (part_valid[b])

@@ -60,9 +60,19 @@ module atb_dq_xbar (
     end
   end
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // slot table check
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen_q) begin
       for (int e = 0; e < 8; e++) begin
         logic [2:0] offset;
         offset = round - 3'(e);

@@ -283,15 +283,25 @@ module atb_drain #(
   assign drain_tlast = pair_last_q[pop_count_q[0]];
   assign busy = active | beat_valid_q | (|product_valid_q) | (fill_q != '0) | (used != 2'd0);
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // checks, off while their inputs are unknown before the first reset
   assert property (@(posedge clk)
-      disable iff (rst_n !== 1'b1 || $isunknown({beat_valid_q, arrived_q, arrivals_q, credited_q, credits_issued_q}))
+      disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown({beat_valid_q, arrived_q, arrivals_q, credited_q, credits_issued_q}))
       beat_valid_q |-> {arrived_q, arrivals_q} < {credited_q, credits_issued_q})
     else $error("drain beat without a credit");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({fifo_push, fill_q}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown({fifo_push, fill_q}))
       !(fifo_push && fill_q == COUNT_BITS'(DEPTH)))
     else $error("drain fifo overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({beat_valid_q, active}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown({beat_valid_q, active}))
       beat_valid_q |-> active)
     else $error("drain beat outside a drain");
 

@@ -179,6 +179,16 @@ module atb_sequencer (
 
   assign kv_release = go_sent || (context_sent && drain_active);
 
+  // assertion enable, as in atb_engine
+  logic [3:0] reset_history_q = 4'd0;
+  logic       reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[2:0], !rst_n};
+    if (&reset_history_q)
+      reset_seen_q <= 1'b1;
+  end
+
   // checks
   logic row_on_bus_q;
 
@@ -191,17 +201,17 @@ module atb_sequencer (
 
   // off while their inputs are unknown before the first reset
   assert property (@(posedge clk)
-      disable iff (rst_n !== 1'b1 || $isunknown({row_on_bus_q, bcast_valid, bcast_op}))
+      disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown({row_on_bus_q, bcast_valid, bcast_op}))
       !(row_on_bus_q && bcast_valid && (bcast_op == OP_ROW || bcast_op == OP_ROW_TAIL || bcast_op == OP_ROW_LAST)))
     else $error("ROW beats in consecutive cycles");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(rows_outstanding_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown(rows_outstanding_q))
       rows_outstanding_q <= 3'd4)
     else $error("more than four rows outstanding");
   assert property (@(posedge clk)
-      disable iff (rst_n !== 1'b1 || $isunknown({bcast_valid, bcast_op, rows_outstanding_q}))
+      disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown({bcast_valid, bcast_op, rows_outstanding_q}))
       bcast_valid && bcast_op == OP_KV |-> rows_outstanding_q == 3'd0)
     else $error("KV beat while updates run");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({bcast_valid, bcast_op, drain_active}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q || $isunknown({bcast_valid, bcast_op, drain_active}))
       bcast_valid && bcast_op == OP_GO |-> !drain_active)
     else $error("GO before the drain finished");
 
