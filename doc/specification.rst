@@ -48,9 +48,11 @@ dK and 1,024 for the engine's dQ partials. With four lanes this is 768
 cycles, which is the required row interval, so the lanes never idle in steady
 state. The dot products of the next row (256 products of eight FP8 pairs) and
 its softmax backward run while the lanes work on the current row. LANES was
-set to 4 after the first synthesis. Values of 5 and 6 would add lanes to an
-engine that is already above the planned 25,000 cells, so they move the size
-away from the plan, and they are not implemented.
+set to 4 after the first synthesis, which gave 32,079 cells for the engine
+(8,367 flip-flops) and 35,550 for the top level without the engines. Values of
+5 and 6 would add lanes to an engine that is already above the planned 25,000
+cells, so they move the size away from the plan, and they are not
+implemented.
 
 Operation
 =========
