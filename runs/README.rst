@@ -16,9 +16,11 @@ P2     engine      global route estimate   02d80f7    n/a       n/a       n/a   
 P3     engine      detailed placement      03fde61    +52.9     0         -9.9     0         n/a    11,879 *    180.1 x 99.4 um outline kept
 P4     tile        detailed placement      03fde61    -3086     -291,614  +0.9     0         n/a    n/a         register-port constraints rewritten
 P5     tile        detailed placement      50684de    -442      -7,963    +1.1     0         n/a    n/a         func met; bist reset and shift budgets
+P6     engine      detailed placement      5d1bcf1    +56.3     0         -7.0     0         n/a    n/a         engine meets every mode
+P6     tile        detailed placement      5d1bcf1    +65.5     0         +0.9     0         n/a    n/a         tile meets every mode
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
-:doc:`p5_tile_paths`.
+:doc:`p5_tile_paths`, :doc:`p6_placement`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement.
