@@ -216,16 +216,18 @@ Placement results
 =================
 
 These are the results of the placement with estimated wires and ideal clocks, at the
-slow corner, with the scan flip-flops stitched, 5 % derates and 10 % on the macros.
+slow corner, with the scan flip-flops stitched, 5 % derates and 10 % on the macros (run
+P6, commit 5d1bcf1). Hold is before any hold repair.
 
-=========  ===============  ===========  ======  ==================  ===========
-Level      Cells (synth.)   Placed use   SLVT    Worst setup (func)  Overflow
-=========  ===============  ===========  ======  ==================  ===========
-engine     32,079           52.8 %       0 %     +52.9 ps            0 tracks
-tile       35,550           38.0 %       0 %     -3,086 ps           0 tracks
-=========  ===============  ===========  ======  ==================  ===========
+=========  ============  ===========  ======  ===================  ==========  ===========
+Level      Cells placed  Placed use   SLVT    Worst setup (modes)  Worst hold  Overflow
+=========  ============  ===========  ======  ===================  ==========  ===========
+engine     34,318        53.4 %       0 %     +56.3 ps (func)      -7.0 ps     0 tracks
+tile       47,388        n/a          0 %     +65.5 ps (func)      +0.9 ps     0 tracks
+=========  ============  ===========  ======  ===================  ==========  ===========
 
-The tile's worst paths run from the register port's inputs and resets, whose port delays
-exceed the bound that the constraints set on the same paths. The reports
-``build/LEVEL/reports/3_4_timing_MODE.rpt`` list the worst paths by start, end and module,
-and ``make image-engine`` and ``make image-tile`` draw the placed levels.
+The first placement of the tile missed by 3,086 ps, because its register-port crossings
+were bounded by one core period on top of the port budget. The run records in ``runs/``
+give that and the later fixes. The reports ``build/LEVEL/reports/3_4_timing_MODE.rpt``
+list the worst paths by start, end and module, and ``make image-engine`` and
+``make image-tile`` draw the placed levels.
