@@ -18,6 +18,7 @@ export DONT_USE_CELLS TAP_CELL SETRC_TCL MAKE_TRACKS NUM_CORES
 .PHONY: all clean FORCE
 .PHONY: synth-engine floorplan-engine place-engine report-engine abstract-engine image-engine ci-engine equiv-engine
 .PHONY: synth-tile floorplan-tile place-tile report-tile image-tile ci-tile equiv-tile
+.PHONY: cts-engine route-engine final-engine gds-engine abstract-engine-placed cts-tile route-tile final-tile gds-tile
 
 all: report-engine abstract-engine image-engine equiv-engine report-tile image-tile equiv-tile
 
@@ -151,27 +152,113 @@ ci-$(1): $$(foreach m,$$($(1)_MODES),$$($(1)_DIR)/reports/3_1_checks_$$(m).rpt)
 	@echo "$(1): checks passed"
 endef
 
-# the tile places the engine by its abstract
+# settings of the stages after placement
+route_env = MODES="$($(1)_MODES)" CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
+  MACRO_CLOCK_LEAD=$($(1)_MACRO_CLOCK_LEAD) SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) EARLY_HOLD_MARGIN=$($(1)_EARLY_HOLD_MARGIN) \
+  SLEW_MARGIN=$($(1)_SLEW_MARGIN) ROUTING_ADJUSTMENT=$($(1)_ROUTING_ADJUSTMENT) ROUTE_TIME_LIMIT=$($(1)_ROUTE_TIME_LIMIT) \
+  BLOCK_VIEWS="$($(1)_BLOCK_VIEWS)" $($(1)_ROUTE_ENV)
+
+# clock tree, routing, ECO, fill, final report and GDS of one level
+define route_rules
+$(1)_ROUTE_SETTINGS = $$($(1)_SETTINGS) '$$(call route_env,$(1))' '$(ROUTE_PLATFORM_SETTINGS)'
+$(1)_ROUTE_FLOW = $$($(1)_FLOW) flow/scenes.tcl
+
+$$($(1)_DIR)/stamps/4_0_spread: $$($(1)_DIR)/3_3_detail_place.odb flow/spread.tcl $$(wildcard flow/$(1)/macros.tcl) $$($(1)_ROUTE_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/4_0_spread.odb: $$($(1)_DIR)/stamps/4_0_spread
+	$$(call pnr_stage,$(1),4_0_spread,$(FLOW_DIR)/spread.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/4_1_cts: $$($(1)_DIR)/$$($(1)_CTS_INPUT).odb flow/cts.tcl $$($(1)_ROUTE_FLOW) $$($(1)_BLOCK_VIEW_FILES) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/4_1_cts.odb: $$($(1)_DIR)/stamps/4_1_cts
+	$$(call pnr_stage,$(1),4_1_cts,$(FLOW_DIR)/cts.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/5_1_global_route: $$($(1)_DIR)/4_1_cts.odb flow/global_route.tcl $$($(1)_ROUTE_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/5_1_global_route.odb: $$($(1)_DIR)/stamps/5_1_global_route
+	$$(call pnr_stage,$(1),5_1_global_route,$(FLOW_DIR)/global_route.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/5_2_route: $$($(1)_DIR)/5_1_global_route.odb flow/detail_route.tcl $$($(1)_ROUTE_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/5_2_route
+	$$(call pnr_stage,$(1),5_2_route,$(FLOW_DIR)/detail_route.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl flow/parasitics.tcl $$($(1)_ROUTE_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/5_3_eco
+	$$(call pnr_stage,$(1),5_3_eco,$(FLOW_DIR)/eco.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/6_1_fill: $$($(1)_DIR)/5_3_eco.odb flow/fill.tcl $$($(1)_ROUTE_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def &: $$($(1)_DIR)/stamps/6_1_fill
+	$$(call pnr_stage,$(1),6_1_fill,$(FLOW_DIR)/fill.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/6_2_report: $$($(1)_DIR)/6_final.odb flow/final_report.tcl flow/parasitics.tcl $$($(1)_ROUTE_FLOW) FORCE
+	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
+$$($(1)_DIR)/reports/6_final.rpt: $$($(1)_DIR)/stamps/6_2_report
+	$$(call pnr_stage,$(1),6_2_report,$(FLOW_DIR)/final_report.tcl,$$(call route_env,$(1)))
+
+$$($(1)_DIR)/stamps/6_3_gds: $$($(1)_DIR)/6_final.def flow/gds.py $$($(1)_BLOCK_GDS) FORCE
+	$$(call update_stamp,'$(GDS_SETTINGS)' '$$($(1)_BLOCK_GDS)')
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/stamps/6_3_gds
+	@echo "$(1): gds"
+	@start=$$$$(date +%s); \
+	if DEF_FILE=$$(abspath $$($(1)_DIR)/6_final.def) GDS_FILE=$$(abspath $$@) DESIGN_NAME=$$($(1)_DESIGN) \
+	  MACRO_LEFS="$$($(1)_MACRO_LEFS)" BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" CELL_GDS="$(CELL_GDS) $$($(1)_BLOCK_GDS)" \
+	  $(GDS_MERGE) $(FLOW_DIR)/gds.py > $$($(1)_DIR)/logs/6_3_gds.log 2>&1; then \
+	  echo "$(1): gds done in $$$$(( $$$$(date +%s) - start )) s"; tail -3 $$($(1)_DIR)/logs/6_3_gds.log; \
+	else echo "$(1): gds failed, see $$($(1)_DIR)/logs/6_3_gds.log"; tail -20 $$($(1)_DIR)/logs/6_3_gds.log; exit 1; fi
+
+cts-$(1): $$($(1)_DIR)/4_1_cts.odb
+route-$(1): $$($(1)_DIR)/5_3_eco.odb
+final-$(1): $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/reports/6_final.rpt
+gds-$(1): $$($(1)_DIR)/6_final.gds
+endef
+
+# the tile places the engine by the views of the routed engine
 ENGINE_ABSTRACT := $(BUILD)/engine/abstract
+VIEW_CORNERS := slow fast typical
+ENGINE_VIEWS := $(ENGINE_ABSTRACT)/atb_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_ABSTRACT)/atb_engine_$(corner).lib)
 tile_BLOCK_LEFS := $(ENGINE_ABSTRACT)/atb_engine.lef
 tile_BLOCK_LIBS := $(ENGINE_ABSTRACT)/atb_engine_slow.lib
+tile_BLOCK_VIEWS := $(ENGINE_ABSTRACT)/atb_engine_%CORNER%.lib
+tile_BLOCK_VIEW_FILES := $(ENGINE_VIEWS)
+tile_BLOCK_GDS := $(BUILD)/engine/6_final.gds
 
 # the tile's chains run through the engines' own
 tile_SCAN_INPUTS := $(BUILD)/engine/3_2_scan.odb
 
 $(eval $(call level_rules,engine))
 $(eval $(call level_rules,tile))
+$(eval $(call route_rules,engine))
+$(eval $(call route_rules,tile))
 
 include tools/equiv.mk
 $(eval $(call equiv_rules,engine))
 $(eval $(call equiv_rules,tile))
 
+# an early view of the placed engine, for trials at the top before the engine is routed
+ENGINE_PLACED_ABSTRACT := $(BUILD)/engine/abstract_placed
 $(BUILD)/engine/stamps/abstract: $(BUILD)/engine/3_3_detail_place.odb flow/abstract.tcl $(engine_FLOW) FORCE
 	$(call update_stamp,$(engine_SETTINGS))
-$(tile_BLOCK_LEFS) $(tile_BLOCK_LIBS) &: $(BUILD)/engine/stamps/abstract
-	$(call pnr_stage,engine,4_abstract_slow,$(FLOW_DIR)/abstract.tcl,CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
+$(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED_ABSTRACT)/atb_engine_slow.lib &: $(BUILD)/engine/stamps/abstract
+	$(call pnr_stage,engine,4_abstract_slow,$(FLOW_DIR)/abstract.tcl,CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_PLACED_ABSTRACT)))
 
-abstract-engine: $(tile_BLOCK_LEFS) $(tile_BLOCK_LIBS)
+abstract-engine-placed: $(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED_ABSTRACT)/atb_engine_slow.lib
+
+# views of the routed engine, one session a corner, the LEF with the slow one
+$(BUILD)/engine/stamps/views: $(BUILD)/engine/6_final.odb flow/views.tcl flow/parasitics.tcl $(engine_ROUTE_FLOW) FORCE
+	$(call update_stamp,$(engine_ROUTE_SETTINGS))
+$(ENGINE_ABSTRACT)/atb_engine.lef $(ENGINE_ABSTRACT)/atb_engine_slow.lib &: $(BUILD)/engine/stamps/views
+	$(call pnr_stage,engine,7_views_slow,$(FLOW_DIR)/views.tcl,$(call route_env,engine) CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
+
+define view_rule
+$(ENGINE_ABSTRACT)/atb_engine_$(1).lib: $(BUILD)/engine/stamps/views
+	$$(call pnr_stage,engine,7_views_$(1),$(FLOW_DIR)/views.tcl,$$(call route_env,engine) CORNER=$(1) ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
+endef
+$(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(eval $(call view_rule,$(corner))))
+
+abstract-engine: $(ENGINE_VIEWS)
 
 clean:
 	rm -rf $(BUILD)/engine $(BUILD)/tile

@@ -12,3 +12,28 @@ engine_MODES := func bist shift
 engine_SIGNAL_LAYERS := M2-M5
 engine_IMAGE_WIDTH := 1000
 engine_CLOCKS := clk
+
+# Before the clock tree the placement is spread evenly at the density given, with the slots
+# and their mouths, and the macro corners at the mouths, held below their own densities
+# (percent, and um below the slot or around the corner).
+engine_SPREAD_DENSITY := 0.56
+engine_SLOT_DENSITY := 45
+engine_SLOT_MOUTH := 8
+engine_CORNER_DENSITY := 20
+engine_CORNER_REACH := 8
+engine_CTS_INPUT := 4_0_spread
+
+# clock tree and routing
+engine_CLOCK_LAYERS := M4-M5
+engine_CTS_MAX_SKEW := 25
+engine_MACRO_CLOCK_LEAD := 20
+engine_SETUP_MARGIN := 10
+# hold before routing is only mended where it fails, and the ECO on the extracted routes
+# keeps the margin
+engine_EARLY_HOLD_MARGIN := 0
+engine_HOLD_MARGIN := 6
+engine_SLEW_MARGIN := 15
+engine_ROUTING_ADJUSTMENT := 0
+engine_ROUTE_TIME_LIMIT := 2400
+engine_ROUTE_ENV := SPREAD_DENSITY=$(engine_SPREAD_DENSITY) SLOT_DENSITY=$(engine_SLOT_DENSITY) SLOT_MOUTH=$(engine_SLOT_MOUTH) \
+  CORNER_DENSITY=$(engine_CORNER_DENSITY) CORNER_REACH=$(engine_CORNER_REACH) CTS_INPUT=$(engine_CTS_INPUT)

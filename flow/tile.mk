@@ -13,3 +13,18 @@ tile_MODES := func bist shift
 tile_SIGNAL_LAYERS := M2-M7
 tile_IMAGE_WIDTH := 3200
 tile_CLOCKS := clk clk_reg
+
+# clock tree and routing
+tile_CTS_INPUT := 3_3_detail_place
+tile_CLOCK_LAYERS := M4-M7
+tile_CTS_MAX_SKEW := 25
+tile_MACRO_CLOCK_LEAD := 20
+tile_SETUP_MARGIN := 10
+# hold before routing is only mended where it fails, and the ECO on the extracted routes
+# keeps the margin
+tile_EARLY_HOLD_MARGIN := 0
+tile_HOLD_MARGIN := 3
+tile_SLEW_MARGIN := 15
+tile_ROUTING_ADJUSTMENT := 0
+tile_ROUTE_TIME_LIMIT := 2400
+tile_ROUTE_ENV := CTS_INPUT=$(tile_CTS_INPUT)
