@@ -231,3 +231,152 @@ were bounded by one core period on top of the port budget. The run records in ``
 give that and the later fixes. The reports ``build/LEVEL/reports/3_4_timing_MODE.rpt``
 list the worst paths by start, end and module, and ``make image-engine`` and
 ``make image-tile`` draw the placed levels.
+
+Clock tree and routing
+======================
+
+Both levels go on from the placement through the same stages, one session each. From the
+clock tree on, every stage times the three modes (``func``, ``bist``, ``shift``) at the slow
+and the fast corner together, six scenes in one session, and the macros' typical views
+serve both corners. Each stage saves its database as ODB and DEF, so that a later stage
+restarts from it.
+
+=================  ============================  =======================  ===================
+Stage              Script                        Result                   Make target
+=================  ============================  =======================  ===================
+spreading          ``flow/spread.tcl``           ``4_0_spread``           (engine only)
+clock tree         ``flow/cts.tcl``              ``4_1_cts``              ``cts-LEVEL``
+global routing     ``flow/global_route.tcl``     ``5_1_global_route``
+detailed routing   ``flow/detail_route.tcl``     ``5_2_route``
+ECO                ``flow/eco.tcl``              ``5_3_eco``              ``route-LEVEL``
+fill               ``flow/fill.tcl``             ``6_final``              ``final-LEVEL``
+final report       ``flow/final_report.tcl``     ``reports/6_final.rpt``  ``final-LEVEL``
+GDS                ``flow/gds.py``               ``6_final.gds``          ``gds-LEVEL``
+engine views       ``flow/views.tcl``            ``abstract/``            ``abstract-engine``
+=================  ============================  =======================  ===================
+
+The kit's cells and files for these stages are set in ``flow/platform.mk``, and the
+margins, densities and layers of each level in ``flow/engine.mk`` and ``flow/tile.mk``.
+The early view of the placed engine, for trials at the top, is written by
+``make abstract-engine-placed`` to ``build/engine/abstract_placed``.
+
+Spreading
+---------
+
+The placement fills the engine's slots to about 60 % and puts logic there that does not
+serve the macros. Every wire of a slot's cells leaves through its mouth, which also carries
+the 512 read data and 256 write data wires of the pair, and detailed routing left over
+5,000 markers at the mouths. Before the clock tree the placement therefore goes on from
+where the cells stand, spread evenly at a density of 0.56, with the slots and 8 um below
+their mouths held to 45 % and 8 um round each pin-side bottom corner of the 64x256 macros
+held to 20 % by partial blockages. The lowest read data pins sit at these corners, one on
+every M4 track, and their wires turn there. The blockages are removed before legalization,
+which would take them as hard ones.
+
+Clock tree
+----------
+
+The tree has BUFx12 at its root and in its trunk, and BUFx4 to BUFx12 at the leaves, sized
+by their load. Clock wires are estimated with the resistance and capacitance of M5 (the
+platform's clock wire is far slower than the M4 and M5 that the tree is routed on), the
+skew is bounded at 25 ps so that the tree builder spends none on timing, and clock nets
+that reach no register stay on M4 and M5 in the engine and on M4 to M7 in the tile.
+
+The memories' clock pins are taken off the clock net before the tree is built, since the
+tree builder would give them a tree of their own, clocked well apart from the registers.
+Each memory is then clocked by a chain of BUFx12, one every 25 um, from the ungated branch
+of the register tree whose arrival with the chain comes closest to 20 ps ahead of the
+registers' mean arrival at the fast corner. The fakeram inputs need 50 ps of hold at every
+corner and have over 500 ps of setup to spare, so the lead stands in for hold buffers at the
+memory inputs, and the read data leaves earlier too. The chain is chosen twice, the second
+time with the delay that each buffer shows in place. A single buffer at the far end of a
+long wire was tried first: the 64x256 clock pins lie on the north edge, far from any
+ungated branch, and such a wire, estimated at 40 to 70 ps, was so much slower once routed
+that hold at the memory inputs fell to -250 ps at global routing.
+
+Hardened blocks stay on the clock net, and the tree waits for the insertion delay of their
+views. The SDC is read again once the tree is built, with ``clock_tree_built`` set, so that
+the port budgets count from the registers' mean arrival.
+
+Timing repair
+-------------
+
+Setup is repaired after the tree and on the global routes with 10 ps in hand. Before
+routing, hold is only mended where it fails, since every margin spent on estimates came
+back as hundreds of buffers in the slots. The ECO on the extracted routes then keeps 6 ps
+of hold in every scene of the engine, because flat timing across the levels reads hold
+inside the engine 4 to 6 ps worse than the engine alone (see :doc:`budgets`). Hold repair
+in ``shift`` covers the scan paths, whose enable the functional modes hold at 0. Slew and
+load are repaired on the global routes with 15 % of each limit in hand, because extraction
+reads the slews of long nets higher than the global routes do.
+
+Routing
+-------
+
+Engine signals use M2 to M5 and tile signals M2 to M7. The global router counts the full
+capacity of every layer. With a quarter held back, as the platform does, the global routes
+of the dV slot could not finish (1,043 nets across a mouth counted at 814 tracks), while
+the detailed router does fill the tracks. A detailed route runs up to 64 iterations and
+40 minutes and is taken up again from its wires while the markers fall, at most twice, and
+the markers that are left are then mended in place.
+
+ECO
+---
+
+The ECO stage extracts the routed database and repairs it where a scene misses setup,
+keeps less hold than its margin, or breaks a slew, load or fanout limit. Placed cells are
+locked, so that only new and resized cells move. The wires of every net whose pins or
+cells changed are removed, and the global and detailed routes are brought up to date. A
+pin that the router finds no way into (DRT-1231) can stop that route on a net that was not
+touched, and the stage then removes that net's wires as well and routes once more. A route
+with shorts cannot be extracted, and the stage then passes the database on unchanged.
+
+Fill, GDS and views
+-------------------
+
+Every row is filled with decap and filler cells of both thresholds, and the taps stay. The
+GDS is merged by KLayout from the final DEF, with the platform's layer map and the cells'
+own GDS, and every cell stays an instance. Port shapes are copied from the pin datatype
+(251) to the drawing datatype, so that a port's metal is there for the level above and for
+the checks. The fakeram macros have no layout and stay empty cells of their name.
+
+The engine's views are written from the routed database, one session per corner (slow,
+fast, typical), because with several corners loaded every view takes the slow corner's
+clock to output. The constraints are read without their driving cells, which the timing
+model would otherwise count into every arc. The LEF comes from the slow session.
+
+Engine results
+--------------
+
+The figures are those of the flow's own timer, at SS and FF with 5 % derates and 10 % on
+the macros, by estimated wires after the tree, by the global routes after global routing
+and, because the route did not close, by the global routes after detailed routing too.
+Skew is the spread of the registers' clock arrivals, the mean of early and late.
+
+=================================  ==============  ==============  ====================
+Figure                             Clock tree      Global route    Detailed route
+=================================  ==============  ==============  ====================
+setup, func and bist (SS)          +44.6 ps        +56.8 ps        +57.3 ps
+total negative slack               0               0               0
+hold, every mode (FF)              +2.8 ps         +5.8 ps         +4.9 ps
+hold, every mode (SS)              +19.6 ps        +24.8 ps        +22.0 ps
+global route overflow              (none)          0 tracks        (none)
+router markers                     (none)          (none)          97
+cells, cell area                   35,895,         37,260,         37,260,
+                                   5,800 um2       5,902 um2       5,902 um2
+register arrival, SS               (none)          (none)          281 to 375 ps
+register arrival, FF               (none)          (none)          153 to 205 ps
+=================================  ==============  ==============  ====================
+
+The tree has 419 buffers and an insertion delay of 349 to 373 ps at SS by the tree
+builder, with 24.6 ps of its own skew. The port registers lie within 25.0 ps (SS) and
+15.0 ps (FF) of the registers' mean arrival. The memory chains give leads of 12.6 to
+35.4 ps at FF. The timing views give the engine's clock tree path as 375 to 450 ps at SS.
+
+Of the 97 markers, 70 lie within 3 um of the pin-side bottom corners of the inner 64x256
+macros (dK odd at 56.8 um and dV even at 123.3 um), where the read data of the inner macros
+turns toward the middle of the band under the macro edge, and 18 along the M5 strap at
+124.5 um below the dV even corner. One lies at K's ``rd_out[0]``, 48 nm above K's bottom edge, which the staging macro
+abuts: no wire can leave that pin on M4 at the wide-metal spacing to the staging macro.
+Both want room in the floorplan, a gap between K and staging and more room at the inner
+corners, rather than more spreading.
