@@ -317,8 +317,8 @@ Engine signals use M2 to M5 and tile signals M2 to M7. The global router counts 
 capacity of every layer. With a quarter held back, as the platform does, the global routes
 of the dV slot could not finish (1,043 nets across a mouth counted at 814 tracks), while
 the detailed router does fill the tracks. A detailed route runs up to 64 iterations and
-40 minutes and is taken up again from its wires while the markers fall, at most twice, and
-the markers that are left are then mended in place.
+40 minutes, is taken up once more from its wires if markers remain, and the markers that
+are left are then mended in place.
 
 ECO
 ---
@@ -380,3 +380,15 @@ turns toward the middle of the band under the macro edge, and 18 along the M5 st
 abuts: no wire can leave that pin on M4 at the wide-metal spacing to the staging macro.
 Both want room in the floorplan, a gap between K and staging and more room at the inner
 corners, rather than more spreading.
+
+Tile results
+------------
+
+The tile is placed with the views of the routed engine. Its tree has 816 buffers and
+reaches the engines' clock pins at 443 ps and the top's registers at up to 906 ps at SS,
+so that the top's registers meet the engines' registers behind the engines' own 375 to
+450 ps. The memory chains of the four dQ banks give leads of 8.6 to 30.0 ps at FF. After
+the tree the tile meets setup by 8.1 ps and hold by 7.0 ps at FF. On the global routes
+setup fails by 229 ps, and by 426 ps after repair, on paths that cross the tile through
+some 30 repeaters from the dQ accumulator in the head (``u_dq_accum.clear_q`` to
+``u_dq_accum.u_table``), and the tile is not routed yet.

@@ -19,10 +19,11 @@ P5     tile        detailed placement      50684de    -442      -7,963    +1.1  
 P6     engine      detailed placement      5d1bcf1    +56.3     0         -7.0     0         n/a    n/a         engine meets every mode
 P6     tile        detailed placement      5d1bcf1    +65.5     0         +0.9     0         n/a    n/a         tile meets every mode
 R1     engine      detailed route          c92d27d    +44.8 *   n/a       +10.0 *  0         79     n/a         engine not clean; corners and K pin
+R2     tile        global route            c92d27d    -426      n/a       +7.0     0         n/a    n/a         u_dq_accum.u_table spread along band
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
-:doc:`p5_tile_paths`, :doc:`p6_placement`, :doc:`r1_engine_route`.
+:doc:`p5_tile_paths`, :doc:`p6_placement`, :doc:`r1_engine_route`, :doc:`r2_tile_global_route`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
