@@ -67,8 +67,8 @@ that the macro pins sit on tracks.
 Role       Master            Instance pattern      Orient  Position
 =========  ================  ====================  ======  ==========================
 dK even    fakeram7_64x256   ``dk*.u_even``        MY      north edge, west end
-dK odd     fakeram7_64x256   ``dk*.u_odd``         R0      north edge, east of slot dK
-dV even    fakeram7_64x256   ``dv*.u_even``        MY      north edge, back to dK odd
+dK odd     fakeram7_64x256   ``dk*.u_odd``         MX      north edge, east of slot dK
+dV even    fakeram7_64x256   ``dv*.u_even``        R180    north edge, back to dK odd
 dV odd     fakeram7_64x256   ``dv*.u_odd``         R0      north edge, east end
 K          fakeram7_128x64   ``u_k``, ``u_key``    MY      west edge, under dK even
 staging    fakeram7_128x64   ``stag``              MY      west edge, under K
@@ -78,13 +78,20 @@ V          fakeram7_128x64   ``u_v``, ``u_value``  R0      east edge, under dV o
 The four 64x256 macros stand along the north edge, which is the far side from the spine.
 Each pair faces its slot with its pins, the backs of dK odd and dV even meet in the
 middle, and the backs of the outer macros lie on the west and east edges. The read data
-pins (``rd_out``) lie in the lowest 12.3 um of each macro, next to the logic band, so the
-read data registers are placed at the slot's mouth. The slot holds the pair's input
-registers, BIST multiplexers and the write data register that serves both macros.
+pins (``rd_out``) lie in the lowest 12.3 um of a macro, one on every M4 track. The outer
+macros keep them there, next to the logic band, and the inner macros (dK odd and dV even)
+are mirrored top to bottom, so that their read data pins lie in the slot's top 12.3 um
+and the two macros of a pair never put read data pins on the same rows. A mirrored
+macro stands 24 nm lower than its partner, because mirroring moves its pins half a
+pitch off the M4 tracks. The slot holds the pair's input registers, BIST multiplexers,
+the read data registers and the write data register that serves both macros.
 
 The three 128x64 macros hang under the pairs at the ends of the band, with their pins
 toward its middle, where the dot-product unit and the lanes are placed. K and staging are
-stacked on the west edge and V stands on the east edge. The band is then free of macros
+stacked on the west edge and V stands on the east edge. Macros stacked one above the other
+(dK even, K and staging on the west edge, dV odd and V on the east edge) stand 1.08 um
+(four rows) apart, because the lowest read data pin lies 48 nm above a macro's bottom edge
+and needs room for its M4 exit. The band is then free of macros
 across its whole width, so the east-west wires of the lanes pass without a detour. A
 trial with the staging macro in the middle of the band, and the spare width between the
 pairs, overflowed by 9,857 tracks around the staging macro and in that middle gap.
