@@ -20,7 +20,9 @@ proc run_hook {name} {
   set hook [file join [env_list HOOK_DIR] $name.tcl]
   if {[file exists $hook]} {
     uplevel #0 [list source $hook]
+    return 1
   }
+  return 0
 }
 
 proc read_lefs {} {

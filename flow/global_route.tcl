@@ -18,7 +18,10 @@ report_scenes "global routes" $summary
 # Extraction reads the slews of long nets higher than the global routes do, so repair keeps
 # a share of each limit in hand.
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# a hook may run the repair with the tool's own settings instead
+if {![run_hook repair_design_routes]} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(EARLY_HOLD_MARGIN)
 detailed_placement
