@@ -20,13 +20,36 @@ module fakeram7_64x256 (
     return 1'b0;
   endfunction
 
+  // A netlist names a macro by an escaped, flattened identifier, which a simulator's flat
+  // copy may prefix, so the pattern's first instance and the rest are matched apart there.
+  function automatic bit names_this_macro(string name, string pattern);
+    string plain;
+    int split;
+    plain = "";
+    for (int i = 0; i < name.len(); i++)
+      if (name[i] != "\\" && name[i] != " ")
+        plain = {plain, name.substr(i, i)};
+    if (name_contains(plain, pattern))
+      return 1'b1;
+    split = -1;
+    for (int i = 0; i < pattern.len() && split < 0; i++)
+      if (pattern[i] == ".")
+        split = i;
+    if (split < 0)
+      return 1'b0;
+    return name_contains(plain, {".", pattern.substr(0, split)})
+        && plain.len() > pattern.len() - split - 1
+        && plain.substr(plain.len() - (pattern.len() - split - 1), plain.len() - 1)
+           == pattern.substr(split + 1, pattern.len() - 1);
+  endfunction
+
   // fault injection
   string fault_pattern;
 
   initial begin
     stuck_mask = '0;
     if ($value$plusargs("sram_fault=%s", fault_pattern)) begin
-      if (fault_pattern.len() > 0 && name_contains($sformatf("%m"), fault_pattern)) begin
+      if (fault_pattern.len() > 0 && names_this_macro($sformatf("%m"), fault_pattern)) begin
         stuck_mask = 256'd1;
         $display("%m: bit 0 of every word stuck at 1");
       end
