@@ -143,6 +143,17 @@ $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/stamps/picture
 	@python3 flow/palette_png.py $$@
 	@ls -l $$@
 
+# the routed layout, wires shown
+$$($(1)_DIR)/stamps/picture_routed: $$($(1)_DIR)/6_final.def flow/image.tcl flow/palette_png.py tools/tools.mk FORCE
+	$$(call update_stamp,$$($(1)_SETTINGS) $$($(1)_IMAGE_WIDTH))
+$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/stamps/picture_routed
+	@echo "$(1): routed picture"
+	@$$(call level_env,$(1)) INPUT_DEF=$$(abspath $$($(1)_DIR)/6_final.def) IMAGE=$$(abspath $$@) IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) IMAGE_WIRES=1 \
+	  $$(call run_view,$(FLOW_DIR)/image.tcl,$$($(1)_DIR)/logs/image_routed.log) || { tail $$($(1)_DIR)/logs/image_routed.log; exit 1; }
+	@python3 flow/palette_png.py $$@
+	@ls -l $$@
+image-routed-$(1): $$($(1)_DIR)/$(1)_routed.png
+
 synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_4_pins.odb
 place-$(1): $$($(1)_DIR)/3_3_detail_place.odb
@@ -156,7 +167,7 @@ endef
 route_env = MODES="$($(1)_MODES)" CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
   MACRO_CLOCK_LEAD=$($(1)_MACRO_CLOCK_LEAD) SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) EARLY_HOLD_MARGIN=$($(1)_EARLY_HOLD_MARGIN) \
   SLEW_MARGIN=$($(1)_SLEW_MARGIN) ROUTING_ADJUSTMENT=$($(1)_ROUTING_ADJUSTMENT) ROUTE_TIME_LIMIT=$($(1)_ROUTE_TIME_LIMIT) \
-  BLOCK_VIEWS="$($(1)_BLOCK_VIEWS)" $($(1)_ROUTE_ENV)
+  BLOCK_VIEWS="$($(1)_BLOCK_VIEWS)" HELD_PORTS="$($(1)_HELD_PORTS)" $($(1)_ROUTE_ENV)
 
 # clock tree, routing, ECO, fill, final report and GDS of one level
 define route_rules
@@ -259,6 +270,45 @@ endef
 $(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(eval $(call view_rule,$(corner))))
 
 abstract-engine: $(ENGINE_VIEWS)
+
+# sign-off
+# Every level is built to GDS, then the sign-off command judges each level in a whole run of
+# its own, one after the other, because a run of the tile takes most of the machine's memory.
+# The project's own checks cover what the command does not measure.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORD ?=
+.PHONY: signoff signoff-engine signoff-tile own-checks-engine own-checks-tile layout
+
+layout: gds-engine final-engine abstract-engine gds-tile final-tile image-routed-tile
+
+signoff: layout
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-tile
+	$(MAKE) own-checks-engine own-checks-tile
+
+signoff-engine:
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-engine.log
+	@tail -n 1 $(BUILD)/signoff-engine.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
+
+signoff-tile:
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-tile.log
+	@tail -n 1 $(BUILD)/signoff-tile.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
+
+own-checks-engine:
+	python3 scripts/check_floorplan engine $(BUILD)/engine/6_final.def
+	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def
+	scripts/timing/sram_slack engine
+	scripts/timing/vt_share engine
+
+own-checks-tile:
+	scripts/power/feed_points --check
+	python3 scripts/check_floorplan tile $(BUILD)/tile/6_final.def --lef $(ENGINE_ABSTRACT)/atb_engine.lef
+	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
+	python3 scripts/scan_shift/shift_sim --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
+	scripts/timing/flat_timing tile
+	scripts/timing/sram_slack tile
+	scripts/timing/vt_share
+	scripts/check_capture $(BUILD)/tile/6_final.def
 
 clean:
 	rm -rf $(BUILD)/engine $(BUILD)/tile

@@ -200,6 +200,16 @@ foreach item $taps {
 close $channel
 
 # port budgets follow the tree
+# A second read adds delays against the tree's reference pins beside the ideal ones of the
+# first, which would then still set every hold check on the ports (at the tile, 800 ps of
+# false hold misses that hold repair padded with buffers), so the first ones go before it.
+foreach mode $::env(MODES) {
+  set_mode $mode
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs -no_clocks]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+}
 read_scene_constraints
 estimate_parasitics -placement
 report_scenes "tree built" $summary

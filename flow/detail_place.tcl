@@ -5,6 +5,9 @@ read_db $::env(INPUT_DB)
 read_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# every port gets its own buffer, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

@@ -33,6 +33,8 @@ engine_SETUP_MARGIN := 10
 engine_EARLY_HOLD_MARGIN := 0
 engine_HOLD_MARGIN := 6
 engine_SLEW_MARGIN := 15
+# test enables, held in every mode, whose trees are repaired with the holds lifted
+engine_HELD_PORTS := test_mode scan_en
 engine_ROUTING_ADJUSTMENT := 0
 engine_ROUTE_TIME_LIMIT := 2400
 engine_ROUTE_ENV := SPREAD_DENSITY=$(engine_SPREAD_DENSITY) SLOT_DENSITY=$(engine_SLOT_DENSITY) SLOT_MOUTH=$(engine_SLOT_MOUTH) \

@@ -97,3 +97,17 @@ proc report_clock_scenes {{file {}}} {
     close $channel
   }
 }
+
+# The test enables are held in every mode, so no scene sees a slew on the nets behind them
+# and repair passes their buffer trees by. Their holds are lifted for one repair and the
+# constraints are read again.
+proc repair_held_ports {} {
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    foreach port [env_list HELD_PORTS] {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  read_scene_constraints
+}

@@ -9,7 +9,9 @@ tile_RTL := $(sort $(filter %_pkg.sv,$(tile_RTL_ALL))) $(sort $(filter-out %_pkg
 tile_CORE_SITES := 14264
 tile_CORE_ROWS  := 792
 tile_PLACE_DENSITY := 0.55
-tile_MODES := func bist shift
+# Capture is repaired with the other modes: the BIST select register is held in func, bist
+# and shift, and only in capture do the nets behind it switch.
+tile_MODES := func bist shift capture
 tile_SIGNAL_LAYERS := M2-M7
 tile_IMAGE_WIDTH := 3200
 tile_CLOCKS := clk clk_reg
@@ -25,6 +27,8 @@ tile_SETUP_MARGIN := 10
 tile_EARLY_HOLD_MARGIN := 0
 tile_HOLD_MARGIN := 3
 tile_SLEW_MARGIN := 15
+# test enables, held in every mode, whose trees are repaired with the holds lifted
+tile_HELD_PORTS := test_mode scan_en
 tile_ROUTING_ADJUSTMENT := 0
 tile_ROUTE_TIME_LIMIT := 2400
 tile_ROUTE_ENV := CTS_INPUT=$(tile_CTS_INPUT)
