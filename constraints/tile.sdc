@@ -99,6 +99,13 @@ if {$functional} {
     port_budget {scan_* test_mode} clk 5000
 }
 
+# scan_in reaches nothing but the SI pin that starts its chain (scripts/scan_shift/check_chains
+# fails otherwise), and scan_en is held low in these modes, so every scan flip-flop takes D.
+# Without this, a chain that starts on a clk_reg flip-flop is timed as a crossing from clk.
+if {$functional} {
+    set_false_path -from [get_ports {scan_in[*]}]
+}
+
 # resets in scan
 # the tester holds both resets high through shift and capture, so they keep the default budget
 # and not the half period of the scan pins, which would leave the reset gate from rst_n to
