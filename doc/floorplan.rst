@@ -214,6 +214,12 @@ those from M8 to M9 one of 0.114 um, which the GDS merge needs. M8 and M9 carry 
 supply. The tile has 2.5 % of static drop, with the macros at 3.5 mW (64x256), 2.0 mW
 (128x64) and 3.0 mW (256x64).
 
+The chip grid above the tile is modelled by feed points on the M9 straps, on every
+second strap of each rail and every 43.2 um along it, so each rail is fed on a 43.2 um
+array. ``scripts/power/feed_points`` writes them into the tile's sign-off configuration
+from the M9 line of the tile's grid and the core size, and its ``--check`` option fails
+when the two differ. An engine is fed over its M5 supply pins.
+
 Layers
 ------
 

@@ -96,3 +96,191 @@ scheme = "qualified"
 from = ["u_reg_file.core_rdata"]
 modes = ["func", "bist"]
 reason = "the core read data is loaded with the core acknowledge and stays until the acknowledge falls, and the clk_reg side copies it as the synchronized acknowledge rises"
+
+# feed points, written by scripts/power/feed_points
+[power]
+sources.VDD = [
+  ["M9", 6.800, 10.800],
+  ["M9", 6.800, 54.000],
+  ["M9", 6.800, 97.200],
+  ["M9", 6.800, 140.400],
+  ["M9", 6.800, 183.600],
+  ["M9", 50.000, 10.800],
+  ["M9", 50.000, 54.000],
+  ["M9", 50.000, 97.200],
+  ["M9", 50.000, 140.400],
+  ["M9", 50.000, 183.600],
+  ["M9", 93.200, 10.800],
+  ["M9", 93.200, 54.000],
+  ["M9", 93.200, 97.200],
+  ["M9", 93.200, 140.400],
+  ["M9", 93.200, 183.600],
+  ["M9", 136.400, 10.800],
+  ["M9", 136.400, 54.000],
+  ["M9", 136.400, 97.200],
+  ["M9", 136.400, 140.400],
+  ["M9", 136.400, 183.600],
+  ["M9", 179.600, 10.800],
+  ["M9", 179.600, 54.000],
+  ["M9", 179.600, 97.200],
+  ["M9", 179.600, 140.400],
+  ["M9", 179.600, 183.600],
+  ["M9", 222.800, 10.800],
+  ["M9", 222.800, 54.000],
+  ["M9", 222.800, 97.200],
+  ["M9", 222.800, 140.400],
+  ["M9", 222.800, 183.600],
+  ["M9", 266.000, 10.800],
+  ["M9", 266.000, 54.000],
+  ["M9", 266.000, 97.200],
+  ["M9", 266.000, 140.400],
+  ["M9", 266.000, 183.600],
+  ["M9", 309.200, 10.800],
+  ["M9", 309.200, 54.000],
+  ["M9", 309.200, 97.200],
+  ["M9", 309.200, 140.400],
+  ["M9", 309.200, 183.600],
+  ["M9", 352.400, 10.800],
+  ["M9", 352.400, 54.000],
+  ["M9", 352.400, 97.200],
+  ["M9", 352.400, 140.400],
+  ["M9", 352.400, 183.600],
+  ["M9", 395.600, 10.800],
+  ["M9", 395.600, 54.000],
+  ["M9", 395.600, 97.200],
+  ["M9", 395.600, 140.400],
+  ["M9", 395.600, 183.600],
+  ["M9", 438.800, 10.800],
+  ["M9", 438.800, 54.000],
+  ["M9", 438.800, 97.200],
+  ["M9", 438.800, 140.400],
+  ["M9", 438.800, 183.600],
+  ["M9", 482.000, 10.800],
+  ["M9", 482.000, 54.000],
+  ["M9", 482.000, 97.200],
+  ["M9", 482.000, 140.400],
+  ["M9", 482.000, 183.600],
+  ["M9", 525.200, 10.800],
+  ["M9", 525.200, 54.000],
+  ["M9", 525.200, 97.200],
+  ["M9", 525.200, 140.400],
+  ["M9", 525.200, 183.600],
+  ["M9", 568.400, 10.800],
+  ["M9", 568.400, 54.000],
+  ["M9", 568.400, 97.200],
+  ["M9", 568.400, 140.400],
+  ["M9", 568.400, 183.600],
+  ["M9", 611.600, 10.800],
+  ["M9", 611.600, 54.000],
+  ["M9", 611.600, 97.200],
+  ["M9", 611.600, 140.400],
+  ["M9", 611.600, 183.600],
+  ["M9", 654.800, 10.800],
+  ["M9", 654.800, 54.000],
+  ["M9", 654.800, 97.200],
+  ["M9", 654.800, 140.400],
+  ["M9", 654.800, 183.600],
+  ["M9", 698.000, 10.800],
+  ["M9", 698.000, 54.000],
+  ["M9", 698.000, 97.200],
+  ["M9", 698.000, 140.400],
+  ["M9", 698.000, 183.600],
+  ["M9", 741.200, 10.800],
+  ["M9", 741.200, 54.000],
+  ["M9", 741.200, 97.200],
+  ["M9", 741.200, 140.400],
+  ["M9", 741.200, 183.600],
+]
+sources.VSS = [
+  ["M9", 9.400, 10.800],
+  ["M9", 9.400, 54.000],
+  ["M9", 9.400, 97.200],
+  ["M9", 9.400, 140.400],
+  ["M9", 9.400, 183.600],
+  ["M9", 52.600, 10.800],
+  ["M9", 52.600, 54.000],
+  ["M9", 52.600, 97.200],
+  ["M9", 52.600, 140.400],
+  ["M9", 52.600, 183.600],
+  ["M9", 95.800, 10.800],
+  ["M9", 95.800, 54.000],
+  ["M9", 95.800, 97.200],
+  ["M9", 95.800, 140.400],
+  ["M9", 95.800, 183.600],
+  ["M9", 139.000, 10.800],
+  ["M9", 139.000, 54.000],
+  ["M9", 139.000, 97.200],
+  ["M9", 139.000, 140.400],
+  ["M9", 139.000, 183.600],
+  ["M9", 182.200, 10.800],
+  ["M9", 182.200, 54.000],
+  ["M9", 182.200, 97.200],
+  ["M9", 182.200, 140.400],
+  ["M9", 182.200, 183.600],
+  ["M9", 225.400, 10.800],
+  ["M9", 225.400, 54.000],
+  ["M9", 225.400, 97.200],
+  ["M9", 225.400, 140.400],
+  ["M9", 225.400, 183.600],
+  ["M9", 268.600, 10.800],
+  ["M9", 268.600, 54.000],
+  ["M9", 268.600, 97.200],
+  ["M9", 268.600, 140.400],
+  ["M9", 268.600, 183.600],
+  ["M9", 311.800, 10.800],
+  ["M9", 311.800, 54.000],
+  ["M9", 311.800, 97.200],
+  ["M9", 311.800, 140.400],
+  ["M9", 311.800, 183.600],
+  ["M9", 355.000, 10.800],
+  ["M9", 355.000, 54.000],
+  ["M9", 355.000, 97.200],
+  ["M9", 355.000, 140.400],
+  ["M9", 355.000, 183.600],
+  ["M9", 398.200, 10.800],
+  ["M9", 398.200, 54.000],
+  ["M9", 398.200, 97.200],
+  ["M9", 398.200, 140.400],
+  ["M9", 398.200, 183.600],
+  ["M9", 441.400, 10.800],
+  ["M9", 441.400, 54.000],
+  ["M9", 441.400, 97.200],
+  ["M9", 441.400, 140.400],
+  ["M9", 441.400, 183.600],
+  ["M9", 484.600, 10.800],
+  ["M9", 484.600, 54.000],
+  ["M9", 484.600, 97.200],
+  ["M9", 484.600, 140.400],
+  ["M9", 484.600, 183.600],
+  ["M9", 527.800, 10.800],
+  ["M9", 527.800, 54.000],
+  ["M9", 527.800, 97.200],
+  ["M9", 527.800, 140.400],
+  ["M9", 527.800, 183.600],
+  ["M9", 571.000, 10.800],
+  ["M9", 571.000, 54.000],
+  ["M9", 571.000, 97.200],
+  ["M9", 571.000, 140.400],
+  ["M9", 571.000, 183.600],
+  ["M9", 614.200, 10.800],
+  ["M9", 614.200, 54.000],
+  ["M9", 614.200, 97.200],
+  ["M9", 614.200, 140.400],
+  ["M9", 614.200, 183.600],
+  ["M9", 657.400, 10.800],
+  ["M9", 657.400, 54.000],
+  ["M9", 657.400, 97.200],
+  ["M9", 657.400, 140.400],
+  ["M9", 657.400, 183.600],
+  ["M9", 700.600, 10.800],
+  ["M9", 700.600, 54.000],
+  ["M9", 700.600, 97.200],
+  ["M9", 700.600, 140.400],
+  ["M9", 700.600, 183.600],
+  ["M9", 743.800, 10.800],
+  ["M9", 743.800, 54.000],
+  ["M9", 743.800, 97.200],
+  ["M9", 743.800, 140.400],
+  ["M9", 743.800, 183.600],
+]
+# end of feed points
