@@ -3,8 +3,10 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BL
 }
 read_def $::env(INPUT_DEF)
 
-# cells, macros and pins without wires, narrow enough to keep the file small
-save_image -width $::env(IMAGE_WIDTH) \
-  -display_option {Layers/* false} \
-  -display_option {Nets/* false} \
-  $::env(IMAGE)
+# cells, macros and pins without wires, narrow enough to keep the file small, unless the
+# wires are asked for
+set options {}
+if {![info exists ::env(IMAGE_WIRES)] || !$::env(IMAGE_WIRES)} {
+  lappend options -display_option {Layers/* false} -display_option {Nets/* false}
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
