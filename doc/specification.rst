@@ -260,3 +260,11 @@ tile touches a word that the flush has not yet passed.
    specification/dq_accumulator
    specification/spine
    specification/memory_and_test
+
+RTL freeze
+==========
+
+The RTL is frozen at commit dcba748. The engine's frozen outline is a 180.144 x 99.36 um
+core with the die equal to the core, which gives 53.4 % utilization (run P6), and the
+tile's is a 770.256 x 213.84 um core (run P6). An RTL change after freeze names the
+report, review finding or failing test that calls for it.

@@ -76,6 +76,7 @@ def main(path):
     levels = (pixels >> 4).astype(np.int32)
     keys = (levels[:, :, 0] << 8) | (levels[:, :, 1] << 4) | levels[:, :, 2]
     colours, index = np.unique(keys, return_inverse=True)
+    index = index.ravel()
     if len(colours) > 256:
         order = np.argsort(-np.bincount(index))
         remap = np.zeros(len(colours), dtype=np.int64)

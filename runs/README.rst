@@ -20,11 +20,16 @@ P6     engine      detailed placement      5d1bcf1    +56.3     0         -7.0  
 P6     tile        detailed placement      5d1bcf1    +65.5     0         +0.9     0         n/a    n/a         tile meets every mode
 R1     engine      detailed route          c92d27d    +44.8 *   n/a       +10.0 *  0         79     n/a         engine not clean; corners and K pin
 R2     tile        global route            c92d27d    -426      n/a       +7.0     0         n/a    n/a         u_dq_accum.u_table spread along band
+R3     engine      sign-off                79754eb    +58.5 +   0         +10.3 +  0         0      5,907       SIGNOFF PASS
+R4     tile        detailed route          79754eb    -285      -24,476   -4.8     0         10,392 n/a         band too crowded to route
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
-:doc:`p5_tile_paths`, :doc:`p6_placement`, :doc:`r1_engine_route`, :doc:`r2_tile_global_route`.
+:doc:`p5_tile_paths`, :doc:`p6_placement`, :doc:`r1_engine_route`, :doc:`r2_tile_global_route`,
+:doc:`r3_engine_signoff`, :doc:`r4_tile_route`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
 the hold ECO, with estimated or extracted wires as its record says.
+A slack marked + is the sign-off command's on extracted wires. R4's figures are global-route
+estimates of the routed tile, which its shorts keep from extraction.
