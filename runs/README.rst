@@ -21,7 +21,7 @@ P6     tile        detailed placement      5d1bcf1    +65.5     0         +0.9  
 R1     engine      detailed route          c92d27d    +44.8 *   n/a       +10.0 *  0         79     n/a         engine not clean; corners and K pin
 R2     tile        global route            c92d27d    -426      n/a       +7.0     0         n/a    n/a         u_dq_accum.u_table spread along band
 R3     engine      sign-off                79754eb    +58.5 +   0         +10.3 +  0         0      5,907       SIGNOFF PASS
-R4     tile        detailed route          79754eb    -285      -24,476   -4.8     0         10,392 n/a         band too crowded to route
+R4     tile        detailed route          79754eb    -285      -24,476   -4.8     0         10392  n/a         band too crowded to route
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
