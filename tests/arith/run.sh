@@ -29,7 +29,8 @@ fi
 
 for name in fp32_add fp32_mul fp32_mul_fp8 fp32_exp fp8_dot8 fix_to_fp32; do
   log=$out/$name.log
-  printf '%s\n' "$RTL/atb_$name.sv" "$root/tests/arith/tb_$name.sv" > "$out/$name.f"
+  # the benches share tests/arith/arith_tb.svh
+  printf '%s\n' "+incdir+$root/tests/arith" "$RTL/atb_$name.sv" "$root/tests/arith/tb_$name.sv" > "$out/$name.f"
 
   if [ "$runner" = verilator ]; then
     verilator --binary --timing -j 2 --Mdir "$out/obj_$name" --top-module tb \

@@ -1,94 +1,27 @@
+// vector: the signed 43-bit fixed-point x and the expected y
 module tb;
 
+  localparam string UNIT = "fix_to_fp32";
   localparam int LATENCY = 2;
   localparam int WIDTH = 76;
-  localparam int DEPTH = 32768;
+  localparam int Y_WIDTH = 32;
 
-  logic             clk;
-  logic             enable;
-  logic [42:0]      x;
-  logic [31:0]      y;
+  logic [42:0] x;
 
-  logic [WIDTH-1:0] vectors [DEPTH];
-  logic [WIDTH-1:0] vector;
-  int               pending [LATENCY];
-  int               issued;
-  int               count;
-  int               next;
-  int               checked;
-  int               failed;
-  logic [31:0]      held;
-  string            path;
+`include "arith_tb.svh"
 
   atb_fix_to_fp32 dut (.clk(clk), .enable(enable), .x(x), .y(y));
 
-  initial begin
-    clk = 1'b0;
-    forever begin
-      #5 clk = ~clk;
-    end
-  end
+  function automatic void drive(input logic [WIDTH-1:0] v);
+    x = v[74:32];
+  endfunction
 
-  task automatic check(input int index);
-    vector = vectors[index];
-    checked++;
-    if (y !== vector[31:0]) begin
-      failed++;
-      $error("fix_to_fp32 vector %0d: x %h, y %h, expected %h", index, vector[74:32], y, vector[31:0]);
-    end
-  endtask
+  function automatic void drive_junk();
+    x = 43'({$urandom, $urandom});
+  endfunction
 
-  initial begin
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "build/arith/vectors/fix_to_fp32.hex";
-    end
-    $readmemh(path, vectors);
-    count = int'(vectors[0]);
-    if (count < 1 || count >= DEPTH) begin
-      $fatal(1, "fix_to_fp32: no vectors in %s", path);
-    end
-
-    for (int k = 0; k < LATENCY; k++) begin
-      pending[k] = 0;
-    end
-    next = 1;
-    checked = 0;
-    failed = 0;
-
-    // one cycle in eight stalls, with junk on the inputs
-    while (checked < count) begin
-      enable = $urandom_range(7) != 0;
-      if (enable && next <= count) begin
-        vector = vectors[next];
-        x = vector[74:32];
-        issued = next;
-        next++;
-      end else begin
-        x = 43'({$urandom, $urandom});
-        issued = 0;
-      end
-      held = y;
-      @(posedge clk);
-      #1;
-      if (enable) begin
-        for (int k = LATENCY - 1; k > 0; k--) begin
-          pending[k] = pending[k - 1];
-        end
-        pending[0] = issued;
-        if (pending[LATENCY - 1] != 0) begin
-          check(pending[LATENCY - 1]);
-        end
-      end else if (y !== held) begin
-        failed++;
-        $error("fix_to_fp32: output changed during a stall");
-      end
-    end
-
-    $display("fix_to_fp32: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0) begin
-      $fatal(1, "fix_to_fp32: %0d mismatches", failed);
-    end
-    $finish;
-  end
+  function automatic void report_mismatch(input int index, input logic [WIDTH-1:0] v);
+    $error("fix_to_fp32 vector %0d: x %h, y %h, expected %h", index, v[74:32], y, v[31:0]);
+  endfunction
 
 endmodule

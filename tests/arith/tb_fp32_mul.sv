@@ -1,97 +1,30 @@
+// vector: a, b and the expected y
 module tb;
 
+  localparam string UNIT = "fp32_mul";
   localparam int LATENCY = 3;
   localparam int WIDTH = 96;
-  localparam int DEPTH = 32768;
+  localparam int Y_WIDTH = 32;
 
-  logic             clk;
-  logic             enable;
-  logic [31:0]      a;
-  logic [31:0]      b;
-  logic [31:0]      y;
+  logic [31:0] a;
+  logic [31:0] b;
 
-  logic [WIDTH-1:0] vectors [DEPTH];
-  logic [WIDTH-1:0] vector;
-  int               pending [LATENCY];
-  int               issued;
-  int               count;
-  int               next;
-  int               checked;
-  int               failed;
-  logic [31:0]      held;
-  string            path;
+`include "arith_tb.svh"
 
   atb_fp32_mul dut (.clk(clk), .enable(enable), .a(a), .b(b), .y(y));
 
-  initial begin
-    clk = 1'b0;
-    forever begin
-      #5 clk = ~clk;
-    end
-  end
+  function automatic void drive(input logic [WIDTH-1:0] v);
+    a = v[95:64];
+    b = v[63:32];
+  endfunction
 
-  task automatic check(input int index);
-    vector = vectors[index];
-    checked++;
-    if (y !== vector[31:0]) begin
-      failed++;
-      $error("fp32_mul vector %0d: a %h, b %h, y %h, expected %h", index, vector[95:64], vector[63:32], y, vector[31:0]);
-    end
-  endtask
+  function automatic void drive_junk();
+    a = $urandom;
+    b = $urandom;
+  endfunction
 
-  initial begin
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "build/arith/vectors/fp32_mul.hex";
-    end
-    $readmemh(path, vectors);
-    count = int'(vectors[0]);
-    if (count < 1 || count >= DEPTH) begin
-      $fatal(1, "fp32_mul: no vectors in %s", path);
-    end
-
-    for (int k = 0; k < LATENCY; k++) begin
-      pending[k] = 0;
-    end
-    next = 1;
-    checked = 0;
-    failed = 0;
-
-    // one cycle in eight stalls, with junk on the inputs
-    while (checked < count) begin
-      enable = $urandom_range(7) != 0;
-      if (enable && next <= count) begin
-        vector = vectors[next];
-        a = vector[95:64];
-        b = vector[63:32];
-        issued = next;
-        next++;
-      end else begin
-        a = $urandom;
-        b = $urandom;
-        issued = 0;
-      end
-      held = y;
-      @(posedge clk);
-      #1;
-      if (enable) begin
-        for (int k = LATENCY - 1; k > 0; k--) begin
-          pending[k] = pending[k - 1];
-        end
-        pending[0] = issued;
-        if (pending[LATENCY - 1] != 0) begin
-          check(pending[LATENCY - 1]);
-        end
-      end else if (y !== held) begin
-        failed++;
-        $error("fp32_mul: output changed during a stall");
-      end
-    end
-
-    $display("fp32_mul: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0) begin
-      $fatal(1, "fp32_mul: %0d mismatches", failed);
-    end
-    $finish;
-  end
+  function automatic void report_mismatch(input int index, input logic [WIDTH-1:0] v);
+    $error("fp32_mul vector %0d: a %h, b %h, y %h, expected %h", index, v[95:64], v[63:32], y, v[31:0]);
+  endfunction
 
 endmodule
