@@ -93,7 +93,7 @@ $$($(1)_DIR)/stamps/2_4_pins: $$($(1)_DIR)/2_3_pdn.odb flow/pins.tcl flow/$(1)/p
 $$($(1)_DIR)/2_4_pins.odb: $$($(1)_DIR)/stamps/2_4_pins
 	$$(call pnr_stage,$(1),2_4_pins,$(FLOW_DIR)/pins.tcl)
 
-$$($(1)_DIR)/stamps/3_1_global_place: $$($(1)_DIR)/2_4_pins.odb flow/global_place.tcl $$($(1)_FLOW) FORCE
+$$($(1)_DIR)/stamps/3_1_global_place: $$($(1)_DIR)/2_4_pins.odb flow/global_place.tcl $$(wildcard flow/$(1)/groups.tcl) $$($(1)_FLOW) FORCE
 	$$(call update_stamp,$$($(1)_SETTINGS))
 $$($(1)_DIR)/3_1_global_place.odb: $$($(1)_DIR)/stamps/3_1_global_place
 	$$(call pnr_stage,$(1),3_1_global_place,$(FLOW_DIR)/global_place.tcl)

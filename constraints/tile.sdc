@@ -106,6 +106,13 @@ if {$functional} {
     set_false_path -from [get_ports {scan_in[*]}]
 }
 
+# The engines' scan pins carry nothing but the chains (check_chains fails otherwise): each
+# scan input is driven by a lockup latch alone, and each scan output reaches only the SI pin
+# of the next flip-flop. Paths through them end on SI pins, which scan_en keeps unread here.
+if {$functional} {
+    set_false_path -through [get_pins {u_engine_*/scan_in[*] u_engine_*/scan_out[*]}]
+}
+
 # resets in scan
 # the tester holds both resets high through shift and capture, so they keep the default budget
 # and not the half period of the scan pins, which would leave the reset gate from rst_n to

@@ -73,7 +73,8 @@ Case analysis and exceptions
 ============================
 
 Every exception in the files has its reason in a comment directly above it.
-There are no false paths other than the hold-only ones listed here.
+The only full false paths are the two on the scan chains below. The others are
+hold-only ones.
 
 ``test_mode``, ``scan_en`` and ``bist_mode`` (both levels)
    Held at the mode's values, so that each mode times only its own clocks and
@@ -101,6 +102,18 @@ BIST select (tile, ``func`` and ``bist``)
    bound is one core period beyond that budget. In the test modes the
    synchronizers are bypassed and the tester holds both resets high, so they
    are timed as ordinary inputs with the default budget.
+
+Scan chains (tile, ``func`` and ``bist``)
+   Paths from ``scan_in`` and through the engines' ``scan_in`` and
+   ``scan_out`` pins are false. In these modes ``scan_en`` is held at 0, so
+   every scan flip-flop takes D and its SI input is not read. The paths end on
+   SI pins only, which ``scripts/scan_shift/check_chains`` proves on the placed
+   and the routed DEF: it fails when ``scan_in`` reaches anything but the first
+   element of its chain, or when the net of an engine's scan pin, through its
+   buffers, reaches any pin but the lockup latch ahead of the engine and the
+   flip-flop after it. An engine's chain ends some 700 um from the west edge,
+   and without the exception each of these hops would be timed in one core
+   period. In ``shift`` they are timed at the 10 ns shift clock.
 
 Register-port crossing (tile, ``func`` and ``bist``)
    ``reg_req`` enters a two-flop synchronizer on ``clk``. The four-phase

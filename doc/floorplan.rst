@@ -142,20 +142,30 @@ Tile
 Outline
 -------
 
-The tile is 770.256 x 213.84 um (14,264 sites by 792 rows), about 3.6 to 1.
+The tile is 812.16 x 220.32 um (15,040 sites by 816 rows), about 3.7 to 1.
 
 ========================  ============  ==============================================
 Part                      Size          Note
 ========================  ============  ==============================================
-head, west end            38.016 um     full height, stream interfaces, sequencer,
-                                        register port, dQ banks, spine BIST
+head, west end            79.92 um      full height, stream interfaces, sequencer,
+                                        register port, dQ accumulator and banks,
+                                        drain, spine BIST
 engines in a row          4 x 180.144   two rows, pins toward the band
 channels between engines  3 x 3.888 um  nine steps of 0.432 um
-band                      15.12 um      56 rows along the middle, west to east
+band                      21.6 um       80 rows along the middle, west to east
 ========================  ============  ==============================================
 
-The width is 38.016 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines and the
-band (2 x 99.36 + 15.12 um).
+The width is 79.92 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines and the
+band (2 x 99.36 + 21.6 um). The head takes the width that the engines and channels leave,
+which is a multiple of 0.432 um.
+
+The first routed outline (run R4) had a head of 38.016 um and a band of 15.12 um. The
+head then held the banks and a 21.3 um column, and the placer spread the dQ accumulator
+and the drain along the band, 47,000 cells in all. The band could not carry them and the
+wires along the tile, and detailed routing left 10,392 markers there. The head was widened
+to hold the spine's units, and the band was made 6.48 um higher for the wires. At global
+route the wider head alone left 1.7 % of the die over the router's capacity, and with the
+higher band too none (run R5).
 
 Engines
 -------
@@ -177,16 +187,28 @@ dQ banks
 The four ``fakeram_256x64`` banks of the dQ accumulator stand in two stacked pairs in
 the head, against the first pair of engines. Banks 0 and 1 are above the band and banks
 2 and 3 below it, all at R0, so their pins face west toward the head's logic. The head
-keeps a column of 21.3 um west of the banks for the stream interfaces, the sequencer and
-the register port.
+keeps a column of 63.2 um west of the banks for the logic of the head.
 
 Band
 ----
 
-The band is 15.12 um high and runs from the head to the east edge. It holds the
+The band is 21.6 um high and runs from the head to the east edge. It holds the
 pipeline registers of the four band pairs, the repeaters of the broadcast and drain
 buses, and the clock trunk. Top signals run east-west on M4 and M6 in the band and on M6
 over the engines.
+
+Head group
+----------
+
+During global placement the head's units (the dQ accumulator, the drain, the block
+context, the sequencer, the register file and port, the broadcast, the spine BIST and the
+reset synchronizers) are held in a fence west of the banks, full height
+(``flow/tile/groups.tcl``). Synthesis leaves names only on registers and macros, so each
+gate joins the head or the rest by the votes of its neighbours, over the nets of up to 40
+pins and a few rounds, with a vote for the head from every port. About 32,400 cells join
+the head. Without the fence the placer drew the drain out to x = 235 to 611 um, half way to
+the engines that feed it, and its 64 output wires crossed the tile to the west edge. The
+fence is removed after global placement, so that later buffers and the legalizer are free.
 
 Pins
 ----

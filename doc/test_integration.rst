@@ -264,6 +264,9 @@ its ``scan_out`` port. It fails in any of these cases:
 * a tile chain enters more than the spine and one engine, or any engine but
   engine ``k/2`` through its chain ``k mod 2``;
 * an engine is entered from the spine without a lockup latch;
+* the net of an engine's scan input or output, through its buffers, reaches any
+  pin but the chain's own, since the constraints cut those pins from timing in
+  ``func`` and ``bist``;
 * a synchronizer's first stage is not followed by its own second stage;
 * a scan enable is not buffered from ``scan_en`` without inversion, or a
   clock gate's test enable is not buffered from ``test_mode``.
@@ -285,6 +288,10 @@ Both scripts fail on a copy of the tile's DEF in which one scan input of
 chain 5 was moved one flip-flop ahead [T3]. The check reported the fork and
 the flip-flops cut off behind it, and the simulation measured chain 5 at
 4,830 cycles and not inverted, against 4,831 and inverted.
+
+The check also fails on a copy of the placed tile's DEF in which one gate input was moved
+onto the scan output net of ``u_engine_3`` and another onto the net from ``scan_lockup_9`` to
+``u_engine_4`` [T5]. It named both engine pins and the gate pins on their nets.
 
 The simulation of the placed tile took 5 s in the simulator and 8.2 s in
 all [T1]. Verilator was far slower on netlists of the same size [T4], so
@@ -330,6 +337,12 @@ run there gave the same DEF files as the flow's own stages.
        of the 98th
      - check: fork after the 98th flip-flop; simulation: 15 passed, 1
        failed
+   * - T5
+     - ``check_chains`` on a copy of the tile's ``3_3_detail_place.def`` (run R4's
+       placement) with an input of ``_40899_`` moved onto ``scan_engine_out_6`` and input B
+       of ``_42210_`` onto ``scan_lockup_q_9``
+     - ``u_engine_3/scan_out[0]`` and ``u_engine_4/scan_in[1]`` share their nets with
+       other pins; on the unchanged DEF, 16 chains and no problem
    * - T4
      - ``shift_sim --simulator verilator`` on an earlier stitch
      - the engine alone built in 392 s (61 s to convert, 323 s to compile);

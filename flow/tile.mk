@@ -5,9 +5,9 @@ tile_BLOCKS := atb_engine
 tile_RTL_ALL := $(wildcard rtl/common/*.sv rtl/arith/*.sv rtl/engine/*.sv rtl/spine/*.sv) $(wildcard rtl/atb_tile.sv)
 tile_RTL := $(sort $(filter %_pkg.sv,$(tile_RTL_ALL))) $(sort $(filter-out %_pkg.sv,$(tile_RTL_ALL)))
 
-# outline: 14264 sites by 792 rows (770.256 x 213.84 um)
-tile_CORE_SITES := 14264
-tile_CORE_ROWS  := 792
+# outline: 15040 sites by 816 rows (812.16 x 220.32 um)
+tile_CORE_SITES := 15040
+tile_CORE_ROWS  := 816
 tile_PLACE_DENSITY := 0.55
 # Capture is repaired with the other modes: the BIST select register is held in func, bist
 # and shift, and only in capture do the nets behind it switch.
@@ -31,4 +31,7 @@ tile_SLEW_MARGIN := 15
 tile_HELD_PORTS := test_mode scan_en
 tile_ROUTING_ADJUSTMENT := 0
 tile_ROUTE_TIME_LIMIT := 2400
-tile_ROUTE_ENV := CTS_INPUT=$(tile_CTS_INPUT)
+# no repair of nets for the noise of their neighbours, which no limit asks for and which
+# strung thousands of buffers along the band
+tile_NOISE_CURES := 0
+tile_ROUTE_ENV := CTS_INPUT=$(tile_CTS_INPUT) NOISE_CURES=$(tile_NOISE_CURES)

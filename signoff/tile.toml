@@ -190,6 +190,11 @@ sources.VDD = [
   ["M9", 741.200, 97.200],
   ["M9", 741.200, 140.400],
   ["M9", 741.200, 183.600],
+  ["M9", 784.400, 10.800],
+  ["M9", 784.400, 54.000],
+  ["M9", 784.400, 97.200],
+  ["M9", 784.400, 140.400],
+  ["M9", 784.400, 183.600],
 ]
 sources.VSS = [
   ["M9", 9.400, 10.800],
@@ -282,5 +287,10 @@ sources.VSS = [
   ["M9", 743.800, 97.200],
   ["M9", 743.800, 140.400],
   ["M9", 743.800, 183.600],
+  ["M9", 787.000, 10.800],
+  ["M9", 787.000, 54.000],
+  ["M9", 787.000, 97.200],
+  ["M9", 787.000, 140.400],
+  ["M9", 787.000, 183.600],
 ]
 # end of feed points

@@ -4,7 +4,6 @@ set macro_halo 1.0
 
 # engines: engine e in pair e/2 from the west, even ones in the north row at R0, odd ones
 # in the south row mirrored about x, so that every engine's pins face the band
-set head_width 38.016
 set channel 3.888
 set engines [find_macros atb_engine {u_engine_[0-9]+$}]
 if {[llength $engines] != 8} {
@@ -12,6 +11,9 @@ if {[llength $engines] != 8} {
 }
 set engine_width [um [[[lindex $engines 0] getMaster] getWidth]]
 set engine_height [um [[[lindex $engines 0] getMaster] getHeight]]
+
+# the head takes the width that the engines and channels leave
+set head_width [expr {$x1 - $x0 - 4 * $engine_width - 3 * $channel}]
 foreach engine $engines {
   regexp {u_engine_([0-9]+)$} [$engine getName] -> index
   set x [expr {$head_width + ($index / 2) * ($engine_width + $channel)}]
