@@ -209,13 +209,14 @@ $$($(1)_DIR)/stamps/6_2_report: $$($(1)_DIR)/6_final.odb flow/final_report.tcl f
 $$($(1)_DIR)/reports/6_final.rpt: $$($(1)_DIR)/stamps/6_2_report
 	$$(call pnr_stage,$(1),6_2_report,$(FLOW_DIR)/final_report.tcl,$$(call route_env,$(1)))
 
+# The merge reads LEF and GDS paths from the DEF's folder, so the blocks' are given in full.
 $$($(1)_DIR)/stamps/6_3_gds: $$($(1)_DIR)/6_final.def flow/gds.py $$($(1)_BLOCK_GDS) FORCE
-	$$(call update_stamp,'$(GDS_SETTINGS)' '$$($(1)_BLOCK_GDS)')
+	$$(call update_stamp,'$(GDS_SETTINGS)' '$$(abspath $$($(1)_BLOCK_GDS))')
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/stamps/6_3_gds
 	@echo "$(1): gds"
 	@start=$$$$(date +%s); \
 	if DEF_FILE=$$(abspath $$($(1)_DIR)/6_final.def) GDS_FILE=$$(abspath $$@) DESIGN_NAME=$$($(1)_DESIGN) \
-	  MACRO_LEFS="$$($(1)_MACRO_LEFS)" BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" CELL_GDS="$(CELL_GDS) $$($(1)_BLOCK_GDS)" \
+	  MACRO_LEFS="$$($(1)_MACRO_LEFS)" BLOCK_LEFS="$$(abspath $$($(1)_BLOCK_LEFS))" CELL_GDS="$(CELL_GDS) $$(abspath $$($(1)_BLOCK_GDS))" \
 	  $(GDS_MERGE) $(FLOW_DIR)/gds.py > $$($(1)_DIR)/logs/6_3_gds.log 2>&1; then \
 	  echo "$(1): gds done in $$$$(( $$$$(date +%s) - start )) s"; tail -3 $$($(1)_DIR)/logs/6_3_gds.log; \
 	else echo "$(1): gds failed, see $$($(1)_DIR)/logs/6_3_gds.log"; tail -20 $$($(1)_DIR)/logs/6_3_gds.log; exit 1; fi
@@ -258,10 +259,12 @@ $(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED_ABSTRACT)/atb_engine_sl
 abstract-engine-placed: $(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED_ABSTRACT)/atb_engine_slow.lib
 
 # views of the routed engine, one session a corner, the LEF with the slow one
-$(BUILD)/engine/stamps/views: $(BUILD)/engine/6_final.odb flow/views.tcl flow/parasitics.tcl $(engine_ROUTE_FLOW) FORCE
+# the LEF's obstructions are then opened over the pins, where the top's wires meet them
+$(BUILD)/engine/stamps/views: $(BUILD)/engine/6_final.odb flow/views.tcl flow/parasitics.tcl flow/pin_access.py $(engine_ROUTE_FLOW) FORCE
 	$(call update_stamp,$(engine_ROUTE_SETTINGS))
 $(ENGINE_ABSTRACT)/atb_engine.lef $(ENGINE_ABSTRACT)/atb_engine_slow.lib &: $(BUILD)/engine/stamps/views
 	$(call pnr_stage,engine,7_views_slow,$(FLOW_DIR)/views.tcl,$(call route_env,engine) CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
+	python3 flow/pin_access.py $(ENGINE_ABSTRACT)/atb_engine.lef
 
 define view_rule
 $(ENGINE_ABSTRACT)/atb_engine_$(1).lib: $(BUILD)/engine/stamps/views

@@ -152,4 +152,9 @@ if {$functional} {
     # stays stable until the acknowledge falls, so both get one core period and no hold check
     set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+    # clk_reg flip-flops reach clk flip-flops only along the scan chains, on SI pins that
+    # scan_en keeps unread here, so these hops get one core period and no hold check
+    set_max_delay $period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 }

@@ -121,7 +121,9 @@ Register-port crossing (tile, ``func`` and ``bist``)
    the request rises until the acknowledge rises, and core registers take them
    only in a cycle of the synchronized request. In the other direction the
    core acknowledge enters a two-flop synchronizer on ``clk_reg``, and the core
-   read data stays stable until the acknowledge falls. Every crossing path
+   read data stays stable until the acknowledge falls. Flip-flops on ``clk_reg``
+   reach ``clk`` flip-flops only along the scan chains, on SI pins that are not
+   read in these modes, and those hops are bounded in the same way. Every crossing path
    carries ``set_max_delay -ignore_clock_latency`` and ``set_false_path
    -hold``. Clock groups and full false paths are not used, because they would
    remove the bound.
@@ -138,6 +140,7 @@ From                                                     To                     
 ``rst_n``, ``rst_reg_n``                                 ``reg_ack``, ``reg_rdata``        5111 ps
 ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``clk`` registers                 5111 ps
 ``clk`` registers                                        ``clk_reg`` registers             1111 ps
+``clk_reg`` registers (scan hops only)                   ``clk`` registers                 1111 ps
 =======================================================  ================================  =======
 
 Capture check
