@@ -130,11 +130,6 @@ if {$functional} {
     # no hold check
     set_max_delay $period -ignore_clock_latency -from $resets
     set_false_path -hold -from $resets
-
-    # either reset also cuts reg_ack and reg_rdata through the clk_reg synchronizers, and a
-    # bound to a port counts its output delay, so this one is the port budget plus one period
-    set_max_delay [expr {$reg_budget + $period}] -ignore_clock_latency -from $resets \
-        -to [get_ports {reg_ack reg_rdata[*]}]
 }
 
 # register port crossings

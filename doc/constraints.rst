@@ -97,9 +97,9 @@ BIST select (tile, ``func`` and ``bist``)
    carry ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
    The gated stream handshakes (``row_tready``, ``kv_tready``, ``drain_tvalid``
    and ``dq_tvalid``) keep their output delays inside the bound of one core
-   period. ``reg_ack`` and ``reg_rdata`` are cut by the ``clk_reg``-domain
-   synchronizers and keep the 4.0 ns budget of the register port, so their
-   bound is one core period beyond that budget. In the test modes the
+   period. ``reg_ack`` and ``reg_rdata`` are reached only through the
+   asynchronous inputs of the ``clk_reg``-domain synchronizers, where timing
+   paths end, so they need no bound of their own. In the test modes the
    synchronizers are bypassed and the tester holds both resets high, so they
    are timed as ordinary inputs with the default budget.
 
@@ -137,7 +137,6 @@ part of the path.
 From                                                     To                                Bound
 =======================================================  ================================  =======
 ``rst_n``, ``rst_reg_n``                                 synchronizers, stream handshakes  1111 ps
-``rst_n``, ``rst_reg_n``                                 ``reg_ack``, ``reg_rdata``        5111 ps
 ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``clk`` registers                 5111 ps
 ``clk`` registers                                        ``clk_reg`` registers             1111 ps
 ``clk_reg`` registers (scan hops only)                   ``clk`` registers                 1111 ps

@@ -177,6 +177,14 @@ position of every pin, so both engines of a pair present their buses to the band
 same x. The engines start at multiples of 0.432 um from the west edge and keep their
 M5 tracks in step with the tile's.
 
+The tile reads each engine through its abstract LEF, which blocks every layer that the
+engine uses over its whole area. Written as it comes, the obstruction on M5 also covers
+the pins and reaches 0.023 um past the engine's edge, so every wire that reaches a pin ran
+into it (1,704 shorts in runs R4 and R5). ``flow/pin_access.py`` opens the obstruction
+over each pin, from the pin's inner end out past the edge and half the gap to the next pin
+wide on each side. The router then left 1,658 markers in place of 5,460 (run R6), most of
+them spacing to the obstruction beside pins that stand further apart than 0.096 um.
+
 The channels between engines are 3.888 um wide and hold no cells, since their rows would
 be under 14 um wide. They carry the supply and the wires from the band to the engines
 above M5.

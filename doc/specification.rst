@@ -265,6 +265,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit dcba748. The engine's frozen outline is a 180.144 x 99.36 um
-core with the die equal to the core, which gives 53.4 % utilization (run P6), and the
-tile's is a 770.256 x 213.84 um core (run P6). An RTL change after freeze names the
-report, review finding or failing test that calls for it.
+core with the die equal to the core, which gives 53.4 % utilization (run P6). The tile
+was frozen at a 770.256 x 213.84 um core (run P6). Its first route (run R4) left the band
+too crowded to route, so its head was widened and its band raised without an RTL change,
+and the tile's outline is now an 812.16 x 220.32 um core (run R5). An RTL change after
+freeze names the report, review finding or failing test that calls for it.

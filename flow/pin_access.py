@@ -7,8 +7,7 @@ import sys
 # beyond its edge, where the straps end. The router then reads every wire that reaches a pin
 # as a short with the block. Each pin is opened from its inner end out past the edge, no
 # wider than the pin and half the gap to the next pin each side, which holds no metal of the
-# block but the pins. Narrower openings left the router short of the spacing to the wide
-# obstruction beside them.
+# block but the pins.
 OUTSIDE = 1.0
 GAP = 0.036
 

@@ -46,10 +46,10 @@ gds = "build/engine/6_final.gds"
 lib = { slow = "$engine_views/atb_engine_slow.lib", typical = "$engine_views/atb_engine_typical.lib", fast = "$engine_views/atb_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_engine_0/scan_in[0]" = 0, "u_engine_0/scan_in[1]" = 0, "u_engine_1/scan_in[0]" = 0, "u_engine_1/scan_in[1]" = 0, "u_engine_2/scan_in[0]" = 0, "u_engine_2/scan_in[1]" = 0, "u_engine_3/scan_in[0]" = 0, "u_engine_3/scan_in[1]" = 0, "u_engine_4/scan_in[0]" = 0, "u_engine_4/scan_in[1]" = 0, "u_engine_5/scan_in[0]" = 0, "u_engine_5/scan_in[1]" = 0, "u_engine_6/scan_in[0]" = 0, "u_engine_6/scan_in[1]" = 0, "u_engine_7/scan_in[0]" = 0, "u_engine_7/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement, and the test enables of the inferred clock gates move to test_mode"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement, and the test enables of the inferred clock gates move to test_mode; each engine's scan input then comes from the spine's part of its chain through a lockup latch, not from scan_in, and is read inside the engine only while scan_en is 1"
 
 [[allow]]
 what = "latch"

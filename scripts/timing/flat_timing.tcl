@@ -15,12 +15,22 @@ puts $report ""
 # and generated clocks are listed only, because OpenSTA also counts a clock that case analysis
 # stops at the test clock multiplexer.
 set problems {}
+set notes {}
 foreach {check label} {
     -unconstrained_endpoints "unconstrained ends"
     -no_clock "registers without a clock"
     -no_output_delay "outputs without an output delay"
 } {
     set items [setup_items $check]
+    # In func and bist scan_en is held low, so no SI pin is read, and the constraints cut the
+    # scan hops from scan_in and through the engines' scan pins. SI ends are counted apart.
+    if {$check eq "-unconstrained_endpoints" && $mode in {func bist}} {
+        set scan_ends [lsearch -all -inline -glob $items */SI]
+        set items [lsearch -all -inline -not -glob $items */SI]
+        if {[llength $scan_ends]} {
+            lappend notes "[llength $scan_ends] SI ends without a check, unread while scan_en is low"
+        }
+    }
     if {[llength $items]} {
         lappend problems "[llength $items] $label" {*}[lmap item [lrange $items 0 19] { string cat "  " $item }]
     }
@@ -33,6 +43,9 @@ if {[llength $problems]} {
     puts $report "check_setup:\n[join $problems \n]"
     close $report
     fail "paths without a check in mode $mode: [lindex $problems 0], see $::env(REPORT)"
+}
+foreach note $notes {
+    puts $report "note, $note"
 }
 foreach check {-multiple_clock -loops -generated_clocks} {
     set items [setup_items $check]
