@@ -55,16 +55,24 @@ into the register port misses by 450 ps at SS, and the fast corner gives a setup
 -33,622 ns that was not traced. Flat timing first stopped on 48 SI ends that the scan
 exceptions leave without a check; in ``func`` and ``bist`` these ends are now counted
 apart. Run again with all eight engine copies flat, the engine's extracted SPEF and the
-tile's SPEF from this sign-off run, it passes:
+tile's SPEF from this sign-off run, it passes in every mode:
 
-======  ======  ==========  ==========  ===================  ==================
-Mode    Corner  Setup       Hold        Setup across engine  Hold across engine
-======  ======  ==========  ==========  ===================  ==================
-func    slow    +41.4 ps    +31.3 ps    +56.5 ps             +93.1 ps
-func    fast    +264.2 ps   +9.5 ps     +561.9 ps            +36.0 ps
-bist    slow    +45.4 ps    +31.3 ps    +56.5 ps             +93.1 ps
-bist    fast    +264.2 ps   +9.5 ps     +561.9 ps            +36.0 ps
-======  ======  ==========  ==========  ===================  ==================
+=======  ======  ==========  ========  ===================  ==================
+Mode     Corner  Setup       Hold      Setup across engine  Hold across engine
+=======  ======  ==========  ========  ===================  ==================
+func     slow    +41.4 ps    +31.3 ps  +56.5 ps             +93.1 ps
+func     fast    +264.2 ps   +9.5 ps   +561.9 ps            +36.0 ps
+bist     slow    +45.4 ps    +31.3 ps  +56.5 ps             +93.1 ps
+bist     fast    +264.2 ps   +9.5 ps   +561.9 ps            +36.0 ps
+shift    slow    +3905.2 ps  +31.3 ps  +3905.2 ps           +93.1 ps
+shift    fast    +4290.0 ps  +9.5 ps   +4290.0 ps           +36.0 ps
+capture  slow    +3905.2 ps  +31.3 ps  +3905.2 ps           +93.1 ps
+capture  fast    +4290.0 ps  +9.5 ps   +4290.0 ps           +36.0 ps
+=======  ======  ==========  ========  ===================  ==================
+
+Flat timing in ``capture`` passes on extracted wires where the capture check, on
+placement-estimated wires, fails hold into the register port by 450 ps. The cause of the
+difference was not traced.
 
 The SRAM-path check on the same wires gives at least 281 ps of setup slack into and out
 of all 60 macros (worst into ``u_engine_5/u_dk.u_even``), against the 50 ps required;
