@@ -259,12 +259,12 @@ $(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED_ABSTRACT)/atb_engine_sl
 abstract-engine-placed: $(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED_ABSTRACT)/atb_engine_slow.lib
 
 # views of the routed engine, one session a corner, the LEF with the slow one
-# the LEF's obstructions are then opened over the pins, where the top's wires meet them
+# along the edges the LEF then takes the pin layer's exact shapes, opened over the pins
 $(BUILD)/engine/stamps/views: $(BUILD)/engine/6_final.odb flow/views.tcl flow/parasitics.tcl flow/pin_access.py $(engine_ROUTE_FLOW) FORCE
-	$(call update_stamp,$(engine_ROUTE_SETTINGS))
+	$(call update_stamp,$(engine_ROUTE_SETTINGS) '$(engine_PIN_EDGE)')
 $(ENGINE_ABSTRACT)/atb_engine.lef $(ENGINE_ABSTRACT)/atb_engine_slow.lib &: $(BUILD)/engine/stamps/views
 	$(call pnr_stage,engine,7_views_slow,$(FLOW_DIR)/views.tcl,$(call route_env,engine) CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
-	python3 flow/pin_access.py $(ENGINE_ABSTRACT)/atb_engine.lef
+	python3 flow/pin_access.py $(ENGINE_ABSTRACT)/atb_engine.lef $(ENGINE_ABSTRACT)/atb_engine_exact.lef $(engine_PIN_EDGE)
 
 define view_rule
 $(ENGINE_ABSTRACT)/atb_engine_$(1).lib: $(BUILD)/engine/stamps/views

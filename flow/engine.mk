@@ -37,5 +37,9 @@ engine_SLEW_MARGIN := 15
 engine_HELD_PORTS := test_mode scan_en
 engine_ROUTING_ADJUSTMENT := 0
 engine_ROUTE_TIME_LIMIT := 2400
+# the abstract shows the pin layer's own metal this far (um) inside the edges, so that the top's
+# wires can reach the pins between the engine's wires
+engine_PIN_EDGE := 2
+
 engine_ROUTE_ENV := SPREAD_DENSITY=$(engine_SPREAD_DENSITY) SLOT_DENSITY=$(engine_SLOT_DENSITY) SLOT_MOUTH=$(engine_SLOT_MOUTH) \
   CORNER_DENSITY=$(engine_CORNER_DENSITY) CORNER_REACH=$(engine_CORNER_REACH) CTS_INPUT=$(engine_CTS_INPUT)

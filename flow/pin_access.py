@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""Opens the obstructions of a block's abstract LEF over its pins, in place."""
+"""Gives a block's abstract LEF the exact metal of its pin layers along the edges, and opens it over the pins, in place.
+
+usage: pin_access.py ABSTRACT.lef EXACT.lef EDGE
+"""
 import re
 import sys
 
-# The abstract blocks each used layer over the whole block, pins included, and a little
-# beyond its edge, where the straps end. The router then reads every wire that reaches a pin
-# as a short with the block. Each pin is opened from its inner end out past the edge, no
-# wider than the pin and half the gap to the next pin each side, which holds no metal of the
-# block but the pins.
+# The abstract closes each used layer over the whole block, pins included, and a little
+# beyond its edge, where the straps end. On a pin layer, a band of EDGE um along each edge
+# takes the block's real shapes from the exact abstract instead, so the top's wires reach
+# each pin between the block's own. Those shapes hold each pin's own wire too, so the
+# obstruction is then opened over the pin's footprint and out past the edge.
 OUTSIDE = 1.0
-GAP = 0.036
+
+RECT = re.compile(r"LAYER (\S+) ;\s+RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)")
 
 
 def subtract(rect, hole):
@@ -30,20 +34,69 @@ def subtract(rect, hole):
     return pieces
 
 
-def main():
-    path = sys.argv[1]
-    text = open(path).read()
-    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
-    if not size:
-        sys.exit(f"{path}: no SIZE")
-    width, height = float(size.group(1)), float(size.group(2))
+def clip(rect, window):
+    x1, y1, x2, y2 = rect
+    w1, v1, w2, v2 = window
+    x1, y1, x2, y2 = max(x1, w1), max(y1, v1), min(x2, w2), min(y2, v2)
+    if x1 >= x2 or y1 >= y2:
+        return []
+    return [(x1, y1, x2, y2)]
 
-    holes = {}
+
+def obstruction_span(text, path):
+    start = text.find("\n  OBS\n")
+    end = text.find("\n  END\n", start)
+    if start < 0 or end < 0:
+        sys.exit(f"{path}: no OBS section")
+    return start + len("\n  OBS\n"), end
+
+
+def obstructions(text, path):
+    start, end = obstruction_span(text, path)
+    shapes = {}
+    layer = None
+    for line in text[start:end].split("\n"):
+        fields = line.split()
+        if fields[:1] == ["LAYER"]:
+            layer = fields[1]
+            shapes.setdefault(layer, [])
+        elif fields[:1] == ["RECT"]:
+            shapes[layer].append(tuple(float(value) for value in fields[1:5]))
+        elif fields:
+            sys.exit(f"{path}: unexpected line in OBS: {line.strip()}")
+    return shapes
+
+
+def size(text, path):
+    match = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    if not match:
+        sys.exit(f"{path}: no SIZE")
+    return float(match.group(1)), float(match.group(2))
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__.strip().splitlines()[-1])
+    path, exact_path, edge = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    text = open(path).read()
+    exact_text = open(exact_path).read()
+    width, height = size(text, path)
+    if size(exact_text, exact_path) != (width, height):
+        sys.exit(f"{exact_path}: another SIZE than {path}")
+
+    pins = {}
     for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.M | re.S):
         if re.search(r"USE (POWER|GROUND)", pin.group(2)):
             continue
-        for shape in re.finditer(r"LAYER (\S+) ;\s+RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2)):
-            x1, y1, x2, y2 = (float(value) for value in shape.groups()[1:])
+        for shape in RECT.finditer(pin.group(2)):
+            pins.setdefault(shape.group(1), []).append(tuple(float(value) for value in shape.groups()[1:]))
+    if not pins:
+        sys.exit(f"{path}: no signal pins")
+
+    # holes: the footprint of each pin, from its inner end out past the edge
+    holes = {}
+    for layer, shapes in pins.items():
+        for x1, y1, x2, y2 in shapes:
             if y1 <= 0.0:
                 y1 = -OUTSIDE
             if y2 >= height:
@@ -52,37 +105,30 @@ def main():
                 x1 = -OUTSIDE
             if x2 >= width:
                 x2 = width + OUTSIDE
-            if y1 < 0.0 or y2 > height:
-                x1, x2 = x1 - GAP, x2 + GAP
-            else:
-                y1, y2 = y1 - GAP, y2 + GAP
-            holes.setdefault(shape.group(1), []).append((x1, y1, x2, y2))
+            holes.setdefault(layer, []).append((x1, y1, x2, y2))
 
-    start = text.find("\n  OBS\n")
-    end = text.find("\n  END\n", start)
-    if start < 0 or end < 0:
-        sys.exit(f"{path}: no OBS section")
-    lines = []
-    layer = None
-    for line in text[start + len("\n  OBS\n"):end].split("\n"):
-        fields = line.split()
-        if fields[:1] == ["LAYER"]:
-            layer = fields[1]
-            lines.append(line)
-            continue
-        if fields[:1] != ["RECT"]:
-            lines.append(line)
-            continue
-        x1, y1, x2, y2 = (float(value) for value in fields[1:5])
-        rects = [(x1, y1, x2, y2)]
-        for hole in holes.get(layer, []):
+    shapes = obstructions(text, path)
+    exact = obstructions(exact_text, exact_path)
+    inner = (edge, edge, width - edge, height - edge)
+    for layer in pins:
+        if layer not in shapes or layer not in exact:
+            sys.exit(f"{path}: pin layer {layer} has no obstruction in both abstracts")
+        closed = [piece for rect in shapes[layer] for piece in clip(rect, inner)]
+        band = [rect for rect in exact[layer] if not clip(rect, inner) or rect != clip(rect, inner)[0]]
+        rects = closed + band
+        for hole in holes[layer]:
             rects = [piece for rect in rects for piece in subtract(rect, hole)]
-        for rect in rects:
-            lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % rect)
-    text = text[:start + len("\n  OBS\n")] + "\n".join(lines) + text[end:]
-    open(path, "w").write(text)
-    count = sum(len(shapes) for shapes in holes.values())
-    print(f"{path}: obstructions opened over {count} pin shapes")
+        shapes[layer] = rects
+
+    start, end = obstruction_span(text, path)
+    lines = []
+    for layer, rects in shapes.items():
+        lines.append(f"    LAYER {layer} ;")
+        lines.extend("     RECT  %.3f %.3f %.3f %.3f ;" % rect for rect in rects)
+    open(path, "w").write(text[:start] + "\n".join(lines) + text[end:])
+    count = sum(len(rects) for rects in holes.values())
+    print(f"{path}: exact shapes within {edge:g} um of the edges on {' '.join(sorted(pins))}, "
+          f"obstructions opened over {count} pin shapes")
 
 
 if __name__ == "__main__":

@@ -22,7 +22,9 @@ routed_parasitics 6_final_$corner
 report_worst_slack -max
 report_worst_slack -min
 
+# the exact shapes give the metal along the edges, where the top's wires reach the pins
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $design.lef]
+  write_abstract_lef -bloat_factor 0 [file join $abstract_dir ${design}_exact.lef]
 }
 write_timing_model -library_name ${design}_$corner [file join $abstract_dir ${design}_$corner.lib]
