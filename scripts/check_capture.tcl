@@ -27,22 +27,37 @@ if {$level eq "tile" && [file exists $abstract/atb_engine.lef]} {
 }
 
 # design
+# A routed layout is timed on the extracted wires written beside it, since estimates from
+# placement let the slew run away on long nets at the fast corner.
+set extracted [file rootname $design_file].spef
 if {[string match *.def $design_file]} {
     read_def $design_file
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
+    if {[file exists $extracted]} {
+        read_spef $extracted
+        puts "parasitics: $extracted"
+        # reading the SPEF sets its own units (ns, pF), and the SDC is in ps and fF
+        set_cmd_units -time ps -capacitance fF
+    } else {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+        puts "note: placement-estimated wires"
+    }
 } else {
     read_verilog $design_file
     link_design [dict get {tile atb_tile engine atb_engine} $level]
     puts "note: a netlist without placement, so wires are not counted"
 }
-read_sdc $sdc_file
 
-# a built tree is timed as built; before the tree the clocks stay ideal
+# A built tree is timed as built, before the tree the clocks stay ideal. The SDC's port
+# budgets follow the tree only if it is marked built before they are read.
 set clock_net [get_nets clk]
 set sinks [llength [get_pins -of_objects $clock_net -filter "direction == input"]]
-if {$sinks <= 64} {
+set tree [expr {$sinks <= 64}]
+if {$tree} {
     set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+if {$tree} {
     set_propagated_clock [all_clocks]
     puts "clock tree: propagated"
 } else {
