@@ -35,11 +35,13 @@ if {[llength $banks] != 4} {
 set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 set bank_x [expr {$head_width - $bank_width}]
+# The banks of a pair stand apart, because abutted their M4 rails would be too close.
+set bank_gap 0.192
 set bank_y [list \
-  [expr {floor(($height - 2 * $bank_height) / 0.048) * 0.048}] \
+  [expr {floor(($height - 2 * $bank_height - $bank_gap) / 0.048 + 1e-6) * 0.048}] \
   [expr {floor(($height - $bank_height) / 0.048) * 0.048}] \
   0 \
-  $bank_height]
+  [expr {ceil(($bank_height + $bank_gap) / 0.048 - 1e-6) * 0.048}]]
 foreach bank $banks {
   regexp {g_bank\\?\[([0-9])} [$bank getName] -> index
   place_fixed $bank $bank_x [lindex $bank_y $index] R0
