@@ -305,6 +305,7 @@ own-checks-engine:
 
 own-checks-tile:
 	scripts/power/feed_points --check
+	scripts/power/top_ir
 	python3 scripts/check_floorplan tile $(BUILD)/tile/6_final.def --lef $(ENGINE_ABSTRACT)/atb_engine.lef
 	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
 	python3 scripts/scan_shift/shift_sim --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def

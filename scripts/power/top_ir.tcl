@@ -1,0 +1,217 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(OUT)
+set supply 0.7
+set activity $::env(ACTIVITY)
+set limit_pct $::env(LIMIT_PCT)
+
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $::env(ENGINE_LEF)
+# The first Liberty file sets the units of every later command, so a cell library (ps, fF)
+# is read before the fakeram (ns, pF).
+foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*]] {
+    if {![string match *SRAM* $file]} {
+        read_liberty $file
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $::env(ENGINE_LIB)
+read_def $::env(TILE_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units_per_micron [$tech getDbUnitsPerMicron]
+
+# wire resistance
+source $platform/setRC.tcl
+# The kit leaves M8 and M9 without resistance, which stops the solver. These values are the
+# kit's extraction rules at minimum width, per um of length like the lines above.
+set_layer_rc -layer M8 -resistance 0.00844656
+set_layer_rc -layer M9 -resistance 0.00889465
+puts "note: ohm per square [join [lmap name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    format "%s %.3f" $name [[$tech findLayer $name] getResistance]
+}] {, }]"
+
+# clocks and activity
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/tile.sdc
+set_propagated_clock [all_clocks]
+set_power_activity -global -activity $activity -duty 0.5
+estimate_parasitics -placement
+
+# macro power
+set macro_mw [dict create atb_engine $::env(ENGINE_MW) fakeram_256x64 $::env(BANK_MW)]
+set counts [dict create atb_engine 0 fakeram_256x64 0]
+set macros [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![dict exists $macro_mw $master]} {
+        fail "macro [$inst getName] ($master) has no power figure"
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+    dict incr counts $master
+    dict set macros [$inst getName] $master
+}
+dict for {master count} $counts {
+    if {!$count} {
+        fail "no $master in the layout"
+    }
+    puts [format "note: %d %s at %.3f mW each" $count $master [dict get $macro_mw $master]]
+}
+
+# feed points
+# The solver takes any point to the nearest node of the net, so a point off the net's wires
+# would pass unnoticed. Each one is checked against the layout here.
+set feeds [dict create]
+set file [open $::env(FEED_POINTS)]
+foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line \t] net layer x y
+    dict lappend feeds $net [list $layer $x $y]
+}
+close $file
+set misplaced {}
+dict for {net points} $feeds {
+    set db_net [$block findNet $net]
+    if {$db_net eq "NULL"} {
+        fail "no net $net in the layout"
+    }
+    set volts [expr {[$db_net getSigType] eq "GROUND" ? 0 : $supply}]
+    dict set net_volts $net $volts
+    set wires [dict create]
+    foreach swire [$db_net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                dict lappend wires [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # the solver feeds a net on its highest layer only
+    set top ""
+    foreach name [dict keys $wires] {
+        if {$top eq "" || [[$tech findLayer $name] getRoutingLevel] > [[$tech findLayer $top] getRoutingLevel]} {
+            set top $name
+        }
+    }
+    set vsrc [open $out/$net.vsrc w]
+    set off_wire 0
+    set farthest 0.0
+    foreach point $points {
+        lassign $point layer x y
+        set px [expr {round($x * $units_per_micron)}]
+        set py [expr {round($y * $units_per_micron)}]
+        set nearest Inf
+        foreach box [expr {$layer eq $top ? [dict get $wires $layer] : {}}] {
+            lassign $box x0 y0 x1 y1
+            set dx [expr {max($x0 - $px, $px - $x1, 0)}]
+            set dy [expr {max($y0 - $py, $py - $y1, 0)}]
+            set nearest [expr {min($nearest, hypot($dx, $dy))}]
+        }
+        if {$nearest > 0} {
+            incr off_wire
+            set farthest [expr {max($farthest, $nearest / $units_per_micron)}]
+        }
+        # a feed is as wide as the M9 straps
+        puts $vsrc "$x,$y,1.6,$volts"
+    }
+    close $vsrc
+    if {$off_wire} {
+        lappend misplaced [format "%d of %d %s feed points are off the net's own %s wires (up to %.3f um)" \
+            $off_wire [llength $points] $net $top $farthest]
+    }
+}
+
+# analysis
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+# the solver states the size of its matrix only as a debug line, and the feed nodes add to it
+set_debug_level PSM stats 1
+set results {}
+set hotspots {}
+set problems $misplaced
+foreach net {VDD VSS} {
+    if {![dict exists $feeds $net]} {
+        fail "no feed points for $net"
+    }
+    utl::teeStringBegin
+    analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $out/$net.voltage.csv
+    set text [utl::teeStringEnd]
+    if {![regexp {Reading location of sources} $text]
+        || ![regexp {Nodes in all nodes: (\d+)} $text -> grid_nodes]
+        || ![regexp {Nodes in matrix: (\d+)} $text -> matrix_nodes]
+        || ![regexp {Total power\s*: (\S+) W} $text -> watts]
+        || ![regexp {Worstcase IR drop\s*: (\S+) V} $text -> drop]} {
+        fail "no IR report for $net"
+    }
+    set feed_nodes [expr {$matrix_nodes - $grid_nodes}]
+    if {$feed_nodes < [llength [dict get $feeds $net]]} {
+        fail "$net: $feed_nodes feed nodes in the grid for [llength [dict get $feeds $net]] feed points"
+    }
+    set drop_mv [expr {abs($drop) * 1e3}]
+    set drop_pct [expr {100 * abs($drop) / $supply}]
+    set current_ma [expr {$watts / $supply * 1e3}]
+    lappend results [format "%-4s %6d %6d %10.1f %9.2f %8.3f" $net [llength [dict get $feeds $net]] \
+        $feed_nodes $current_ma $drop_mv $drop_pct]
+    puts [format "result %s drop %.2f mV %.3f %% current %.1f mA feed points %d feed nodes %d" $net $drop_mv \
+        $drop_pct $current_ma [llength [dict get $feeds $net]] $feed_nodes]
+    if {$drop_pct > $limit_pct} {
+        lappend problems [format "%s drops %.3f %% of %.2f V, above %s %%" $net $drop_pct $supply $limit_pct]
+    }
+
+    # worst macro and standard cell
+    set file [open $out/$net.voltage.csv]
+    gets $file
+    set worst [dict create macro {"" 0 0 -1} cell {"" 0 0 -1}]
+    while {[gets $file line] >= 0} {
+        lassign [split $line ,] name - - x y volts
+        set kind [expr {[dict exists $macros $name] ? "macro" : "cell"}]
+        set cell_drop [expr {abs($volts - [dict get $net_volts $net])}]
+        if {$cell_drop > [lindex [dict get $worst $kind] 3]} {
+            dict set worst $kind [list [string map {\\ {}} $name] $x $y $cell_drop]
+        }
+    }
+    close $file
+    dict for {kind found} $worst {
+        lassign $found name x y cell_drop
+        lappend hotspots [format "%s worst %s %s at (%.2f, %.2f) um, %.2f mV" $net $kind $name $x $y \
+            [expr {$cell_drop * 1e3}]]
+    }
+}
+
+# report
+set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
+set report [open $out/report.txt w]
+puts $report "static IR drop of the top of [$block getName], TT at $supply V"
+puts $report "layout $::env(TILE_DEF)"
+puts $report [format "engines %.3f mW each (from %s), dQ banks %.3f mW each" $::env(ENGINE_MW) \
+    $::env(ENGINE_REPORT) $::env(BANK_MW)]
+puts $report "a macro's current enters one node on each of its supply pin shapes, nearest its centre"
+puts $report "cells at activity $activity and duty 0.5, clock nets at their clock's, placement-estimated wires"
+puts $report "feed points from power.sources in $::env(TILE_CONFIG), as 1.6 um squares"
+puts $report ""
+puts $report "net  points  nodes  current_mA  drop_mV  drop_pct"
+foreach line $results {
+    puts $report $line
+}
+puts $report "limit $limit_pct % of the supply"
+foreach line $hotspots {
+    puts $report $line
+}
+foreach line $problems {
+    puts $report "FAIL $line"
+    puts "FAIL $line"
+}
+puts $report $verdict
+close $report
+puts $verdict
