@@ -305,7 +305,6 @@ own-checks-engine:
 
 own-checks-tile:
 	scripts/power/feed_points --check
-	scripts/power/top_ir
 	python3 scripts/check_floorplan tile $(BUILD)/tile/6_final.def --lef $(ENGINE_ABSTRACT)/atb_engine.lef
 	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
 	python3 scripts/scan_shift/shift_sim --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
@@ -313,6 +312,7 @@ own-checks-tile:
 	scripts/timing/sram_slack tile
 	scripts/timing/vt_share
 	scripts/check_capture $(BUILD)/tile/6_final.def
+	scripts/power/top_ir
 
 clean:
 	rm -rf $(BUILD)/engine $(BUILD)/tile

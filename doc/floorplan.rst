@@ -234,21 +234,25 @@ Layer      Width      Pitch      Use
 M1, M2     0.018 um   0.54 um    rails of the head and the band
 M5         0.12 um    5.4 um     straps of the head and the band, and over the dQ banks
 M6         0.288 um   5.4 um     straps over the whole tile, joining the engines' M5 pins
-M7         0.544 um   21.6 um    mesh
-M8         1.6 um     21.6 um    mesh, horizontal
-M9         1.6 um     21.6 um    mesh, vertical, fed by the chip grid
+M7         0.544 um   10.8 um    mesh
+M8         1.6 um     5.4 um     mesh, horizontal
+M9         1.6 um     5.4 um     mesh, vertical, fed by the chip grid
 =========  =========  =========  ========================================================
 
 The vias from M6 to M7 have a cut pitch of 0.078 um, to keep the spacing rule of V6, and
 those from M8 to M9 one of 0.114 um, which the GDS merge needs. M8 and M9 carry only
-supply. The tile has 2.5 % of static drop, with the macros at 3.5 mW (64x256), 2.0 mW
-(128x64) and 3.0 mW (256x64).
+supply. The top's share of the static drop is 2.5 %, with the macros at 3.5 mW (64x256),
+2.0 mW (128x64) and 3.0 mW (256x64).
 
-The chip grid above the tile is modelled by feed points on the M9 straps, on every
-second strap of each rail and every 43.2 um along it, so each rail is fed on a 43.2 um
-array. ``scripts/power/feed_points`` writes them into the tile's sign-off configuration
-from the M9 line of the tile's grid and the core size, and its ``--check`` option fails
-when the two differ. An engine is fed over its M5 supply pins.
+At a 5.4 um pitch, the M8 and M9 straps of the two rails keep the 1.0 um spacing of wide
+metal. With the first mesh, whose M7 to M9 straps stood 21.6 um apart, the own IR check
+found 9.6 % of drop on the routed tile, and with this one 3.9 % on the placed tile.
+
+The chip grid above the tile is modelled by feed points on the M9 straps, one point of
+each rail every 43.2 um each way, so each rail is fed on a 43.2 um array.
+``scripts/power/feed_points`` writes them into the tile's sign-off configuration from the
+M9 line of the tile's grid and the core size, and its ``--check`` option fails when the
+two differ. An engine is fed over its M5 supply pins.
 
 Layers
 ------

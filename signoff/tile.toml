@@ -100,197 +100,197 @@ reason = "the core read data is loaded with the core acknowledge and stays until
 # feed points, written by scripts/power/feed_points
 [power]
 sources.VDD = [
-  ["M9", 6.800, 10.800],
-  ["M9", 6.800, 54.000],
-  ["M9", 6.800, 97.200],
-  ["M9", 6.800, 140.400],
-  ["M9", 6.800, 183.600],
-  ["M9", 50.000, 10.800],
-  ["M9", 50.000, 54.000],
-  ["M9", 50.000, 97.200],
-  ["M9", 50.000, 140.400],
-  ["M9", 50.000, 183.600],
-  ["M9", 93.200, 10.800],
-  ["M9", 93.200, 54.000],
-  ["M9", 93.200, 97.200],
-  ["M9", 93.200, 140.400],
-  ["M9", 93.200, 183.600],
-  ["M9", 136.400, 10.800],
-  ["M9", 136.400, 54.000],
-  ["M9", 136.400, 97.200],
-  ["M9", 136.400, 140.400],
-  ["M9", 136.400, 183.600],
-  ["M9", 179.600, 10.800],
-  ["M9", 179.600, 54.000],
-  ["M9", 179.600, 97.200],
-  ["M9", 179.600, 140.400],
-  ["M9", 179.600, 183.600],
-  ["M9", 222.800, 10.800],
-  ["M9", 222.800, 54.000],
-  ["M9", 222.800, 97.200],
-  ["M9", 222.800, 140.400],
-  ["M9", 222.800, 183.600],
-  ["M9", 266.000, 10.800],
-  ["M9", 266.000, 54.000],
-  ["M9", 266.000, 97.200],
-  ["M9", 266.000, 140.400],
-  ["M9", 266.000, 183.600],
-  ["M9", 309.200, 10.800],
-  ["M9", 309.200, 54.000],
-  ["M9", 309.200, 97.200],
-  ["M9", 309.200, 140.400],
-  ["M9", 309.200, 183.600],
-  ["M9", 352.400, 10.800],
-  ["M9", 352.400, 54.000],
-  ["M9", 352.400, 97.200],
-  ["M9", 352.400, 140.400],
-  ["M9", 352.400, 183.600],
-  ["M9", 395.600, 10.800],
-  ["M9", 395.600, 54.000],
-  ["M9", 395.600, 97.200],
-  ["M9", 395.600, 140.400],
-  ["M9", 395.600, 183.600],
-  ["M9", 438.800, 10.800],
-  ["M9", 438.800, 54.000],
-  ["M9", 438.800, 97.200],
-  ["M9", 438.800, 140.400],
-  ["M9", 438.800, 183.600],
-  ["M9", 482.000, 10.800],
-  ["M9", 482.000, 54.000],
-  ["M9", 482.000, 97.200],
-  ["M9", 482.000, 140.400],
-  ["M9", 482.000, 183.600],
-  ["M9", 525.200, 10.800],
-  ["M9", 525.200, 54.000],
-  ["M9", 525.200, 97.200],
-  ["M9", 525.200, 140.400],
-  ["M9", 525.200, 183.600],
-  ["M9", 568.400, 10.800],
-  ["M9", 568.400, 54.000],
-  ["M9", 568.400, 97.200],
-  ["M9", 568.400, 140.400],
-  ["M9", 568.400, 183.600],
-  ["M9", 611.600, 10.800],
-  ["M9", 611.600, 54.000],
-  ["M9", 611.600, 97.200],
-  ["M9", 611.600, 140.400],
-  ["M9", 611.600, 183.600],
-  ["M9", 654.800, 10.800],
-  ["M9", 654.800, 54.000],
-  ["M9", 654.800, 97.200],
-  ["M9", 654.800, 140.400],
-  ["M9", 654.800, 183.600],
-  ["M9", 698.000, 10.800],
-  ["M9", 698.000, 54.000],
-  ["M9", 698.000, 97.200],
-  ["M9", 698.000, 140.400],
-  ["M9", 698.000, 183.600],
-  ["M9", 741.200, 10.800],
-  ["M9", 741.200, 54.000],
-  ["M9", 741.200, 97.200],
-  ["M9", 741.200, 140.400],
-  ["M9", 741.200, 183.600],
-  ["M9", 784.400, 10.800],
-  ["M9", 784.400, 54.000],
-  ["M9", 784.400, 97.200],
-  ["M9", 784.400, 140.400],
-  ["M9", 784.400, 183.600],
+  ["M9", 3.900, 10.800],
+  ["M9", 3.900, 54.000],
+  ["M9", 3.900, 97.200],
+  ["M9", 3.900, 140.400],
+  ["M9", 3.900, 183.600],
+  ["M9", 47.100, 10.800],
+  ["M9", 47.100, 54.000],
+  ["M9", 47.100, 97.200],
+  ["M9", 47.100, 140.400],
+  ["M9", 47.100, 183.600],
+  ["M9", 90.300, 10.800],
+  ["M9", 90.300, 54.000],
+  ["M9", 90.300, 97.200],
+  ["M9", 90.300, 140.400],
+  ["M9", 90.300, 183.600],
+  ["M9", 133.500, 10.800],
+  ["M9", 133.500, 54.000],
+  ["M9", 133.500, 97.200],
+  ["M9", 133.500, 140.400],
+  ["M9", 133.500, 183.600],
+  ["M9", 176.700, 10.800],
+  ["M9", 176.700, 54.000],
+  ["M9", 176.700, 97.200],
+  ["M9", 176.700, 140.400],
+  ["M9", 176.700, 183.600],
+  ["M9", 219.900, 10.800],
+  ["M9", 219.900, 54.000],
+  ["M9", 219.900, 97.200],
+  ["M9", 219.900, 140.400],
+  ["M9", 219.900, 183.600],
+  ["M9", 263.100, 10.800],
+  ["M9", 263.100, 54.000],
+  ["M9", 263.100, 97.200],
+  ["M9", 263.100, 140.400],
+  ["M9", 263.100, 183.600],
+  ["M9", 306.300, 10.800],
+  ["M9", 306.300, 54.000],
+  ["M9", 306.300, 97.200],
+  ["M9", 306.300, 140.400],
+  ["M9", 306.300, 183.600],
+  ["M9", 349.500, 10.800],
+  ["M9", 349.500, 54.000],
+  ["M9", 349.500, 97.200],
+  ["M9", 349.500, 140.400],
+  ["M9", 349.500, 183.600],
+  ["M9", 392.700, 10.800],
+  ["M9", 392.700, 54.000],
+  ["M9", 392.700, 97.200],
+  ["M9", 392.700, 140.400],
+  ["M9", 392.700, 183.600],
+  ["M9", 435.900, 10.800],
+  ["M9", 435.900, 54.000],
+  ["M9", 435.900, 97.200],
+  ["M9", 435.900, 140.400],
+  ["M9", 435.900, 183.600],
+  ["M9", 479.100, 10.800],
+  ["M9", 479.100, 54.000],
+  ["M9", 479.100, 97.200],
+  ["M9", 479.100, 140.400],
+  ["M9", 479.100, 183.600],
+  ["M9", 522.300, 10.800],
+  ["M9", 522.300, 54.000],
+  ["M9", 522.300, 97.200],
+  ["M9", 522.300, 140.400],
+  ["M9", 522.300, 183.600],
+  ["M9", 565.500, 10.800],
+  ["M9", 565.500, 54.000],
+  ["M9", 565.500, 97.200],
+  ["M9", 565.500, 140.400],
+  ["M9", 565.500, 183.600],
+  ["M9", 608.700, 10.800],
+  ["M9", 608.700, 54.000],
+  ["M9", 608.700, 97.200],
+  ["M9", 608.700, 140.400],
+  ["M9", 608.700, 183.600],
+  ["M9", 651.900, 10.800],
+  ["M9", 651.900, 54.000],
+  ["M9", 651.900, 97.200],
+  ["M9", 651.900, 140.400],
+  ["M9", 651.900, 183.600],
+  ["M9", 695.100, 10.800],
+  ["M9", 695.100, 54.000],
+  ["M9", 695.100, 97.200],
+  ["M9", 695.100, 140.400],
+  ["M9", 695.100, 183.600],
+  ["M9", 738.300, 10.800],
+  ["M9", 738.300, 54.000],
+  ["M9", 738.300, 97.200],
+  ["M9", 738.300, 140.400],
+  ["M9", 738.300, 183.600],
+  ["M9", 781.500, 10.800],
+  ["M9", 781.500, 54.000],
+  ["M9", 781.500, 97.200],
+  ["M9", 781.500, 140.400],
+  ["M9", 781.500, 183.600],
 ]
 sources.VSS = [
-  ["M9", 9.400, 10.800],
-  ["M9", 9.400, 54.000],
-  ["M9", 9.400, 97.200],
-  ["M9", 9.400, 140.400],
-  ["M9", 9.400, 183.600],
-  ["M9", 52.600, 10.800],
-  ["M9", 52.600, 54.000],
-  ["M9", 52.600, 97.200],
-  ["M9", 52.600, 140.400],
-  ["M9", 52.600, 183.600],
-  ["M9", 95.800, 10.800],
-  ["M9", 95.800, 54.000],
-  ["M9", 95.800, 97.200],
-  ["M9", 95.800, 140.400],
-  ["M9", 95.800, 183.600],
-  ["M9", 139.000, 10.800],
-  ["M9", 139.000, 54.000],
-  ["M9", 139.000, 97.200],
-  ["M9", 139.000, 140.400],
-  ["M9", 139.000, 183.600],
-  ["M9", 182.200, 10.800],
-  ["M9", 182.200, 54.000],
-  ["M9", 182.200, 97.200],
-  ["M9", 182.200, 140.400],
-  ["M9", 182.200, 183.600],
-  ["M9", 225.400, 10.800],
-  ["M9", 225.400, 54.000],
-  ["M9", 225.400, 97.200],
-  ["M9", 225.400, 140.400],
-  ["M9", 225.400, 183.600],
-  ["M9", 268.600, 10.800],
-  ["M9", 268.600, 54.000],
-  ["M9", 268.600, 97.200],
-  ["M9", 268.600, 140.400],
-  ["M9", 268.600, 183.600],
-  ["M9", 311.800, 10.800],
-  ["M9", 311.800, 54.000],
-  ["M9", 311.800, 97.200],
-  ["M9", 311.800, 140.400],
-  ["M9", 311.800, 183.600],
-  ["M9", 355.000, 10.800],
-  ["M9", 355.000, 54.000],
-  ["M9", 355.000, 97.200],
-  ["M9", 355.000, 140.400],
-  ["M9", 355.000, 183.600],
-  ["M9", 398.200, 10.800],
-  ["M9", 398.200, 54.000],
-  ["M9", 398.200, 97.200],
-  ["M9", 398.200, 140.400],
-  ["M9", 398.200, 183.600],
-  ["M9", 441.400, 10.800],
-  ["M9", 441.400, 54.000],
-  ["M9", 441.400, 97.200],
-  ["M9", 441.400, 140.400],
-  ["M9", 441.400, 183.600],
-  ["M9", 484.600, 10.800],
-  ["M9", 484.600, 54.000],
-  ["M9", 484.600, 97.200],
-  ["M9", 484.600, 140.400],
-  ["M9", 484.600, 183.600],
-  ["M9", 527.800, 10.800],
-  ["M9", 527.800, 54.000],
-  ["M9", 527.800, 97.200],
-  ["M9", 527.800, 140.400],
-  ["M9", 527.800, 183.600],
-  ["M9", 571.000, 10.800],
-  ["M9", 571.000, 54.000],
-  ["M9", 571.000, 97.200],
-  ["M9", 571.000, 140.400],
-  ["M9", 571.000, 183.600],
-  ["M9", 614.200, 10.800],
-  ["M9", 614.200, 54.000],
-  ["M9", 614.200, 97.200],
-  ["M9", 614.200, 140.400],
-  ["M9", 614.200, 183.600],
-  ["M9", 657.400, 10.800],
-  ["M9", 657.400, 54.000],
-  ["M9", 657.400, 97.200],
-  ["M9", 657.400, 140.400],
-  ["M9", 657.400, 183.600],
-  ["M9", 700.600, 10.800],
-  ["M9", 700.600, 54.000],
-  ["M9", 700.600, 97.200],
-  ["M9", 700.600, 140.400],
-  ["M9", 700.600, 183.600],
-  ["M9", 743.800, 10.800],
-  ["M9", 743.800, 54.000],
-  ["M9", 743.800, 97.200],
-  ["M9", 743.800, 140.400],
-  ["M9", 743.800, 183.600],
-  ["M9", 787.000, 10.800],
-  ["M9", 787.000, 54.000],
-  ["M9", 787.000, 97.200],
-  ["M9", 787.000, 140.400],
-  ["M9", 787.000, 183.600],
+  ["M9", 1.300, 10.800],
+  ["M9", 1.300, 54.000],
+  ["M9", 1.300, 97.200],
+  ["M9", 1.300, 140.400],
+  ["M9", 1.300, 183.600],
+  ["M9", 44.500, 10.800],
+  ["M9", 44.500, 54.000],
+  ["M9", 44.500, 97.200],
+  ["M9", 44.500, 140.400],
+  ["M9", 44.500, 183.600],
+  ["M9", 87.700, 10.800],
+  ["M9", 87.700, 54.000],
+  ["M9", 87.700, 97.200],
+  ["M9", 87.700, 140.400],
+  ["M9", 87.700, 183.600],
+  ["M9", 130.900, 10.800],
+  ["M9", 130.900, 54.000],
+  ["M9", 130.900, 97.200],
+  ["M9", 130.900, 140.400],
+  ["M9", 130.900, 183.600],
+  ["M9", 174.100, 10.800],
+  ["M9", 174.100, 54.000],
+  ["M9", 174.100, 97.200],
+  ["M9", 174.100, 140.400],
+  ["M9", 174.100, 183.600],
+  ["M9", 217.300, 10.800],
+  ["M9", 217.300, 54.000],
+  ["M9", 217.300, 97.200],
+  ["M9", 217.300, 140.400],
+  ["M9", 217.300, 183.600],
+  ["M9", 260.500, 10.800],
+  ["M9", 260.500, 54.000],
+  ["M9", 260.500, 97.200],
+  ["M9", 260.500, 140.400],
+  ["M9", 260.500, 183.600],
+  ["M9", 303.700, 10.800],
+  ["M9", 303.700, 54.000],
+  ["M9", 303.700, 97.200],
+  ["M9", 303.700, 140.400],
+  ["M9", 303.700, 183.600],
+  ["M9", 346.900, 10.800],
+  ["M9", 346.900, 54.000],
+  ["M9", 346.900, 97.200],
+  ["M9", 346.900, 140.400],
+  ["M9", 346.900, 183.600],
+  ["M9", 390.100, 10.800],
+  ["M9", 390.100, 54.000],
+  ["M9", 390.100, 97.200],
+  ["M9", 390.100, 140.400],
+  ["M9", 390.100, 183.600],
+  ["M9", 433.300, 10.800],
+  ["M9", 433.300, 54.000],
+  ["M9", 433.300, 97.200],
+  ["M9", 433.300, 140.400],
+  ["M9", 433.300, 183.600],
+  ["M9", 476.500, 10.800],
+  ["M9", 476.500, 54.000],
+  ["M9", 476.500, 97.200],
+  ["M9", 476.500, 140.400],
+  ["M9", 476.500, 183.600],
+  ["M9", 519.700, 10.800],
+  ["M9", 519.700, 54.000],
+  ["M9", 519.700, 97.200],
+  ["M9", 519.700, 140.400],
+  ["M9", 519.700, 183.600],
+  ["M9", 562.900, 10.800],
+  ["M9", 562.900, 54.000],
+  ["M9", 562.900, 97.200],
+  ["M9", 562.900, 140.400],
+  ["M9", 562.900, 183.600],
+  ["M9", 606.100, 10.800],
+  ["M9", 606.100, 54.000],
+  ["M9", 606.100, 97.200],
+  ["M9", 606.100, 140.400],
+  ["M9", 606.100, 183.600],
+  ["M9", 649.300, 10.800],
+  ["M9", 649.300, 54.000],
+  ["M9", 649.300, 97.200],
+  ["M9", 649.300, 140.400],
+  ["M9", 649.300, 183.600],
+  ["M9", 692.500, 10.800],
+  ["M9", 692.500, 54.000],
+  ["M9", 692.500, 97.200],
+  ["M9", 692.500, 140.400],
+  ["M9", 692.500, 183.600],
+  ["M9", 735.700, 10.800],
+  ["M9", 735.700, 54.000],
+  ["M9", 735.700, 97.200],
+  ["M9", 735.700, 140.400],
+  ["M9", 735.700, 183.600],
+  ["M9", 778.900, 10.800],
+  ["M9", 778.900, 54.000],
+  ["M9", 778.900, 97.200],
+  ["M9", 778.900, 140.400],
+  ["M9", 778.900, 183.600],
 ]
 # end of feed points
