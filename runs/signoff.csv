@@ -14,3 +14,18 @@ engine,setup_slack_ns,0.058469
 engine,synth_cells,32154
 engine,timed_endpoints,55320
 engine,wire_length_um,375194
+tile,bench_bist_cycles,2567
+tile,bench_dq_commit_cycles,11
+tile,bench_row_interval,768
+tile,cell_area_um2,8123.96
+tile,core_area_um2,178935
+tile,die_area_um2,178935
+tile,excepted_endpoints,840
+tile,exceptions,12
+tile,hold_slack_ns,0.007211
+tile,max_delays_ns,6.222
+tile,period_ns,1.111
+tile,setup_slack_ns,0.040908
+tile,synth_cells,37144
+tile,timed_endpoints,69537
+tile,wire_length_um,605295
