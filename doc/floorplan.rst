@@ -246,7 +246,7 @@ supply. The top's share of the static drop is 2.5 %, with the macros at 3.5 mW (
 
 At a 5.4 um pitch, the M8 and M9 straps of the two rails keep the 1.0 um spacing of wide
 metal. With the first mesh, whose M7 to M9 straps stood 21.6 um apart, the own IR check
-found 9.6 % of drop on the routed tile, and with this one 3.9 % on the placed tile.
+found 9.6 % of drop on the routed tile, and with this one 3.8 % (run R8).
 
 The chip grid above the tile is modelled by feed points on the M9 straps, one point of
 each rail every 43.2 um each way, so each rail is fed on a 43.2 um array.
