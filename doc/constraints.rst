@@ -154,8 +154,14 @@ worst setup and hold slack of the whole tile and of the paths into and out of
 the flip-flops behind the multiplexer. It fails on a negative slack, on a
 missing multiplexer, and on a register-port flip-flop that ``clk`` does not
 reach. Clocks are propagated once the database has a clock tree and ideal
-before it.
+before it. The tree is marked built before the constraints are read, so that
+the port budgets follow it. A routed DEF is timed on the extracted SPEF that
+the flow writes beside it, and a placed one on placement estimates.
 
-The check is run on the placed tile DEF::
+The check is run on the routed tile DEF by ``make own-checks-tile``::
 
-    scripts/check_capture build/tile/3_3_detail_place.def tile
+    scripts/check_capture build/tile/6_final.def tile
+
+On the routed tile of run R8 it passes with hold +35.1 ps at SS and +11.1 ps
+at FF. On the placed tile it fails hold by 7.2 ps, since hold is repaired only
+after the clock tree.
