@@ -245,14 +245,60 @@ supply. The top's share of the static drop is 2.5 %, with the macros at 3.5 mW (
 2.0 mW (128x64) and 3.0 mW (256x64).
 
 At a 5.4 um pitch, the M8 and M9 straps of the two rails keep the 1.0 um spacing of wide
-metal. With the first mesh, whose M7 to M9 straps stood 21.6 um apart, the own IR check
-found 9.6 % of drop on the routed tile, and with this one 3.8 % (run R8).
+metal.
 
 The chip grid above the tile is modelled by feed points on the M9 straps, one point of
 each rail every 43.2 um each way, so each rail is fed on a 43.2 um array.
 ``scripts/power/feed_points`` writes them into the tile's sign-off configuration from the
 M9 line of the tile's grid and the core size, and its ``--check`` option fails when the
 two differ. An engine is fed over its M5 supply pins.
+
+Static drop of the top
+----------------------
+
+The sign-off command's IR check stops on the tile (see the pending list), so
+``scripts/power/top_ir`` measures the top's static drop: the drop from the feed points to
+every top-level cell, every dQ bank and the engines' M5 supply pins, at the typical
+corner, against the top's 2.5 % share. The engine's own sign-off measures the rest, from
+its M5 pins to its cells, against its 0.5 %.
+
+=====================  ==================================================================
+Item                   Model
+=====================  ==================================================================
+feed points            ``power.sources`` of the tile's sign-off configuration, each a
+                       1.6 um square on an M9 strap of its rail; a point off its rail's
+                       M9 wires fails the check
+top-level cells        their Liberty power at a switching activity of 0.1 and a duty of
+                       0.5, the clock nets at their clock's rate
+dQ banks               3.0 mW each, the specification's figure for the 256x64 macro
+engines                the power of the engine's whole sign-off run (51.1 mW in run R7),
+                       entered over its M5 straps in power windows (below)
+grid                   the routed DEF's supply wires and vias; resistance from the kit's
+                       RC settings, M8 and M9 from its extraction rules
+=====================  ==================================================================
+
+The solver shares a macro's current among the grid nodes under its supply shapes. Entered
+that way, the engine's current met the grid at a single node of each strap, and the check
+read 26.7 mV at the engines' pins on the routed tile of run R8, while no top-level cell
+dropped more than 10.8 mV. ``scripts/power/supply_abstract.py`` therefore writes a
+copy of the engine's abstract for the check alone:
+
+- only the supply shapes of the engine's highest supply layer are kept, the M5 straps on
+  which its own IR check feeds it; the M1 and M2 rails that the abstract also lists are
+  left out;
+- each strap is cut into abutting pieces of at most 1.08 um, so that every via from the
+  top's M6 straps takes part;
+- the straps are split among power windows of about 5.4 um square, one strap of each rail
+  wide, each a macro of its own that the check places over every engine copy in its
+  orientation. Each window draws the power of the engine's instances inside it, from the
+  engine's placed DEF and the power of each instance in the engine's sign-off run, plus
+  the specification's macro power of its SRAMs. The SRAMs draw three quarters of the
+  engine's power on two fifths of its area; the busiest window, over a 128x64 macro, draws
+  4.8 times the mean. Windows of 10.8 um read 0.2 points less drop than those of 5.4 um
+  on the same layout, so the check takes the finer ones.
+
+The engine's own macro keeps a small square of each supply pin and draws no power in the
+check. The records of runs R8 and R9 give the figures.
 
 Layers
 ------

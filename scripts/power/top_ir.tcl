@@ -15,7 +15,8 @@ foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
-read_lef $::env(ENGINE_LEF)
+# the engine's abstract with stubs for supply pins, and its power windows (scripts/power/supply_abstract.py)
+read_lef $::env(ENGINE_SUPPLY_LEF)
 # The first Liberty file sets the units of every later command, so a cell library (ps, fF)
 # is read before the fakeram (ns, pF).
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*]] {
@@ -48,13 +49,80 @@ set_propagated_clock [all_clocks]
 set_power_activity -global -activity $activity -duty 0.5
 estimate_parasitics -placement
 
+# engine power windows
+# Each engine's current enters over its M5 straps, split among power windows: macros of
+# their own that supply_abstract.py writes, each with the straps inside it and the power
+# that the engine's instances draw there. They are placed over every engine in its
+# orientation, joined to its supply nets, and given their power; the engine itself keeps
+# only a stub of each supply pin and no power.
+set windows {}
+set file [open $::env(ENGINE_WINDOWS)]
+gets $file header
+if {$header ne "window\tx\ty\twidth\theight\tpower_mw"} {
+    fail "unread window table $::env(ENGINE_WINDOWS)"
+}
+while {[gets $file line] >= 0} {
+    lappend windows [split $line \t]
+}
+close $file
+set window_mw 0.0
+foreach window $windows {
+    set window_mw [expr {$window_mw + [lindex $window 5]}]
+}
+if {abs($window_mw - $::env(ENGINE_MW)) > 1e-3 * $::env(ENGINE_MW)} {
+    fail "the windows hold $window_mw mW, an engine $::env(ENGINE_MW) mW"
+}
+set window_power [dict create]
+set engine_master [[ord::get_db] findMaster atb_engine]
+set engine_height [expr {[$engine_master getHeight] / double($units_per_micron)}]
+foreach engine [$block getInsts] {
+    if {[[$engine getMaster] getName] ne "atb_engine"} {
+        continue
+    }
+    set orient [$engine getOrient]
+    set box [$engine getBBox]
+    set x0 [expr {[$box xMin] / double($units_per_micron)}]
+    set y0 [expr {[$box yMin] / double($units_per_micron)}]
+    foreach window $windows {
+        lassign $window name wx wy width height power_mw
+        switch $orient {
+            R0 {set ly [expr {$y0 + $wy}]}
+            MX {set ly [expr {$y0 + $engine_height - $wy - $height}]}
+            default {fail "[$engine getName] stands in $orient, for which no windows are placed"}
+        }
+        set lx [expr {$x0 + $wx}]
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            fail "no window macro $name"
+        }
+        set inst [odb::dbInst_create $block $master [$engine getName]_$name]
+        $inst setOrient $orient
+        $inst setLocation [expr {round($lx * $units_per_micron)}] [expr {round($ly * $units_per_micron)}]
+        $inst setPlacementStatus FIRM
+        set placed [$inst getBBox]
+        if {abs([$placed xMin] - round($lx * $units_per_micron)) > 1
+            || abs([$placed yMin] - round($ly * $units_per_micron)) > 1} {
+            fail "window [$inst getName] is not where it was put"
+        }
+        foreach pin {VDD VSS} {
+            [$inst findITerm $pin] connect [$block findNet $pin]
+        }
+        dict set window_power [$inst getName] $power_mw
+    }
+}
+
 # macro power
-set macro_mw [dict create atb_engine $::env(ENGINE_MW) fakeram_256x64 $::env(BANK_MW)]
+set macro_mw [dict create atb_engine 0.0 fakeram_256x64 $::env(BANK_MW)]
 set counts [dict create atb_engine 0 fakeram_256x64 0]
 set macros [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[dict exists $window_power [$inst getName]]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $window_power [$inst getName]] * 1e-3}]
+        dict set macros [$inst getName] $master
         continue
     }
     if {![dict exists $macro_mw $master]} {
@@ -68,7 +136,7 @@ dict for {master count} $counts {
     if {!$count} {
         fail "no $master in the layout"
     }
-    puts [format "note: %d %s at %.3f mW each" $count $master [dict get $macro_mw $master]]
+    puts [format "note: %d %s at %.3f mW each" $count $master [expr {$master eq "atb_engine" ? $::env(ENGINE_MW) : [dict get $macro_mw $master]}]]
 }
 
 # feed points
@@ -196,7 +264,10 @@ puts $report "static IR drop of the top of [$block getName], TT at $supply V"
 puts $report "layout $::env(TILE_DEF)"
 puts $report [format "engines %.3f mW each (from %s), dQ banks %.3f mW each" $::env(ENGINE_MW) \
     $::env(ENGINE_REPORT) $::env(BANK_MW)]
-puts $report "a macro's current enters one node on each of its supply pin shapes, nearest its centre"
+puts $report "the solver shares a macro's current among the grid nodes under its supply shapes"
+puts $report "engine current: over its $::env(SUPPLY_LAYER) straps only, as in the engine's own IR check (abstract $::env(ENGINE_LEF)),"
+puts $report "  in $::env(SUPPLY_WINDOWS) windows of its own power, by its placement ($::env(ENGINE_DEF)) and its instances' power"
+puts $report "  ($::env(ENGINE_POWER)); the busiest window draws $::env(SUPPLY_PEAK) times the mean window's power"
 puts $report "cells at activity $activity and duty 0.5, clock nets at their clock's, placement-estimated wires"
 puts $report "feed points from power.sources in $::env(TILE_CONFIG), as 1.6 um squares"
 puts $report ""
