@@ -298,7 +298,8 @@ copy of the engine's abstract for the check alone:
   on the same layout, so the check takes the finer ones.
 
 The engine's own macro keeps a small square of each supply pin and draws no power in the
-check. On the routed tile of run R9 the check reads 2.34 % on VDD and 1.76 % on VSS. The
+check. On the routed tile of run R9 the check reads 2.34 % on VDD and 1.76 % on VSS, at
+447.6 mW for the whole tile, of which the top-level cells draw 26.6 mW. The
 worst node lies over the 128x64 macro of ``u_engine_6`` by the tile's east edge, 30.7 um
 beyond the last column of feed points, since the model feeds the tile from its own area
 only. The worst top-level cell drops 1.6 %, beside dQ bank 1. The records of runs R8 and

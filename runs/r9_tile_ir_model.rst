@@ -93,7 +93,8 @@ flat timing               setup +49.9 ps at SS, hold +7.5 ps at FF, in func, bis
                           2 sessions at a time, beside the sign-off run)
 SRAM paths                at least 281.1 ps of setup slack (64x256 write data)
 capture check             hold +35.1 ps at SS and +11.1 ps at FF
-top IR                    2.34 % on VDD, 1.76 % on VSS
+top IR                    2.34 % on VDD, 1.76 % on VSS; the tile's power estimated
+                          at 447.6 mW, top-level cells 26.6 mW at an activity of 0.1
 floorplan, feed points    pass
 scan chains               16 chains of 4,868 to 4,869 flip-flops; the shift
                           simulation passes 16 of 16

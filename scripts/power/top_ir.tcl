@@ -139,6 +139,25 @@ dict for {master count} $counts {
     puts [format "note: %d %s at %.3f mW each" $count $master [expr {$master eq "atb_engine" ? $::env(ENGINE_MW) : [dict get $macro_mw $master]}]]
 }
 
+# power of the tile
+# the standard-cell groups of the timer's report; the macros carry the figures set above
+utl::teeStringBegin
+report_power -digits 6
+set text [utl::teeStringEnd]
+set cells_mw 0.0
+foreach group {Sequential Combinational Clock} {
+    if {![regexp "\n$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts] || ![string is double -strict $watts]} {
+        fail "no $group row in the power report"
+    }
+    set cells_mw [expr {$cells_mw + $watts * 1e3}]
+}
+set engines_mw [expr {[dict get $counts atb_engine] * $::env(ENGINE_MW)}]
+set banks_mw [expr {[dict get $counts fakeram_256x64] * $::env(BANK_MW)}]
+set tile_mw [expr {$cells_mw + $engines_mw + $banks_mw}]
+set power_line [format "power %.1f mW: top-level cells %.1f mW, %d engines %.1f mW, %d dQ banks %.1f mW" $tile_mw \
+    $cells_mw [dict get $counts atb_engine] $engines_mw [dict get $counts fakeram_256x64] $banks_mw]
+puts "note: $power_line"
+
 # feed points
 # The solver takes any point to the nearest node of the net, so a point off the net's wires
 # would pass unnoticed. Each one is checked against the layout here.
@@ -229,6 +248,11 @@ foreach net {VDD VSS} {
     set drop_mv [expr {abs($drop) * 1e3}]
     set drop_pct [expr {100 * abs($drop) / $supply}]
     set current_ma [expr {$watts / $supply * 1e3}]
+    # the solver prints its total to three digits
+    if {abs($watts * 1e3 - $tile_mw) > 0.01 * $tile_mw} {
+        lappend problems [format "%s: the solver's total of %.1f mW differs from the power of the tile, %.1f mW" \
+            $net [expr {$watts * 1e3}] $tile_mw]
+    }
     lappend results [format "%-4s %6d %6d %10.1f %9.2f %8.3f" $net [llength [dict get $feeds $net]] \
         $feed_nodes $current_ma $drop_mv $drop_pct]
     puts [format "result %s drop %.2f mV %.3f %% current %.1f mA feed points %d feed nodes %d" $net $drop_mv \
@@ -270,6 +294,8 @@ puts $report "  in $::env(SUPPLY_WINDOWS) windows of its own power, by its place
 puts $report "  ($::env(ENGINE_POWER)); the busiest window draws $::env(SUPPLY_PEAK) times the mean window's power"
 puts $report "cells at activity $activity and duty 0.5, clock nets at their clock's, placement-estimated wires"
 puts $report "feed points from power.sources in $::env(TILE_CONFIG), as 1.6 um squares"
+puts $report ""
+puts $report $power_line
 puts $report ""
 puts $report "net  points  nodes  current_mA  drop_mV  drop_pct"
 foreach line $results {
