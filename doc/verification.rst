@@ -564,17 +564,32 @@ non-zero on a failure.
 Open items
 ==========
 
-* The bank-fault run needs its entry in the ``plusargs`` of
-  ``designs/tile.json`` and ``designs/engine.json``. Until then it runs only
-  by hand, and the coverage and mutant figures above come from the other
-  eleven.
-* The gate-level runs on the synthesized and routed netlists have not yet
-  been made with this bench. The RTL runs from random and all-ones starts
-  stand in for them.
 * No tile case holds values at the ends of the FP32 range: an operand with
   exponent field 1 or 2 in the lanes' adders, a finite sum past 2^128, or a
   row whose L or D is infinite or NaN. Such a case would reach the adder's
-  overflow arm and one surviving mutant.
-* The engine's own mutant draw (``signoff run signoff/engine.toml --only
-  mutants``) has not been run since these changes.
+  overflow arm and three surviving mutants (3 of the tile's draw, 6 and 13 of
+  the engine's).
+* The engine's own draw (whole run R7 of the engine) caught 28 of 30 mutants
+  and 18 of 20 control mutants. Besides 6 and 13 above, two survive. Their
+  reasons below are read from the RTL and were not proved or probed:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 60
+
+     * - Mutant
+       - Why it survives
+     * - 91, ``atb_engine_drain.sv:61``, the start branch of ``flight_q``
+         never taken
+       - A drain starts only with no read in flight, so ``flight_q`` is
+         already zero and shifting it gives the same value as clearing it.
+     * - 92, ``atb_sram_128x64.sv:84``, ``capture_q`` of the K macro stuck
+         at 1
+       - The read data register then loads every cycle. The lanes and the
+         dot product sample it at a fixed latency after each of their reads,
+         when it holds that read's data either way.
+
+* The sign-off command's ``gatesim`` check runs this bench on the netlists of
+  both levels from random and all-ones starts (24 of 24 runs pass on the tile
+  in run R9); the runs by hand described above are not repeated there.
 * Scan is not exercised here and has its own shift simulation.
