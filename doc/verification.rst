@@ -173,12 +173,16 @@ the rule of :doc:`interface` that it covers.
    * - test=two_blocks
      - Block 0 of two_blocks (100 rows). From drain beat 200, block 1's scales
        are written and its load starts, so load beats meet the DRAIN operations
-       of the broadcast. ``drain_tready`` falls after drain beat 1,536
-       (engine 1, dV) for 10,000 cycles, during which STATUS must show the
-       drain and by whose end all 2,048 load beats must be taken. Then its 40
-       rows. Every dq beat of both blocks, with rows 96 to 99 in a tile of four
-       rows, and all 16,384 drain beats of every engine are compared, so the
-       new scales must not reach block 0's drain.
+       of the broadcast. A load beat is offered every other cycle, and the
+       phase turns after drain beat 1,536, so the DRAIN requests of engines 1
+       and 2 each come one cycle after a taken load beat, with none taken in
+       their own cycle, and wait two cycles. The drain must reach beat 3,584
+       (engine 3, dV) within 20,000 cycles. ``drain_tready`` then falls for
+       10,000 cycles, during which STATUS must show the drain and by whose end
+       all 2,048 load beats must be taken. Then its 40 rows. Every dq beat of
+       both blocks, with rows 96 to 99 in a tile of four rows, and all 16,384
+       drain beats of every engine are compared, so the new scales must not
+       reach block 0's drain.
      - R5, R7, C1
    * - test=stalls
      - Block 1 of two_blocks. ``dq_tready`` is low for 1, 2, ... 96 cycles after
@@ -457,6 +461,13 @@ shows it in these runs.
        inverted
      - ``add_y`` holds the centred value for the cycles before its use, and
        keys are far enough apart that no other key's value replaces it.
+
+Mutant 15 has since been put by hand into a copy of the RTL, and the draw's
+own flattened netlist of it was run as well. two_blocks now fails on both
+with ``only 3072 drain beats within 20000 cycles, expected 3584``. The DRAIN
+request of engine 2 waits two cycles and is repeated, so engine 2 receives a
+second DRAIN while it drains, and the drain stops after engine 2. The draw
+has not been run again, so the counts above predate the change.
 
 Checks seen to fail
 ===================

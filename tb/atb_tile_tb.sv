@@ -187,6 +187,8 @@ module atb_tile_tb;
   longint first_kv_ready_cycle = -1;
   longint first_dq_valid_cycle = -1;
   bit input_gaps = 1'b0;
+  bit kv_every_other = 1'b0;
+  bit kv_odd_cycles = 1'b0;
 
   // ready patterns
 
@@ -624,7 +626,8 @@ module atb_tile_tb;
 
     // next kv_ beat
     if (rst_n && kv_tvalid && !kv_took && kv_from_queue) begin
-    end else if (rst_n && kv_queue.size() > 0 && !(input_gaps && $urandom_range(0, 7) == 0)) begin
+    end else if (rst_n && kv_queue.size() > 0 && !(input_gaps && $urandom_range(0, 7) == 0) &&
+                 !(kv_every_other && (cycle % 2 == 1) != kv_odd_cycles)) begin
       kv_tvalid <= 1'b1;
       kv_tdata <= kv_queue[0][63:0];
       kv_tlast <= kv_queue[0][64];
@@ -943,6 +946,15 @@ module atb_tile_tb;
     wait_cycles(64);
     $display("[%t] %s: %0d dq beats and %0d drain beats seen in all", $realtime, name, dq_seen, drain_seen);
     group({name, " outputs"}, errors);
+  endtask
+
+  task automatic wait_drain_beats(int beats, int limit_cycles, string name);
+    longint start = cycle;
+    while (drain_seen < beats && cycle - start < limit_cycles)
+      @(posedge clk);
+    if (drain_seen < beats)
+      fail($sformatf("%s: only %0d drain beats within %0d cycles, expected %0d", name, drain_seen, limit_cycles,
+                     beats));
   endtask
 
   task automatic run_block(int slot, string name);
@@ -1636,12 +1648,20 @@ module atb_tile_tb;
         expect_dq(second, slot_rows[second]);
         expect_drain(second);
         kv_accepted = 0;
+
+        // a DRAIN request waits two cycles for the broadcast only when a load beat was taken in the cycle
+        // before it and none in its own, so the load comes every other cycle, and its phase turns at drain
+        // beat 1,536 so that the requests meet both phases
+        kv_every_other = 1'b1;
         send_kv(second, complete);
+        kv_every_other = 1'b0;
         $display("[%t] second block loaded with %0d drain beats seen", $realtime, drain_seen);
       end
 
       begin
         wait (drain_seen >= 1536);
+        kv_odd_cycles = 1'b1;
+        wait_drain_beats(3584, 20_000, "two blocks");
         drain_mode = READY_LOW;
         $display("[%t] drain_tready held low after %0d drain beats, %0d kv beats of the second block taken",
                  $realtime, drain_seen, kv_accepted);
