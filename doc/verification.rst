@@ -415,20 +415,29 @@ Mutants
 =======
 
 Mutants are drawn and run by ``signoff run signoff/tile.toml --only
-mutants``, which took 879 s before and 867 s after the bench changes with
-four cores. The draw covers every module of the tile, the engine's included.
+mutants``, which took 879 s before and 867 s after the first bench changes
+with four cores, and 727 s with eight cores after the DRAIN wait of
+two_blocks (commit b97ad3a). The draw covers every module of the tile, the
+engine's included.
 
-=============  ================  ================  ======
-Draw           Before            After             Bar
-=============  ================  ================  ======
-all modules    26 of 30 caught   26 of 30 caught   26
-control        17 of 20 caught   18 of 20 caught   14
-=============  ================  ================  ======
+=============  ================  ================  ================  ======
+Draw           Before            After stalls      After DRAIN wait  Bar
+=============  ================  ================  ================  ======
+all modules    26 of 30 caught   26 of 30 caught   27 of 30 caught   26
+control        17 of 20 caught   18 of 20 caught   18 of 20 caught   14
+=============  ================  ================  ================  ======
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
-The six that survive are listed below, each with the reason that no port
-shows it in these runs.
+Mutant 15 (``atb_drain.sv:98``, the hold value of ``request_waiting_q``
+inverted, so that the flag toggles while a DRAIN request waits) survived
+while every DRAIN request left the broadcast one or three cycles after it was
+made. two_blocks now makes the requests of engines 1 and 2 wait two cycles,
+and fails on the mutant with ``only 3072 drain beats within 20000 cycles,
+expected 3584``, both on a copy of the RTL changed by hand and on the draw's
+own netlist of it: the repeated request gives engine 2 a second DRAIN while it
+drains, and the drain stops there. The five that survive are listed below,
+each with the reason that no port shows it in these runs.
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +449,6 @@ shows it in these runs.
        its zero test
      - It changes only operands with exponent field 2, which no tile case
        reaches. The arithmetic unit benches catch it.
-   * - 15, ``atb_drain.sv:98``, ``request_waiting_q`` inverted where it is
-       cleared
-     - The flag then toggles while a DRAIN request waits. DRAIN leaves the
-       broadcast one or three cycles after its request in every run, load
-       traffic of two_blocks included, and only an even wait repeats the
-       request.
    * - 24, ``atb_dq_xbar.sv:52``, ``part_row_end`` of bank 0 stuck at 0
      - An engine marks the row end only on its bank-3 partial, so bank 0
        never carries it.
@@ -461,13 +464,6 @@ shows it in these runs.
        inverted
      - ``add_y`` holds the centred value for the cycles before its use, and
        keys are far enough apart that no other key's value replaces it.
-
-Mutant 15 has since been put by hand into a copy of the RTL, and the draw's
-own flattened netlist of it was run as well. two_blocks now fails on both
-with ``only 3072 drain beats within 20000 cycles, expected 3584``. The DRAIN
-request of engine 2 waits two cycles and is repeated, so engine 2 receives a
-second DRAIN while it drains, and the drain stops after engine 2. The draw
-has not been run again, so the counts above predate the change.
 
 Checks seen to fail
 ===================
