@@ -100,3 +100,10 @@ scan chains               16 chains of 4,868 to 4,869 flip-flops; the shift
                           simulation passes 16 of 16
 SLVT share                0 % at both levels
 ========================  ========================================================
+
+The whole run was repeated on commit 0be6e17, after the bench change that catches mutant
+15 (87 minutes, beside the engine's bench, gatesim and mutants on 4 cores). It ends in
+SIGNOFF OPEN again with the same figures: 27 checks pass, gatesim 24 of 24 and mutants
+among them, and only power and ir are open. The engine's bench (15 of 15), gatesim and
+mutants (28 of 30, 18 of 20) pass on the same bench; the engine's whole run was not
+repeated.
