@@ -40,7 +40,7 @@ endef
 level_env = LEVEL=$(1) DESIGN_NAME=$($(1)_DESIGN) \
   RESULTS_DIR=$(abspath $(BUILD)/$(1)) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
   SDC_FILE=$(abspath $($(1)_SDC)) MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
-  SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CORE_SITES=$($(1)_CORE_SITES) CORE_ROWS=$($(1)_CORE_ROWS) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
+  SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CORE_SITES=$($(1)_CORE_SITES) CORE_ROWS=$($(1)_CORE_ROWS) EDGE_SPACE=$($(1)_EDGE_SPACE) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
   BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)"
 
 # one place-and-route session: $(1) level, $(2) stage name, $(3) script, $(4) extra environment
@@ -260,11 +260,12 @@ abstract-engine-placed: $(ENGINE_PLACED_ABSTRACT)/atb_engine.lef $(ENGINE_PLACED
 
 # views of the routed engine, one session a corner, the LEF with the slow one
 # along the edges the LEF then takes the pin layer's exact shapes, opened over the pins
-$(BUILD)/engine/stamps/views: $(BUILD)/engine/6_final.odb flow/views.tcl flow/parasitics.tcl flow/pin_access.py $(engine_ROUTE_FLOW) FORCE
-	$(call update_stamp,$(engine_ROUTE_SETTINGS) '$(engine_PIN_EDGE)')
+$(BUILD)/engine/stamps/views: $(BUILD)/engine/6_final.odb flow/views.tcl flow/parasitics.tcl flow/pin_access.py flow/supply_pieces.py $(engine_ROUTE_FLOW) FORCE
+	$(call update_stamp,$(engine_ROUTE_SETTINGS) '$(engine_PIN_EDGE)' '$(engine_SUPPLY_PIECE_ORIGIN) $(engine_SUPPLY_PIECE_PITCH)')
 $(ENGINE_ABSTRACT)/atb_engine.lef $(ENGINE_ABSTRACT)/atb_engine_slow.lib &: $(BUILD)/engine/stamps/views
 	$(call pnr_stage,engine,7_views_slow,$(FLOW_DIR)/views.tcl,$(call route_env,engine) CORNER=slow ABSTRACT_DIR=$(abspath $(ENGINE_ABSTRACT)))
 	python3 flow/pin_access.py $(ENGINE_ABSTRACT)/atb_engine.lef $(ENGINE_ABSTRACT)/atb_engine_exact.lef $(engine_PIN_EDGE)
+	python3 flow/supply_pieces.py $(ENGINE_ABSTRACT)/atb_engine.lef M5 $(engine_SUPPLY_PIECE_ORIGIN) $(engine_SUPPLY_PIECE_PITCH)
 
 define view_rule
 $(ENGINE_ABSTRACT)/atb_engine_$(1).lib: $(BUILD)/engine/stamps/views
@@ -312,7 +313,7 @@ own-checks-tile:
 	scripts/timing/sram_slack tile
 	scripts/timing/vt_share
 	scripts/check_capture $(BUILD)/tile/6_final.def
-	scripts/power/top_ir
+	python3 scripts/layout/check_extent $(BUILD)/tile/6_final.gds $(BUILD)/tile/6_final.def
 
 clean:
 	rm -rf $(BUILD)/engine $(BUILD)/tile

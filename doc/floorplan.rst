@@ -256,6 +256,152 @@ two differ. An engine is fed over its M5 supply pins.
 Static drop of the top
 ----------------------
 
+The sign-off command's IR check measures the top's static drop at the typical corner, from
+the feed points to every top-level cell, every dQ bank and the engines' M5 supply pins,
+against the top's 2.5 % share. Each engine counts with the power of its own sign-off run
+(51.1 mW), and the engine's own sign-off measures the rest, from its M5 pins to its cells,
+against its 0.5 %.
+
+The solver spreads a block's current over the shapes of its supply pins. With each M5
+strap of the engine's abstract given as one shape, a strap's whole share met the top's
+grid at a single via, and the check read 3.98 % on VDD on the routed tile of run R9, with
+the worst node at that via on every engine. The engine's abstract therefore gives each M5
+supply strap in pieces of 5.4 um, one for each M6 strap of the top that crosses it
+(``flow/supply_pieces.py``). The cuts fall more than 1 um clear of the top's M6 straps in
+both engine orientations, so that every via of the top lies inside one piece. On the same
+layout the drop fell to 1.74 % on VDD.
+
+This model spreads each engine's power evenly over its straps. The project's own check of
+run R9, now retired, entered the engine's power by 5.4 um windows of its placed instances
+instead, where the busiest window (over a 128x64 macro) draws 4.8 times the mean, and read
+2.34 % on VDD and 1.76 % on VSS. Its model and trials are in the records of runs R8 and R9.
+
+Layers
+------
+
+Engine signals use M2 to M5, and the grid ends on M5. M6 and above are free for the top
+to route over the engine.
+
+Tile
+====
+
+Outline
+-------
+
+The tile is 812.16 x 220.32 um (15,040 sites by 816 rows), about 3.7 to 1.
+
+========================  ============  ==============================================
+Part                      Size          Note
+========================  ============  ==============================================
+head, west end            79.92 um      full height, stream interfaces, sequencer,
+                                        register port, dQ accumulator and banks,
+                                        drain, spine BIST
+engines in a row          4 x 180.144   two rows, pins toward the band
+channels between engines  3 x 3.888 um  nine steps of 0.432 um
+band                      21.6 um       80 rows along the middle, west to east
+========================  ============  ==============================================
+
+The width is 79.92 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines and the
+band (2 x 99.36 + 21.6 um). The head takes the width that the engines and channels leave,
+which is a multiple of 0.432 um.
+
+The first routed outline (run R4) had a head of 38.016 um and a band of 15.12 um. The
+head then held the banks and a 21.3 um column, and the placer spread the dQ accumulator
+and the drain along the band, 47,000 cells in all. The band could not carry them and the
+wires along the tile, and detailed routing left 10,392 markers there. The head was widened
+to hold the spine's units, and the band was made 6.48 um higher for the wires. At global
+route the wider head alone left 1.7 % of the die over the router's capacity, and with the
+higher band too none (run R5).
+
+Engines
+-------
+
+Engine ``e`` sits in pair ``e/2`` counted from the west. Even engines form the north row
+at R0, odd engines the south row mirrored about the x axis (MX). The south edge of every
+engine, which carries all of its pins, therefore faces the band. Mirroring keeps the x
+position of every pin, so both engines of a pair present their buses to the band at the
+same x. The engines start at multiples of 0.432 um from the west edge and keep their
+M5 tracks in step with the tile's.
+
+The tile reads each engine through its abstract LEF, which blocks every layer that the
+engine uses over its whole area. Written as it comes, the obstruction on M5 also covers
+the pins and reaches 0.023 um past the engine's edge, so every wire that reaches a pin ran
+into it (1,704 shorts in runs R4 and R5). ``flow/pin_access.py`` opens the obstruction
+over each pin, from the pin's inner end out past the edge and half the gap to the next pin
+wide on each side. The router then left 1,658 markers in place of 5,460 (run R6), most of
+them spacing to the obstruction beside pins that stand further apart than 0.096 um.
+
+The channels between engines are 3.888 um wide and hold no cells, since their rows would
+be under 14 um wide. They carry the supply and the wires from the band to the engines
+above M5.
+
+dQ banks
+--------
+
+The four ``fakeram_256x64`` banks of the dQ accumulator stand in two stacked pairs in
+the head, against the first pair of engines. Banks 0 and 1 are above the band and banks
+2 and 3 below it, all at R0, so their pins face west toward the head's logic. The head
+keeps a column of 63.2 um west of the banks for the logic of the head.
+
+Band
+----
+
+The band is 21.6 um high and runs from the head to the east edge. It holds the
+pipeline registers of the four band pairs, the repeaters of the broadcast and drain
+buses, and the clock trunk. Top signals run east-west on M4 and M6 in the band and on M6
+over the engines.
+
+Head group
+----------
+
+During global placement the head's units (the dQ accumulator, the drain, the block
+context, the sequencer, the register file and port, the broadcast, the spine BIST and the
+reset synchronizers) are held in a fence west of the banks, full height
+(``flow/tile/groups.tcl``). Synthesis leaves names only on registers and macros, so each
+gate joins the head or the rest by the votes of its neighbours, over the nets of up to 40
+pins and a few rounds, with a vote for the head from every port. About 32,400 cells join
+the head. Without the fence the placer drew the drain out to x = 235 to 611 um, half way to
+the engines that feed it, and its 64 output wires crossed the tile to the west edge. The
+fence is removed after global placement, so that later buffers and the legalizer are free.
+
+Pins
+----
+
+Every port of the tile lies on the west edge, on M4 and M6, at least two tracks apart.
+The clock enters at the middle of the edge, where its trunk turns east along the band.
+No pin stands on the north, south or east edge.
+
+Power grid
+----------
+
+=========  =========  =========  ========================================================
+Layer      Width      Pitch      Use
+=========  =========  =========  ========================================================
+M1, M2     0.018 um   0.54 um    rails of the head and the band
+M5         0.12 um    5.4 um     straps of the head and the band, and over the dQ banks
+M6         0.288 um   5.4 um     straps over the whole tile, joining the engines' M5 pins
+M7         0.544 um   10.8 um    mesh
+M8         1.6 um     5.4 um     mesh, horizontal
+M9         1.6 um     5.4 um     mesh, vertical, fed by the chip grid
+=========  =========  =========  ========================================================
+
+The vias from M6 to M7 have a cut pitch of 0.078 um, to keep the spacing rule of V6, and
+those from M8 to M9 one of 0.114 um, which the GDS merge needs. M8 and M9 carry only
+supply. The top's share of the static drop is 2.5 %, with the macros at 3.5 mW (64x256),
+2.0 mW (128x64) and 3.0 mW (256x64).
+
+At a 5.4 um pitch, the M8 and M9 straps of the two rails keep the 1.0 um spacing of wide
+metal.
+
+The chip grid above the tile is modelled by feed points on the M9 straps, one point of
+each rail every 43.2 um each way, so each rail is fed on a 43.2 um array.
+``scripts/power/feed_points`` writes them into the tile's sign-off configuration from the
+M9 line of the tile's grid and the core size, and its ``--check`` option fails when the
+two differ. An engine is fed over its M5 supply pins.
+
+Static drop of the top
+----------------------
+
 The sign-off command's IR check stops on the tile (see the pending list), so
 ``scripts/power/top_ir`` measures the top's static drop: the drop from the feed points to
 every top-level cell, every dQ bank and the engines' M5 supply pins, at the typical

@@ -107,6 +107,11 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+proc die_box {} {
+  set box [[ord::get_db_block] getDieArea]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
 proc core_box {} {
   set box [[ord::get_db_block] getCoreArea]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]

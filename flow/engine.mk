@@ -7,6 +7,7 @@ engine_RTL := $(sort $(filter %_pkg.sv,$(engine_RTL_ALL))) $(sort $(filter-out %
 # outline: 3336 sites by 368 rows (180.144 x 99.36 um)
 engine_CORE_SITES := 3336
 engine_CORE_ROWS  := 368
+engine_EDGE_SPACE := 0
 engine_PLACE_DENSITY := 0.62
 engine_MODES := func bist shift
 engine_SIGNAL_LAYERS := M2-M5
@@ -40,6 +41,12 @@ engine_ROUTE_TIME_LIMIT := 2400
 # the abstract shows the pin layer's own metal this far (um) inside the edges, so that the top's
 # wires can reach the pins between the engine's wires
 engine_PIN_EDGE := 2
+# The abstract gives the M5 supply straps in pieces, one for each M6 strap of the top that
+# crosses them, because the top's static drop analysis spreads a block's current over its
+# pin shapes and a whole strap then drew its share through a single via. The cuts fall
+# more than 1 um clear of the top's M6 straps in both engine orientations.
+engine_SUPPLY_PIECE_ORIGIN := 2.7
+engine_SUPPLY_PIECE_PITCH := 5.4
 
 engine_ROUTE_ENV := SPREAD_DENSITY=$(engine_SPREAD_DENSITY) SLOT_DENSITY=$(engine_SLOT_DENSITY) SLOT_MOUTH=$(engine_SLOT_MOUTH) \
   CORNER_DENSITY=$(engine_CORNER_DENSITY) CORNER_REACH=$(engine_CORNER_REACH) CTS_INPUT=$(engine_CTS_INPUT)

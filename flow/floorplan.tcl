@@ -6,7 +6,11 @@ read_verilog [file join $results 1_synth.v]
 link_design $design
 read_constraints
 
-initialize_floorplan -site asap7sc7p5t -rows $::env(CORE_ROWS) -sites $::env(CORE_SITES) -core_space 0
+# The rows stop short of the north and south edges, because a cell's rails and wells reach
+# past its row: the neighbours that abut those edges must find no metal beyond the die.
+set edge_space $::env(EDGE_SPACE)
+initialize_floorplan -site asap7sc7p5t -rows $::env(CORE_ROWS) -sites $::env(CORE_SITES) \
+  -core_space [list $edge_space $edge_space 0 0]
 source $::env(MAKE_TRACKS)
 
 # macros of the level

@@ -5,9 +5,11 @@ tile_BLOCKS := atb_engine
 tile_RTL_ALL := $(wildcard rtl/common/*.sv rtl/arith/*.sv rtl/engine/*.sv rtl/spine/*.sv) $(wildcard rtl/atb_tile.sv)
 tile_RTL := $(sort $(filter %_pkg.sv,$(tile_RTL_ALL))) $(sort $(filter-out %_pkg.sv,$(tile_RTL_ALL)))
 
-# outline: 15040 sites by 816 rows (812.16 x 220.32 um)
+# outline: 15040 sites by 814 rows and one row's height free at the north and south edges
+# (812.16 x 220.32 um)
 tile_CORE_SITES := 15040
-tile_CORE_ROWS  := 816
+tile_CORE_ROWS  := 814
+tile_EDGE_SPACE := 0.27
 tile_PLACE_DENSITY := 0.55
 # Capture is repaired with the other modes: the BIST select register is held in func, bist
 # and shift, and only in capture do the nets behind it switch.

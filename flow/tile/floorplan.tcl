@@ -1,5 +1,5 @@
 lassign [core_box] x0 y0 x1 y1
-set height [expr {$y1 - $y0}]
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set macro_halo 1.0
 
 # engines: engine e in pair e/2 from the west, even ones in the north row at R0, odd ones
@@ -11,6 +11,9 @@ if {[llength $engines] != 8} {
 }
 set engine_width [um [[[lindex $engines 0] getMaster] getWidth]]
 set engine_height [um [[[lindex $engines 0] getMaster] getHeight]]
+# The engines' M5 straps end 23 nm past their outer edge, so the engines stand two M1 pitches
+# inside the north and south edges.
+set engine_inset 0.054
 
 # the head takes the width that the engines and channels leave
 set head_width [expr {$x1 - $x0 - 4 * $engine_width - 3 * $channel}]
@@ -18,13 +21,11 @@ foreach engine $engines {
   regexp {u_engine_([0-9]+)$} [$engine getName] -> index
   set x [expr {$head_width + ($index / 2) * ($engine_width + $channel)}]
   if {$index % 2 == 0} {
-    place_fixed $engine $x [expr {$height - $engine_height}] R0
+    place_fixed $engine $x [expr {$die_y1 - $engine_inset - $engine_height}] R0
   } else {
-    place_fixed $engine $x 0 MX
+    place_fixed $engine $x [expr {$die_y0 + $engine_inset}] MX
   }
 }
-set band_low $engine_height
-set band_high [expr {$height - $engine_height}]
 
 # dQ banks: two stacked pairs against the first engines, above and below the band, with
 # their pins toward the head's logic in the west
@@ -37,11 +38,13 @@ set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 set bank_x [expr {$head_width - $bank_width}]
 # The banks of a pair stand apart, because abutted their M4 rails would be too close.
 set bank_gap 0.192
+set bank_low [expr {ceil($y0 / 0.048 - 1e-6) * 0.048}]
+set bank_high [expr {floor(($y1 - $bank_height) / 0.048 + 1e-6) * 0.048}]
 set bank_y [list \
-  [expr {floor(($height - 2 * $bank_height - $bank_gap) / 0.048 + 1e-6) * 0.048}] \
-  [expr {floor(($height - $bank_height) / 0.048) * 0.048}] \
-  0 \
-  [expr {ceil(($bank_height + $bank_gap) / 0.048 - 1e-6) * 0.048}]]
+  [expr {floor(($bank_high - $bank_height - $bank_gap) / 0.048 + 1e-6) * 0.048}] \
+  $bank_high \
+  $bank_low \
+  [expr {ceil(($bank_low + $bank_height + $bank_gap) / 0.048 - 1e-6) * 0.048}]]
 foreach bank $banks {
   regexp {g_bank\\?\[([0-9])} [$bank getName] -> index
   place_fixed $bank $bank_x [lindex $bank_y $index] R0
