@@ -249,6 +249,8 @@ include tools/equiv.mk
 $(eval $(call equiv_rules,engine))
 $(eval $(call equiv_rules,tile))
 
+include scripts/doc.mk
+
 # an early view of the placed engine, for trials at the top before the engine is routed
 ENGINE_PLACED_ABSTRACT := $(BUILD)/engine/abstract_placed
 $(BUILD)/engine/stamps/abstract: $(BUILD)/engine/3_3_detail_place.odb flow/abstract.tcl $(engine_FLOW) FORCE
