@@ -2,10 +2,19 @@
 PIN_ORDER_DEF ?= $(BUILD)/tile/6_final.def
 PIN_ORDER_RUN ?= R9
 
-.PHONY: pin-order check-pin-order
+.PHONY: pin-order check-pin-order scan-listing
 
 pin-order:
 	python3 scripts/doc/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) -o doc/pin_order.rst
 
 check-pin-order:
 	python3 scripts/doc/pin_order.py $(PIN_ORDER_DEF) --check doc/pin_order.rst
+
+# scan chains in shift order, for pattern generation
+SCAN_TILE_DEF ?= $(BUILD)/tile/6_final.def
+SCAN_ENGINE_DEF ?= $(BUILD)/engine/6_final.def
+SCAN_LISTING ?= $(BUILD)/handoff/tile/scan_chains.txt
+
+scan-listing:
+	@mkdir -p $(dir $(SCAN_LISTING))
+	python3 scripts/scan_shift/chain_listing --engine $(SCAN_ENGINE_DEF) --tile $(SCAN_TILE_DEF) -o $(SCAN_LISTING)
