@@ -18,3 +18,14 @@ SCAN_LISTING ?= $(BUILD)/handoff/tile/scan_chains.txt
 scan-listing:
 	@mkdir -p $(dir $(SCAN_LISTING))
 	python3 scripts/scan_shift/chain_listing --engine $(SCAN_ENGINE_DEF) --tile $(SCAN_TILE_DEF) -o $(SCAN_LISTING)
+
+# engine pin groups, from the sign-off runs of both levels
+SIGNOFF_DIR ?= $(BUILD)/signoff
+BUDGET_ENGINE_RUN ?= R7
+BUDGET_TILE_RUN ?= R9
+
+.PHONY: budget-tables
+
+budget-tables:
+	python3 scripts/doc/budget_slack.py --engine $(SIGNOFF_DIR)/engine --tile $(SIGNOFF_DIR)/tile \
+	  --engine-run $(BUDGET_ENGINE_RUN) --tile-run $(BUDGET_TILE_RUN) -o doc/budget_slack.rst
