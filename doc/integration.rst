@@ -1,0 +1,172 @@
+===========
+Integration
+===========
+
+``atb_tile`` is a hard block of 812.16 x 220.32 um (die equal to core, origin at the
+lower left) that the chip places 48 times beside its matrix engines. It holds eight
+copies of the hardened ``atb_engine`` in two rows, the spine between them and the
+head with the dQ banks at the west end. Every signal pin is on the west edge, in the
+order given in :doc:`pin_order`. The figures below are from run R9 (layout of commit
+bc29fe1, sign-off run repeated on 0be6e17) unless another run is named.
+
+Outline and abutment
+====================
+
+The north and south edges carry no signal pin, and the copies of the tile can abut
+there. The engines of the north row reach the north edge and those of the south row
+the south edge, with the engines' 64x256 macros along those edges. The M1 and M2 rail
+on each of the two edges is VSS, so a copy can abut another in R0 or mirrored about
+the x axis (MX) with the same rail on both sides of the seam.
+
+No shape of the tile may lie outside its die, so that abutted copies need no gap. The
+router's closing check counts such shapes. In run R9 it counted 54 markers where the
+engines' M5 straps end 9 nm past the south and north edges, and the sign-off command's
+routing check, which looks at signal nets only, found no signal wire or pin outside the
+die.
+
+The west edge faces the chip's global buffer. The east edge carries only the supply pins
+of M6 and M8 described under `Power`_.
+
+Clocks
+======
+
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.560 um on
+M6. The port budgets of :doc:`interface` are counted from the mean clock arrival at the
+tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
+insertion delay below and balance it against the registers that face the tile's ports.
+
+=========  ==========  ==========  ==========  =============  ==================
+Clock      Arrival SS  Arrival TT  Arrival FF  Port skew SS   Skew, all top regs
+=========  ==========  ==========  ==========  =============  ==================
+clk        784.3 ps    570.2 ps    445.4 ps    11.4 ps        94.1 ps
+clk_reg    117.5 ps    82.4 ps     62.5 ps     0.6 ps
+=========  ==========  ==========  ==========  =============  ==================
+
+Arrival is the mean over the 287 port registers of ``clk`` and the 35 of ``clk_reg``,
+and port skew the largest distance of one of them from that mean, on extracted wires in
+the tile's sign-off run. These figures count the top level's own registers. Each engine
+adds its own tree behind its clock pin, 325.1 ps at SS with 33.2 ps of skew (the
+engine's sign-off run R7), and the top balances the engines' registers against the
+band's, as :doc:`budgets` describes.
+
+``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
+moves the register-port flip-flops to ``clk`` and ``clk_reg`` is not used.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through two-flop
+synchronizers in each clock domain they reach.
+
+=========  ==================  ==========  ====================================================
+Reset      Minimum length      Pin y (um)  Use
+=========  ==================  ==========  ====================================================
+rst_n      40 ns (36 cycles    115.920     core: sequencer, engines, registers, BIST results;
+           of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
+           4 of ``clk_reg``)               before ``kv_tready`` rises
+rst_reg_n  40 ns (4 cycles     116.688     the register-port handshake
+           of ``clk_reg``)
+=========  ==================  ==========  ====================================================
+
+Every clock must run for the whole minimum length. The resets may be asserted and
+released in any order. The constraints give each reset one core period from its pin to
+the synchronizers and the gated stream handshakes, with no hold check, so the chip's
+reset network needs no alignment to either clock. In scan test both resets must be held
+high through shift and capture, where they are timed with the 450 ps budget of the other
+inputs.
+
+Power
+=====
+
+Feed model
+----------
+
+The tile is fed from the chip's grid on its M9 straps. The model that the tile is
+verified with has one feed point of each rail every 43.2 um each way, 95 points of
+VDD and 95 of VSS, each a 1.6 um square on an M9 strap of its rail. The first VSS point
+is at (1.3, 10.8) um and the first VDD point at (3.9, 10.8) um.
+``scripts/power/feed_points`` writes the points into the ``[power]`` sources of the
+tile's sign-off configuration from the M9 line of the tile's grid and its core size, and
+its ``--check`` option fails when the two differ. The chip's grid must feed the tile at
+least this densely, or the drop below no longer holds.
+
+The grid of the top is given in ``flow/tile/grid.tcl``. The layers that the chip's grid
+meets are these:
+
+=========  ==========  ========  =========  =============================  ========================
+Layer      Direction   Width     Pitch      Centre lines                   Extent
+=========  ==========  ========  =========  =============================  ========================
+M9         vertical    1.6 um    5.4 um     VSS x = 1.3 + 5.4k,            y = 0.5 to 218.1 um
+                                            VDD x = 3.9 + 5.4k
+M8         horizontal  1.6 um    5.4 um     VSS y = 1.3 + 5.4k,            west to east edge,
+                                            VDD y = 3.9 + 5.4k             pins on both
+M7         vertical    0.544 um  10.8 um    from x = 2.0 um                y = 0.37 to 218.1 um
+M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west to east edge,
+                                                                           pins on both
+=========  ==========  ========  =========  =============================  ========================
+
+M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
+the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
+The M9 straps of copies stacked in one column line up.
+
+Static drop
+-----------
+
+The static drop is shared between the levels: 2.5 % of the supply in the top, from the
+feed points to the engines' M5 supply pins, the dQ banks and the top-level cells, and
+0.5 % in the engine, from its M5 pins to its cells. The drop in the chip's grid above the
+feed points is not included.
+
+=======  =====  ===============  ========================================================
+Level    Share  Drop             Source
+=======  =====  ===============  ========================================================
+top      2.5 %  2.34 % VDD,      ``scripts/power/top_ir``, typical corner, run R9;
+                1.76 % VSS       an estimate, described in :doc:`floorplan`, section
+                                 Static drop of the top
+engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R7)
+=======  =====  ===============  ========================================================
+
+The sign-off command's own IR check of the tile stopped on a tool error in run R9 (see
+the pending list), so the top's figure is the project's own check.
+
+Power on the workload
+---------------------
+
+The tile's power on the workload comes from the sign-off command's power check, which
+stopped on the same tool error in run R9. The project's IR check estimates it at
+447.6 mW: the eight engines 408.9 mW (51.1 mW each, the engine's power on the tile's
+workload in its sign-off run), the dQ banks 12.0 mW and the top-level cells 26.6 mW at
+an assumed switching activity of 0.1.
+
+Reuse of the engine
+===================
+
+The engine is signed off on its own (SIGNOFF PASS in runs R3 and R7), and that run
+stands for all eight copies, which are the same layout. The tile places the engine by
+the views written from its routed layout: its LEF and its Liberty at the slow, typical
+and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
+run checks that the engine's run said PASS on the same GDS and RTL. Timing of the tile
+with the views leaves out paths inside the engines, so the flat timing script times the
+routed tile with every engine as its netlist (:doc:`budgets`, section Flat timing).
+
+The chip can take the tile the same way, by its own views and its sign-off run, and
+need not open the engines. The engines' test is reached through the tile's BIST and scan
+(:doc:`test_integration`).
+
+Estimates
+=========
+
+The SRAM macros have timing and power views at the typical corner only. The
+constraints derate the macros' cell delays by 10 % at both ends, and the figures that
+rest on those views are estimates:
+
+* every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
+  at least 281 ps (run R9) and the engine's worst hold slack of +10.3 ps at FF, which
+  ends at a write data pin of its K macro;
+* the macros' power, 38.2 of the engine's 51.1 mW, and the dQ banks' 3.0 mW each, which
+  is the specification's figure;
+* the static drop of both levels and the tile's power, which use those powers.
+
+The top's static drop and the tile's power are estimates for a second reason, since
+they come from the project's own check, with an assumed activity for the top-level
+cells.
