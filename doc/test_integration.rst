@@ -16,8 +16,9 @@ Memory BIST
 Nine March C- controllers test the macros, one in each engine for its seven
 macros and one in the spine for the four dQ banks. The algorithm, the
 wrappers and the controller are specified in the specification, chapter
-Memory and test. March C- issues ten operations for each word of the deepest
-macro, and a controller's ``done`` rises ``10 N + 6`` cycles after its start.
+Memories, BIST, resets and clocks. March C- issues ten operations for each
+word of the deepest macro, and a controller's ``done`` rises ``10 N + 6``
+cycles after its start.
 
 ==========  ===============================  ====  ========  ===============
 Controller  Macros                           N     Requests  Cycles to done
