@@ -67,6 +67,37 @@ def random_block(rng, scales, rows, spread=(1.5, 1.0, 1.0, 0.1), odd_codes=0):
     return tile.Block(tile.pack_kv(codes["k"], codes["v"]), dict(scales), row_beats)
 
 
+def wide_codes(rng, shape):
+    """Codes of every nonzero magnitude, 0x7F included, with random signs."""
+    magnitude = rng.randint(0x01, 0x80, shape)
+    sign = rng.randint(0, 2, shape) << 7
+    return (magnitude | sign).astype(np.uint8)
+
+
+def range_block(rng, scales, rows):
+    """A block whose rows reach the ends of the FP32 range.
+
+    K and V are drawn as codes with a deviation of 8, and q and dO as wide
+    codes, so that their products span the whole E4M3 range.  Each row is a
+    pair (L, D) of FP32 words, except that an L given as a float is a margin
+    over the row's largest score: the row's largest P is then exp(-margin).
+    """
+    derived = tile.derive_scales(scales)
+    k_codes = arrays.float_to_fp8(rng.normal(0.0, 8.0, (tile.KEYS, tile.DIMS)))
+    v_codes = arrays.float_to_fp8(rng.normal(0.0, 8.0, (tile.KEYS, tile.DIMS)))
+
+    row_beats = []
+    for lse, delta in rows:
+        q_codes = wide_codes(rng, tile.DIMS)
+        do_codes = wide_codes(rng, tile.DIMS)
+        if isinstance(lse, float):
+            x = arrays.fix_to_fp32(arrays.FP8_UNITS[k_codes] @ arrays.FP8_UNITS[q_codes])
+            scores = arrays.to_float(arrays.fp32_mul(derived["c"], x))
+            lse = arith.float_to_fp32(float(scores.max()) + lse)
+        row_beats.append(tile.pack_row(q_codes, do_codes, lse, delta))
+    return tile.Block(tile.pack_kv(k_codes, v_codes), dict(scales), row_beats)
+
+
 def reference(block):
     """dK, dV and dQ in float64 from the block's own inputs."""
     values = scale_values(block.scales)

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../..)
-CASES := workload two_blocks short
+CASES := workload two_blocks short range_ends
 CASES_DIR ?= $(ROOT)/tests/cases
 SCRATCH := $(ROOT)/build/arith/cases
 
