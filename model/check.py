@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from . import arith, arrays, data, operands, tile
+from . import arith, arrays, cases, data, operands, tile
 
 EXP_BOUND = 2.0 ** -18
 NORM_BOUND = 2.0 ** -18
@@ -219,6 +219,16 @@ def check_walk(results, seed):
     ok = drain_misses == 0 and dq_misses == 0 and len(output.dq) == len(dq)
     results.record("tile model against scalar walk", ok,
                    f"{drain_misses} of {len(drain)} drain beats and {dq_misses} of {len(dq)} dQ beats differ")
+
+    # the blocks at the ends of the range, with infinite and NaN rows
+    for number, block in enumerate(cases.make_blocks("range_ends")):
+        output = tile.run_block(block)
+        drain, dq = walk_block(block)
+        drain_misses = sum(a != b for a, b in zip(output.drain, drain))
+        dq_misses = sum(a != b for a, b in zip(output.dq, dq))
+        ok = drain_misses == 0 and dq_misses == 0 and len(output.dq) == len(dq)
+        results.record(f"range_ends block {number} against scalar walk", ok,
+                       f"{drain_misses} of {len(drain)} drain beats and {dq_misses} of {len(dq)} dQ beats differ")
 
 
 def check_tile(results, seed, rows):
