@@ -1298,6 +1298,12 @@ module atb_tile_tb;
     send_kv(short_slot, complete);
     send_rows(short_slot, 0, slot_rows[short_slot], 1'b1, complete);
     wait_outputs(40_000, "short with a NaN softmax scale");
+
+    // values at both ends of the FP32 range, and infinite and NaN rows
+    for (int block = 0; block < 2; block++) begin
+      int slot = load_block("range_ends", block);
+      run_block(slot, slot_name[slot]);
+    end
   endtask
 
   // register-port reset in the middle of transfers while the core runs
