@@ -49,6 +49,8 @@ NaN payloads.
 Operand                   Read as
 ========================  ===================================================
 Exponent field 0          zero (zeros and subnormals alike, either sign)
+Exponent field 1 to 254   a normal number with its hidden bit, the smallest
+                          normals (fields 1 and 2) included
 Exponent field 255, m=0   infinity of that sign
 Exponent field 255, m≠0   NaN
 ========================  ===================================================
@@ -59,7 +61,10 @@ rounded magnitude is below 2^-126 the result is +0, and if it is 2^128 or more
 the result is infinity with the sign of the exact result. Every zero result is
 +0, including ``x - x``, ``(-0) + (-0)`` and ``-1 × 0``. Because the test
 against 2^-126 follows the rounding, a value just below 2^-126 that rounds up
-to it gives 2^-126.
+to it gives 2^-126. No operation gives a subnormal or -0. The same rules hold
+for a sum of two finite operands as for a product, so a sum that passes the
+largest finite value (0x7F7FFFFF) is infinity, and a sum of two values near
+2^-126 that nearly cancel is +0.
 
 =============================================  ======================
 Case                                           Result
@@ -227,6 +232,49 @@ Group g        Commit order of engines
 2k, 2k + 1     k, k - 1, ... (mod 8)
 =============  ==========================
 
+Values at the ends of the range
+-------------------------------
+
+The tile does not check its FP32 inputs. L, D and the five scales are used as
+they arrive, and every step above follows the rules under FP32, so infinities
+and NaN pass through the steps like other values. An accumulator of dK or dV
+that holds NaN keeps it to the end of the block, and one that holds an
+infinity keeps it until an infinity of the other sign makes it NaN. The dQ
+sums start again with every row. With finite scales, a row gives the
+following for every key whose score S is finite.
+
+=====================  ============================  ==========================================
+Row input              P and dS                      Outputs
+=====================  ============================  ==========================================
+L NaN                  both NaN                      the row's dQ and the block's dK and dV
+                                                     are NaN
+L = +inf               P = +0, dS = +0 (NaN where    dV unchanged, dK unchanged where dS is
+                       dP ⊖ D is infinite or NaN)    +0, the row's dQ +0
+L = -inf               P = +inf, dS = ±inf (NaN      every dV term ±inf, NaN where the dO
+                       where dP ⊖ D is +0)           code is a zero, and dK and dQ terms the
+                                                     same with q and K
+L with exponent 0      L reads as zero, P = exp(S)   as for L = 0
+D NaN                  dS NaN, P unchanged           the row's dQ and the block's dK are NaN,
+                                                     dV is unchanged
+D = +inf or -inf       dS = -inf or +inf (NaN        dK and dQ terms infinite, NaN where the
+                       where P = +0)                 code is a zero
+D with exponent 0      D reads as zero               as for D = 0
+=====================  ============================  ==========================================
+
+P is +0 where S ⊖ L lies below about -87.34 and +inf from about 88.72, as
+step 6 of the exponential gives, so a row whose L exceeds all its scores by
+more than 87.34 adds nothing, as L = +inf does. A NaN in a row never keeps
+its payload (0x7F802000 gives 0x7FC00000 words like any other NaN).
+
+A scale is read like any other operand, and the five constants follow from
+it by the products above. A NaN SCALE_SOFTMAX makes c, dk_scale and dq_scale
+NaN, and every output word 0x7FC00000. An infinite scale makes the constants
+that use it infinite: with SCALE_DO = +inf, t and dv_scale are infinite, dS is
+infinite or NaN for every key, and every dV word is ±inf, or NaN where dV_raw
+is +0. A zero or subnormal scale makes its constants +0: with SCALE_Q = 0, c
+and dk_scale are +0, S is +0 for every key and every dK word is +0, or NaN
+where dK_raw is infinite or NaN.
+
 Streams
 =======
 
@@ -318,7 +366,8 @@ and dQ streams of a list of key blocks.
 ``python3 -m model.check`` exits non-zero if any of its checks fails. It
 compares the array primitives bit for bit with the integer ones on 20,000
 operand pairs each, measures the exponential, compares the tile model bit for
-bit with a scalar walk of the engines and spine, and compares the tile model
+bit with a scalar walk of the engines and spine on a random block and on both
+blocks of range_ends, and compares the tile model
 with a float64 attention backward. The last check uses two blocks of 64 rows,
 one with the scales q 2^-3, k 2^-2, v 2^-6, dO 2^-10 and softmax 1/8 and one
 with uneven scales, and computes L and D from the same inputs in float64. The
@@ -366,7 +415,8 @@ Tile cases
 and ``make -C tests/cases check`` fails if the files in the tree differ from
 what the model writes. The seeds are fixed, and L and D are computed with
 exactly rounded sums so that the files do not depend on the numerical
-library.
+library. In range_ends, an L that is not a given word is the row's largest
+score, as the model computes it, plus the margin.
 
 ============  =======  ===================================================
 Case          Rows     Contents
@@ -377,6 +427,17 @@ two_blocks    100, 40  two blocks with different K, V and scales. The
                        and V hold 0x7F, 0xFF and subnormal codes.
 short         5        one block, for reset and stall runs. K and V hold
                        0x7F, 0xFF and subnormal codes.
+range_ends    5, 6     two blocks with q and dO codes of every magnitude.
+                       In the first, L lies 84 to 86 above the largest
+                       score, so P lies below 2^-120, sums and products
+                       with exponent fields 1 and 2 and flushed results
+                       occur in every engine and lane, and the output
+                       scales of 2^40 keep them visible. In the second, L
+                       lies 86 to 87.5 below it, so P lies near 2^127 and
+                       dK, dV and dQ sums reach exponent 254 and
+                       overflow. The rows also set L to +inf, -inf and
+                       0x00C00000, and D to +inf, 0x7F802000 (a NaN) and
+                       a subnormal.
 ============  =======  ===================================================
 
 Each case directory holds the files below. Every file begins with the line
