@@ -84,3 +84,15 @@ $(BUILD)/$(1)/reports/equiv_placed.rpt: $(BUILD)/$(1)/stamps/equiv_placed
 equiv-placed-$(1): $(BUILD)/$(1)/reports/equiv_placed.rpt
 endif
 endef
+
+# surviving mutants
+# make equiv-mutant-NUMBER-TOP proves the mutant of tests/mutants/survivors.tsv, synthesized
+# at module TOP, equal to the original RTL from reset. MUTANT_RESET names an active-high reset.
+MUTANT_LIST     := tests/mutants/survivors.tsv
+MUTANT_LIBS     := $(SLOW_LIB_FILES) $(foreach m,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(MACRO_LIB_DIR)/$(m).lib)
+MUTANT_BUDGET_S := 600
+MUTANT_RESET    := rst_n: 0
+
+equiv-mutant-%: FORCE
+	@LIBS="$(MUTANT_LIBS)" BUDGET_S=$(MUTANT_BUDGET_S) THREADS=$(EQUIV_THREADS) RESET="$(MUTANT_RESET)" \
+	  tools/mutant_equiv.sh $(MUTANT_LIST) $(firstword $(subst -, ,$*)) $(word 2,$(subst -, ,$*)) $(BUILD)/mutants/$*
