@@ -409,7 +409,52 @@ enables and with the carry-save multiplier. Three branches stay uncovered.
        dQ groups two apart from its neighbour's (group = round + 2
        ``engine_id``). Two messages to one word are therefore at least 42
        cycles apart in every run, long ``dq_`` stalls included, while the
-       forward serves a distance of 6.
+       forward serves a distance of 6. The spacing check below measures 42
+       in every run. The forward is covered by the unit testbench
+       ``atb_dq_accum_tb`` (``tests/dq/run.sh``), whose run ``+test=skew``
+       fails unless a partial is forwarded in flight.
+
+Bank spacing
+------------
+
+The tile's schedule never lets a bank use its forward, so every tile run
+checks instead that two messages to one word of a dQ bank are further apart
+than the bank's read-to-write-back delay of 8 cycles (``READ_LATENCY`` +
+``ADD_LATENCY`` + 2). ``tests/spacing/run.sh`` builds the bench with the
+checker ``tests/spacing/atb_dq_spacing.sv`` bound into every
+``atb_dq_bank``, runs the twelve runs of ``designs/tile.json`` and fails a
+run that does not pass, that trips the checker, or in which fewer than four
+banks report their closest distance at the end. The checker is armed after
+four reset samples and forgets every word while the bank's reset is low.
+
+The sign-off bench check refuses a bench that reaches inside the design
+(``bench/inside`` of the design check, seen with the bind placed in
+``tb/atb_tile_tb.sv``), so the checker has its own script. It is not part of
+the sign-off command's bench, gate-level or mutant runs, and it does not run
+on netlists.
+
+=============================  ========  ================  ======
+Run                            Messages  Closest (cycles)  Result
+=============================  ========  ================  ======
+workload                       51,200    42                pass
+two_blocks                     71,680    42                pass
+stalls                         20,480    42                pass
+dq_stall                       20,480    42                pass
+bist                           2,560     42                pass
+bist_fault (engine 3, dV odd)  17,920    42                pass
+bist_fault (bank 2)            17,920    42                pass
+core_reset                     10,208    42                pass
+reg_reset                      2,560     42                pass
+both_resets                    2,560     42                pass
+reset_sweep_register           0         none              pass
+reset_sweep_stream             6,568     42                pass
+=============================  ========  ================  ======
+
+The figures are from commit a1868c7. On a copy of ``atb_dq_xbar.sv`` that
+drops the dimension bits from the word address, so that the eight groups of a
+slot share one word, 11 of the 12 runs fail at the first repeat with
+``word 0 hit again 6 cycles after its last message, write-back takes 8``.
+reset_sweep_register sends no partial and passes.
 
 Mutants
 =======
@@ -464,6 +509,39 @@ each with the reason that no port shows it in these runs.
        inverted
      - ``add_y`` holds the centred value for the cycles before its use, and
        keys are far enough apart that no other key's value replaces it.
+
+Proofs of the survivors
+-----------------------
+
+``make equiv-mutant-NUMBER-TOP`` applies the change listed for the mutant in
+``tests/mutants/survivors.tsv`` to a copy of the RTL, synthesizes the copy
+at module ``TOP`` and compares it with the original RTL from reset, with
+registers free and the macros as boxes. The copies of 24 and 92 are wider
+than the draw's mutant: 24 clears the row end of banks 0 to 2 for every
+engine, and 92 changes only ``u_key`` through a parameter of the copy. None
+of the survivors is proved. Each proof had 240 s of wall time on four
+threads (300 s for 25), on the RTL of commit a1868c7.
+
+=======  ===================  ==================  ========================================
+Mutant   Top                  Result              Note
+=======  ===================  ==================  ========================================
+25       ``atb_dq_accum``     not equivalent      ``perf_commit_max[0]`` differs; the
+                                                  module's inputs allow a commit on bank 0
+                                                  before bank 1
+91       ``atb_engine``       not equivalent      at ``u_drain.flight_q[2]``; the engine's
+                                                  ports allow a DRAIN during a drain
+92       ``atb_engine``       undecided           budget ran out
+93       ``atb_engine``       not equivalent      14 points differ in ``u_dot``
+109      ``atb_engine``       undecided           budget ran out, no relation between the
+                                                  registers found
+24       ``atb_tile``         not run             needs the engines' senders and the spine
+=======  ===================  ==================  ========================================
+
+A difference at the engine says only that the engine's ports allow an input
+that the spine never sends. The traces were not read, and 340 registers of
+the reference found no partner in the mutant's netlist, so a difference
+caused by the set-up itself is not ruled out. No new tile test catches any
+of the six, and the draws' counts are unchanged.
 
 Checks seen to fail
 ===================
