@@ -517,8 +517,8 @@ Proofs of the survivors
 ``tests/mutants/survivors.tsv`` to a copy of the RTL, synthesizes the copy
 at module ``TOP`` and compares it with the original RTL from reset, with
 registers free and the macros as boxes. The copies of 24 and 92 are wider
-than the draw's mutant: 24 clears the row end of banks 0 to 2 for every
-engine, and 92 changes only ``u_key`` through a parameter of the copy. None
+than the draw's mutant: 24 clears the row end of bank 0 for all eight
+engines, and 92 changes only ``u_key`` through a parameter of the copy. None
 of the survivors is proved. Each proof had 240 s of wall time on four
 threads (300 s for 25), on the RTL of commit a1868c7.
 
