@@ -465,12 +465,15 @@ with four cores, and 727 s with eight cores after the DRAIN wait of
 two_blocks (commit b97ad3a). The draw covers every module of the tile, the
 engine's included.
 
-=============  ================  ================  ================  ======
-Draw           Before            After stalls      After DRAIN wait  Bar
-=============  ================  ================  ================  ======
-all modules    26 of 30 caught   26 of 30 caught   27 of 30 caught   26
-control        17 of 20 caught   18 of 20 caught   18 of 20 caught   14
-=============  ================  ================  ================  ======
+=============  ===============  ===============  ================  ===============  ======
+Draw           Before           After stalls     After DRAIN wait  After range end  Bar
+=============  ===============  ===============  ================  ===============  ======
+all modules    26 of 30 caught  26 of 30 caught  27 of 30 caught   28 of 30 caught  26
+control        17 of 20 caught  18 of 20 caught  18 of 20 caught   18 of 20 caught  14
+=============  ===============  ===============  ================  ===============  ======
+
+The last column is the draw on the branch that added the range_ends case to core_reset
+(``--only bench,mutants``, 975 s with four cores): mutant 3 is caught by core_reset.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
@@ -481,8 +484,15 @@ made. two_blocks now makes the requests of engines 1 and 2 wait two cycles,
 and fails on the mutant with ``only 3072 drain beats within 20000 cycles,
 expected 3584``, both on a copy of the RTL changed by hand and on the draw's
 own netlist of it: the repeated request gives engine 2 a second DRAIN while it
-drains, and the drain stops there. The five that survive are listed below,
-each with the reason that no port shows it in these runs.
+drains, and the drain stops there. Mutant 3 (``atb_fp32_add.sv:94``) is
+caught by the range_ends blocks at the end of core_reset, on a copy of the RTL
+changed by hand (``MISMATCH range_ends block 0 dq tile 0 row 0 beat 31``) and in
+the draw. The four that survive are listed below, each with the reason that no
+port shows it in these runs. None of them is proved equivalent: the proofs of
+``make equiv-mutant-NUMBER-TOP`` (``tests/mutants/survivors.tsv``) ended not
+equivalent at the engine's or the accumulator's ports for 25, 91 and 93, and
+undecided for 92 and 109; 24 needs the whole tile and was not run. The
+reasons below are read from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -490,10 +500,6 @@ each with the reason that no port shows it in these runs.
 
    * - Mutant
      - Why it survives
-   * - 3, ``atb_fp32_add.sv:94``, bit 1 of the larger exponent stuck at 0 in
-       its zero test
-     - It changes only operands with exponent field 2, which no tile case
-       reaches. The arithmetic unit benches catch it.
    * - 24, ``atb_dq_xbar.sv:52``, ``part_row_end`` of bank 0 stuck at 0
      - An engine marks the row end only on its bank-3 partial, so bank 0
        never carries it.
@@ -649,14 +655,22 @@ non-zero on a failure.
 Open items
 ==========
 
-* No tile case holds values at the ends of the FP32 range: an operand with
-  exponent field 1 or 2 in the lanes' adders, a finite sum past 2^128, or a
-  row whose L or D is infinite or NaN. Such a case would reach the adder's
-  overflow arm and three surviving mutants (3 of the tile's draw, 6 and 13 of
-  the engine's).
+* The range_ends case (two blocks at the end of core_reset) holds operands and
+  results with exponent fields 1 and 2, flushed results, sums past the largest
+  finite value, and rows whose L or D is infinite, NaN or subnormal. No tile case
+  holds a row with L a NaN (it would make the whole block's dK and dV NaN and hide
+  the other checks), or infinite or zero scales; the specification states those
+  results only. Coverage was not measured again after the case was added.
+* Engine mutant 6 fails on a copy of the RTL changed by hand
+  (``MISMATCH range_ends block 1 dq tile 0 row 0 beat 17``). Engine mutant 13
+  (``atb_fp32_mul.sv:50``, the NaN test of the softmax multiplier's first operand
+  ignoring bit 13) cannot be caught from the tile's ports: that operand comes only
+  from the block context's multiplier and the exponential, which give no NaN other
+  than 0x7FC00000, or from scan.
 * The engine's own draw (whole run R7 of the engine) caught 28 of 30 mutants
   and 18 of 20 control mutants. Besides 6 and 13 above, two survive. Their
-  reasons below are read from the RTL and were not proved or probed:
+  reasons below are read from the RTL; the proofs of 91 (not equivalent at the
+  engine's ports) and 92 (undecided) settle neither:
 
   .. list-table::
      :header-rows: 1
