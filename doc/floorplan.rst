@@ -142,7 +142,12 @@ Tile
 Outline
 -------
 
-The tile is 812.16 x 220.32 um (15,040 sites by 816 rows), about 3.7 to 1.
+The tile is 812.16 x 220.32 um, about 3.7 to 1. It has 15,040 sites by 814 rows, and the
+rows leave 0.27 um free at the north and south edges, which other blocks abut: a cell's
+rails and wells reach 9 to 22 nm past its row, and no shape may lie outside the die. The
+engines stand 54 nm inside those edges, since their strap ends reach 23 nm past their own
+outline, and the dQ banks stand inside the rows. ``scripts/layout/check_extent`` fails when
+any layer of the tile's GDS reaches past the die.
 
 ========================  ============  ==============================================
 Part                      Size          Note
@@ -152,11 +157,11 @@ head, west end            79.92 um      full height, stream interfaces, sequence
                                         drain, spine BIST
 engines in a row          4 x 180.144   two rows, pins toward the band
 channels between engines  3 x 3.888 um  nine steps of 0.432 um
-band                      21.6 um       80 rows along the middle, west to east
+band                      21.492 um     along the middle, west to east
 ========================  ============  ==============================================
 
-The width is 79.92 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines and the
-band (2 x 99.36 + 21.6 um). The head takes the width that the engines and channels leave,
+The width is 79.92 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines, the
+band and the engines' insets (2 x 99.36 + 21.492 + 2 x 0.054 um). The head takes the width that the engines and channels leave,
 which is a multiple of 0.432 um.
 
 The first routed outline (run R4) had a head of 38.016 um and a band of 15.12 um. The
@@ -275,181 +280,6 @@ This model spreads each engine's power evenly over its straps. The project's own
 run R9, now retired, entered the engine's power by 5.4 um windows of its placed instances
 instead, where the busiest window (over a 128x64 macro) draws 4.8 times the mean, and read
 2.34 % on VDD and 1.76 % on VSS. Its model and trials are in the records of runs R8 and R9.
-
-Layers
-------
-
-Engine signals use M2 to M5, and the grid ends on M5. M6 and above are free for the top
-to route over the engine.
-
-Tile
-====
-
-Outline
--------
-
-The tile is 812.16 x 220.32 um (15,040 sites by 816 rows), about 3.7 to 1.
-
-========================  ============  ==============================================
-Part                      Size          Note
-========================  ============  ==============================================
-head, west end            79.92 um      full height, stream interfaces, sequencer,
-                                        register port, dQ accumulator and banks,
-                                        drain, spine BIST
-engines in a row          4 x 180.144   two rows, pins toward the band
-channels between engines  3 x 3.888 um  nine steps of 0.432 um
-band                      21.6 um       80 rows along the middle, west to east
-========================  ============  ==============================================
-
-The width is 79.92 + 4 x 180.144 + 3 x 3.888 um, and the height is two engines and the
-band (2 x 99.36 + 21.6 um). The head takes the width that the engines and channels leave,
-which is a multiple of 0.432 um.
-
-The first routed outline (run R4) had a head of 38.016 um and a band of 15.12 um. The
-head then held the banks and a 21.3 um column, and the placer spread the dQ accumulator
-and the drain along the band, 47,000 cells in all. The band could not carry them and the
-wires along the tile, and detailed routing left 10,392 markers there. The head was widened
-to hold the spine's units, and the band was made 6.48 um higher for the wires. At global
-route the wider head alone left 1.7 % of the die over the router's capacity, and with the
-higher band too none (run R5).
-
-Engines
--------
-
-Engine ``e`` sits in pair ``e/2`` counted from the west. Even engines form the north row
-at R0, odd engines the south row mirrored about the x axis (MX). The south edge of every
-engine, which carries all of its pins, therefore faces the band. Mirroring keeps the x
-position of every pin, so both engines of a pair present their buses to the band at the
-same x. The engines start at multiples of 0.432 um from the west edge and keep their
-M5 tracks in step with the tile's.
-
-The tile reads each engine through its abstract LEF, which blocks every layer that the
-engine uses over its whole area. Written as it comes, the obstruction on M5 also covers
-the pins and reaches 0.023 um past the engine's edge, so every wire that reaches a pin ran
-into it (1,704 shorts in runs R4 and R5). ``flow/pin_access.py`` opens the obstruction
-over each pin, from the pin's inner end out past the edge and half the gap to the next pin
-wide on each side. The router then left 1,658 markers in place of 5,460 (run R6), most of
-them spacing to the obstruction beside pins that stand further apart than 0.096 um.
-
-The channels between engines are 3.888 um wide and hold no cells, since their rows would
-be under 14 um wide. They carry the supply and the wires from the band to the engines
-above M5.
-
-dQ banks
---------
-
-The four ``fakeram_256x64`` banks of the dQ accumulator stand in two stacked pairs in
-the head, against the first pair of engines. Banks 0 and 1 are above the band and banks
-2 and 3 below it, all at R0, so their pins face west toward the head's logic. The head
-keeps a column of 63.2 um west of the banks for the logic of the head.
-
-Band
-----
-
-The band is 21.6 um high and runs from the head to the east edge. It holds the
-pipeline registers of the four band pairs, the repeaters of the broadcast and drain
-buses, and the clock trunk. Top signals run east-west on M4 and M6 in the band and on M6
-over the engines.
-
-Head group
-----------
-
-During global placement the head's units (the dQ accumulator, the drain, the block
-context, the sequencer, the register file and port, the broadcast, the spine BIST and the
-reset synchronizers) are held in a fence west of the banks, full height
-(``flow/tile/groups.tcl``). Synthesis leaves names only on registers and macros, so each
-gate joins the head or the rest by the votes of its neighbours, over the nets of up to 40
-pins and a few rounds, with a vote for the head from every port. About 32,400 cells join
-the head. Without the fence the placer drew the drain out to x = 235 to 611 um, half way to
-the engines that feed it, and its 64 output wires crossed the tile to the west edge. The
-fence is removed after global placement, so that later buffers and the legalizer are free.
-
-Pins
-----
-
-Every port of the tile lies on the west edge, on M4 and M6, at least two tracks apart.
-The clock enters at the middle of the edge, where its trunk turns east along the band.
-No pin stands on the north, south or east edge.
-
-Power grid
-----------
-
-=========  =========  =========  ========================================================
-Layer      Width      Pitch      Use
-=========  =========  =========  ========================================================
-M1, M2     0.018 um   0.54 um    rails of the head and the band
-M5         0.12 um    5.4 um     straps of the head and the band, and over the dQ banks
-M6         0.288 um   5.4 um     straps over the whole tile, joining the engines' M5 pins
-M7         0.544 um   10.8 um    mesh
-M8         1.6 um     5.4 um     mesh, horizontal
-M9         1.6 um     5.4 um     mesh, vertical, fed by the chip grid
-=========  =========  =========  ========================================================
-
-The vias from M6 to M7 have a cut pitch of 0.078 um, to keep the spacing rule of V6, and
-those from M8 to M9 one of 0.114 um, which the GDS merge needs. M8 and M9 carry only
-supply. The top's share of the static drop is 2.5 %, with the macros at 3.5 mW (64x256),
-2.0 mW (128x64) and 3.0 mW (256x64).
-
-At a 5.4 um pitch, the M8 and M9 straps of the two rails keep the 1.0 um spacing of wide
-metal.
-
-The chip grid above the tile is modelled by feed points on the M9 straps, one point of
-each rail every 43.2 um each way, so each rail is fed on a 43.2 um array.
-``scripts/power/feed_points`` writes them into the tile's sign-off configuration from the
-M9 line of the tile's grid and the core size, and its ``--check`` option fails when the
-two differ. An engine is fed over its M5 supply pins.
-
-Static drop of the top
-----------------------
-
-The sign-off command's IR check stops on the tile (see the pending list), so
-``scripts/power/top_ir`` measures the top's static drop: the drop from the feed points to
-every top-level cell, every dQ bank and the engines' M5 supply pins, at the typical
-corner, against the top's 2.5 % share. The engine's own sign-off measures the rest, from
-its M5 pins to its cells, against its 0.5 %.
-
-=====================  ==================================================================
-Item                   Model
-=====================  ==================================================================
-feed points            ``power.sources`` of the tile's sign-off configuration, each a
-                       1.6 um square on an M9 strap of its rail; a point off its rail's
-                       M9 wires fails the check
-top-level cells        their Liberty power at a switching activity of 0.1 and a duty of
-                       0.5, the clock nets at their clock's rate
-dQ banks               3.0 mW each, the specification's figure for the 256x64 macro
-engines                the power of the engine's whole sign-off run (51.1 mW in run R7),
-                       entered over its M5 straps in power windows (below)
-grid                   the routed DEF's supply wires and vias; resistance from the kit's
-                       RC settings, M8 and M9 from its extraction rules
-=====================  ==================================================================
-
-The solver shares a macro's current among the grid nodes under its supply shapes. Entered
-that way, the engine's current met the grid at a single node of each strap, and the check
-read 26.7 mV at the engines' pins on the routed tile of run R8, while no top-level cell
-dropped more than 10.8 mV. ``scripts/power/supply_abstract.py`` therefore writes a
-copy of the engine's abstract for the check alone:
-
-- only the supply shapes of the engine's highest supply layer are kept, the M5 straps on
-  which its own IR check feeds it; the M1 and M2 rails that the abstract also lists are
-  left out;
-- each strap is cut into abutting pieces of at most 1.08 um, so that every via from the
-  top's M6 straps takes part;
-- the straps are split among power windows of about 5.4 um square, one strap of each rail
-  wide, each a macro of its own that the check places over every engine copy in its
-  orientation. Each window draws the power of the engine's instances inside it, from the
-  engine's placed DEF and the power of each instance in the engine's sign-off run, plus
-  the specification's macro power of its SRAMs. The SRAMs draw three quarters of the
-  engine's power on two fifths of its area; the busiest window, over a 128x64 macro, draws
-  4.8 times the mean. Windows of 10.8 um read 0.2 points less drop than those of 5.4 um
-  on the same layout, so the check takes the finer ones.
-
-The engine's own macro keeps a small square of each supply pin and draws no power in the
-check. On the routed tile of run R9 the check reads 2.34 % on VDD and 1.76 % on VSS, at
-447.6 mW for the whole tile, of which the top-level cells draw 26.6 mW. The
-worst node lies over the 128x64 macro of ``u_engine_6`` by the tile's east edge, 30.7 um
-beyond the last column of feed points, since the model feeds the tile from its own area
-only. The worst top-level cell drops 1.6 %, beside dQ bank 1. The records of runs R8 and
-R9 give the trials.
 
 Layers
 ------
