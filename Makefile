@@ -290,7 +290,7 @@ layout: gds-engine final-engine abstract-engine gds-tile final-tile image-routed
 signoff: layout
 	$(MAKE) signoff-engine
 	$(MAKE) signoff-tile
-	$(MAKE) own-checks-engine own-checks-tile
+	$(MAKE) -k own-checks-engine own-checks-tile
 
 signoff-engine:
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-engine.log
@@ -300,22 +300,42 @@ signoff-tile:
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-tile.log
 	@tail -n 1 $(BUILD)/signoff-tile.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
 
-own-checks-engine:
+# each check a target of its own, so that make -k runs them all and fails at the end
+OWN_ENGINE_CHECKS := floorplan chains sram vt
+OWN_TILE_CHECKS := feed floorplan chains shift flat sram vt capture extent xcheck
+.PHONY: $(addprefix own-engine-,$(OWN_ENGINE_CHECKS)) $(addprefix own-tile-,$(OWN_TILE_CHECKS))
+own-checks-engine: $(addprefix own-engine-,$(OWN_ENGINE_CHECKS))
+own-checks-tile: $(addprefix own-tile-,$(OWN_TILE_CHECKS))
+
+own-engine-floorplan:
 	python3 scripts/check_floorplan engine $(BUILD)/engine/6_final.def
+own-engine-chains:
 	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def
+own-engine-sram:
 	scripts/timing/sram_slack engine
+own-engine-vt:
 	scripts/timing/vt_share engine
 
-own-checks-tile:
+own-tile-feed:
 	scripts/power/feed_points --check
+own-tile-floorplan:
 	python3 scripts/check_floorplan tile $(BUILD)/tile/6_final.def --lef $(ENGINE_ABSTRACT)/atb_engine.lef
+own-tile-chains:
 	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
+own-tile-shift:
 	python3 scripts/scan_shift/shift_sim --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
+own-tile-flat:
 	scripts/timing/flat_timing tile
+own-tile-sram:
 	scripts/timing/sram_slack tile
+own-tile-vt:
 	scripts/timing/vt_share
+own-tile-capture:
 	scripts/check_capture $(BUILD)/tile/6_final.def
+own-tile-extent:
 	python3 scripts/layout/check_extent $(BUILD)/tile/6_final.gds $(BUILD)/tile/6_final.def
+own-tile-xcheck:
+	tests/xcheck/run.sh
 
 clean:
 	rm -rf $(BUILD)/engine $(BUILD)/tile
