@@ -2,8 +2,8 @@
 Integration
 ===========
 
-``atb_tile`` is a hard block of 812.16 x 220.32 um (die equal to core, origin at the
-lower left) that the chip places 48 times beside its matrix engines. It holds eight
+``atb_tile`` is a hard block of 812.16 x 220.32 um (origin at the lower left, core
+0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
 order given in :doc:`pin_order`. The figures below are from run R9 (layout of commit
@@ -13,16 +13,18 @@ Outline and abutment
 ====================
 
 The north and south edges carry no signal pin, and the copies of the tile can abut
-there. The engines of the north row reach the north edge and those of the south row
-the south edge, with the engines' 64x256 macros along those edges. The M1 and M2 rail
-on each of the two edges is VSS, so a copy can abut another in R0 or mirrored about
+there. The engines of the north row stand 54 nm inside the north edge and those of the south
+row 54 nm inside the south edge, with the engines' 64x256 macros along those edges. The M1 and M2 rail
+nearest each of the two edges is VSS, 0.27 um inside it, so a copy can abut another in R0 or mirrored about
 the x axis (MX) with the same rail on both sides of the seam.
 
 No shape of the tile may lie outside its die, so that abutted copies need no gap. The
-router's closing check counts such shapes. In run R9 it counted 54 markers where the
-engines' M5 straps end 9 nm past the south and north edges, and the sign-off command's
-routing check, which looks at signal nets only, found no signal wire or pin outside the
-die.
+tile's rows leave 0.27 um free at the north and south edges, because a cell's rails and
+wells reach up to 22 nm past its row, and the engines stand 54 nm inside those edges,
+since their M5 strap ends reach 23 nm past their own outline. In run R10 every layer of
+the tile's GDS lies within the die (``scripts/layout/check_extent``), and the router's
+closing check and the sign-off command's routing check count no marker. In run R9, before
+this change, 16 layers reached up to 23 nm past the north and south edges.
 
 The west edge faces the chip's global buffer. The east edge carries only the supply pins
 of M6 and M8 described under `Power`_.
