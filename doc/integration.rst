@@ -122,23 +122,24 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  2.34 % VDD,      ``scripts/power/top_ir``, typical corner, run R9;
-                1.76 % VSS       an estimate, described in :doc:`floorplan`, section
-                                 Static drop of the top
-engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R7)
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R10;
+                1.11 % VSS       worst node at dQ bank 1 in the head
+engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R10)
 =======  =====  ===============  ========================================================
 
-The sign-off command's own IR check of the tile stopped on a tool error in run R9 (see
-the pending list), so the top's figure is the project's own check.
+The tile's check takes each engine at the power of its own sign-off run and spreads it
+evenly over the engine's M5 supply pins, which the abstract gives in 5.4 um pieces (see
+:doc:`floorplan`, section Static drop of the top). An even spread reads less than the
+engine's own power map would: the project's earlier check, which entered that map, read
+2.34 % on VDD on run R9.
 
 Power on the workload
 ---------------------
 
-The tile's power on the workload comes from the sign-off command's power check, which
-stopped on the same tool error in run R9. The project's IR check estimates it at
-447.6 mW: the eight engines 408.9 mW (51.1 mW each, the engine's power on the tile's
-workload in its sign-off run), the dQ banks 12.0 mW and the top-level cells 26.6 mW at
-an assumed switching activity of 0.1.
+The sign-off command's power check gives the tile 445.4 mW on the testbench's workload
+at the typical corner (run R10): each of the eight engines at the 51.1 mW of its own run,
+and the dQ banks and top-level cells 36.5 mW. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 Reuse of the engine
 ===================
