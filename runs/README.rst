@@ -27,12 +27,15 @@ R6     tile        sign-off                c7760f6    +48.0 +   0         +9.5 +
 R7     tile        sign-off                01beadb    +40.9 +   0         +7.2 +   0         0      8,124       pin edges clean; top IR 9.6 %
 R8     tile        sign-off                bc29fe1    +68.4 +   0         +7.5 +   0         0      8,051       denser mesh; top IR 3.8 %
 R9     tile        sign-off                bc29fe1    +68.4 +   0         +7.5 +   0         0      8,051       engine current by windows; 2.34 %
+R10    engine      sign-off                7a4e1bd    +58.5 +   0         +10.3 +  0         0      5,907       SIGNOFF PASS; abstract in pieces
+R10    tile        sign-off                7a4e1bd    +63.5 +   0         +8.6 +   0         0      7,983       nothing past the die; IR 1.17 %
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
 :doc:`p5_tile_paths`, :doc:`p6_placement`, :doc:`r1_engine_route`, :doc:`r2_tile_global_route`,
 :doc:`r3_engine_signoff`, :doc:`r4_tile_route`, :doc:`r5_tile_head`, :doc:`r6_tile_signoff`,
-:doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`.
+:doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
+:doc:`r10_closure`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
