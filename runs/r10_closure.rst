@@ -92,7 +92,17 @@ after the engine's run had ended (``--only power,ir --record``)::
   figures: power_mw=445.39
 
 The worst node on VDD, 8.2 mV (1.17 %), now lies at dQ bank 1 in the head, not at an
-engine. ``make signoff`` runs the two levels one after the other, which avoids the overlap.
+engine. The same overlap failed the whole run's levels check::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail atb_engine: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL tile (not signed off): 28 passed; failed: levels
+
+Run alone after the engine's run, ``--only levels`` passes (1 of 1). Every check of the
+tile has so passed on this layout, but not in one whole run, which has to be repeated
+with nothing else running. ``make signoff`` runs the two levels one after the other, which
+avoids the overlap. The whole run also wrote the void power figure into the run table;
+``--only power --record`` was run again afterwards to renew it.
 
 Not run or unmet: the run was made in the main work tree, not from a clean clone; the
 hand-off views were not built.
