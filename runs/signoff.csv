@@ -17,15 +17,16 @@ engine,wire_length_um,375194
 tile,bench_bist_cycles,2567
 tile,bench_dq_commit_cycles,11
 tile,bench_row_interval,768
-tile,cell_area_um2,8051.25
-tile,core_area_um2,178935
+tile,cell_area_um2,7984.36
+tile,core_area_um2,178497
 tile,die_area_um2,178935
-tile,excepted_endpoints,840
+tile,excepted_endpoints,816
 tile,exceptions,12
-tile,hold_slack_ns,0.007461
+tile,hold_slack_ns,0.00863
 tile,max_delays_ns,6.222
 tile,period_ns,1.111
-tile,setup_slack_ns,0.068439
+tile,power_mw,445.391
+tile,setup_slack_ns,0.063491
 tile,synth_cells,37144
 tile,timed_endpoints,69537
-tile,wire_length_um,603929
+tile,wire_length_um,610208
