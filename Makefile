@@ -277,6 +277,8 @@ $(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(eval $(call view_rule,$(co
 
 abstract-engine: $(ENGINE_VIEWS)
 
+include flow/handoff.mk
+
 # sign-off
 # Every level is built to GDS, then the sign-off command judges each level in a whole run of
 # its own, one after the other, because a run of the tile takes most of the machine's memory.
@@ -290,7 +292,7 @@ layout: gds-engine final-engine abstract-engine gds-tile final-tile image-routed
 signoff: layout
 	$(MAKE) signoff-engine
 	$(MAKE) signoff-tile
-	$(MAKE) -k own-checks-engine own-checks-tile
+	$(MAKE) -k own-checks-engine own-checks-tile handoff-checks
 
 signoff-engine:
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-engine.log
