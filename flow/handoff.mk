@@ -6,7 +6,7 @@ TILE_VIEWS := $(BUILD)/tile/views
 tile_PIN_EDGE := 2
 TILE_STRAP_LAYERS := M8 M9
 
-.PHONY: handoff handoff-engine handoff-tile handoff-checks views-tile
+.PHONY: handoff handoff-engine handoff-tile handoff-checks check-tile-liberty views-tile
 
 # tile views, one session a corner, each with the engine views of its own corner
 # The LEF comes from the slow session, and its SPEF serves the sessions of the modes.
@@ -76,6 +76,10 @@ handoff: handoff-engine handoff-tile
 	@cd $(HANDOFF) && ls -l */
 
 # own checks of the views
-handoff-checks: handoff
+# The Liberty check reads the engine's netlist and SPEF from the hand-off too, and writes its
+# report to $(HANDOFF)/checks/liberty_vs_flat.rpt.
+handoff-checks: handoff check-tile-liberty
 	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def
-	scripts/handoff/liberty_vs_flat $(HANDOFF)/tile
+
+check-tile-liberty: handoff-tile handoff-engine
+	scripts/handoff/liberty_vs_flat $(HANDOFF)/tile $(HANDOFF)/checks
