@@ -156,6 +156,80 @@ The chip can take the tile the same way, by its own views and its sign-off run, 
 need not open the engines. The engines' test is reached through the tile's BIST and scan
 (:doc:`test_integration`).
 
+Timing views
+============
+
+The tile's Liberty views give every input its setup and hold requirement against its clock
+pin and every output its delay from that pin, with the tile's clock tree counted in. They
+are written from the routed tile at the slow, typical and fast corners, one corner a
+session with the engines' views of the same corner, from the constraints of mode ``func``
+read without their driving cells. The chip must read them with these properties in mind:
+
+=====================  ====================================================================
+Property               What the views hold
+=====================  ====================================================================
+clocks                 arcs against ``clk`` or ``clk_reg``, from the pin's edge
+port edges             ideal (0 ps) when written, and tables up to about 320 ps of slew
+derates                in the setup and hold arcs, not in the delay arcs, which take the
+                       chip's own derate as any cell's delay does
+clock uncertainty      none, the chip adds its own
+register port          ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` timed
+                       against ``clk`` as register inputs, with hold arcs, because the
+                       views carry neither the tile's bound of budget plus one period nor
+                       its hold waiver toward ``clk``, so the chip restates both
+resets                 setup arcs only, the bound of one core period is not carried
+no arcs in ``func``    ``scan_in`` (cut), ``scan_en`` and ``test_mode`` (held low), and
+                       ``kv_tlast``, which the netlist connects to nothing
+=====================  ====================================================================
+
+Views against flat timing
+-------------------------
+
+``scripts/handoff/liberty_vs_flat HANDOFF/tile [OUTPUT]`` (``make check-tile-liberty``)
+compares the views of the slow and fast corners with the routed tile timed flat, every
+engine copy as its netlist on its extracted SPEF, in mode ``func``. It reads only the
+hand-off folders of the tile and the engine and the flow's libraries, and writes
+``liberty_vs_flat.rpt`` with one table per corner to ``HANDOFF/checks`` or the folder
+given. The flat session reads the constraints as the views were written, so the port
+budgets become zero delays, the driving cells and the clock uncertainty are left out, and
+a bound from a port or a cut from a port toward one clock is dropped. A cut of a whole port
+stays.
+
+For every input and each clock the flat session takes the worst setup and hold
+requirement of any path from the port to a register, against the edge at the clock port,
+for rising and falling data. For every output it takes the latest and earliest arrival
+from each clock port. The Liberty tables are read at the same port slew and at the
+constraints' load of 10 fF, and their delay arcs are derated as the chip would derate
+them. Both sides are taken at 0 ps, the slew the views were written at, and at 30 ps,
+which lies between index points of every table. Every bit is compared, and so is the
+worst bit of each port group against the worst flat bit.
+
+The model may be optimistic by 5 ps at most. Its tables are linear between index points,
+and its delay arcs are derated by the global factor alone. It may be pessimistic by 20 ps,
+about 2 % of the core period, which costs the chip margin but no failure. The check fails
+when an arc lies outside these bounds, when an arc is found on one side only, when a port
+group has no arc unless each of its ports is held constant, cut or unconnected, and when a
+session does not finish or a file is missing or cannot be parsed.
+
+On the hand-off of run R10 (check of commit 0aa24cc) the views pass at both corners. The
+largest differences over all bits and both slews, in ps, are:
+
+==============================  =============  ============  =============  ============
+Arcs                            Pessimism SS   Optimism SS   Pessimism FF   Optimism FF
+==============================  =============  ============  =============  ============
+setup, every timed input        0.1            0.0           0.1            0.0
+hold, every timed input         0.0            0.1           0.0            0.1
+late, outputs but reg_rdata     1.5            2.8           0.9            1.1
+early, outputs but reg_rdata    4.0            none          1.6            none
+late, ``reg_rdata``             12.8           0.8           6.1            0.3
+early, ``reg_rdata``            17.7           none          9.5            none
+==============================  =============  ============  =============  ============
+
+The views are pessimistic on ``reg_rdata[8]`` to ``reg_rdata[31]`` by 12 to 18 ps at SS,
+later on rising and earlier on falling data. The cause has not been found. It is not the
+case analysis of the BIST select, which was tried. The two sessions take about 40 s
+together on four threads.
+
 Estimates
 =========
 
