@@ -166,6 +166,8 @@ def liberty_tables(path, cell_name):
         for timing in pin.find("timing"):
             timing_type = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin")
+            if timing_type.startswith("combinational"):
+                raise CheckError("%s: pin %s has a combinational arc, which is not compared" % (path, name))
             if timing_type not in TABLES:
                 continue
             arc_type, names = TABLES[timing_type]
@@ -186,6 +188,7 @@ def liberty_tables(path, cell_name):
 # flat measurement of the session
 def flat_arcs(path):
     arcs, ports, clocks, derates, corner, complete = {}, {}, {}, {}, None, False
+    through = []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -197,6 +200,8 @@ def flat_arcs(path):
                 corner = fields[1]
             elif fields[0] == "end":
                 complete = True
+            elif fields[0] == "through":
+                through.append((fields[1], fields[2]))
             elif fields[0] == "derate":
                 derates[fields[1]] = float(fields[2])
             elif fields[0] == "clock":
@@ -211,7 +216,7 @@ def flat_arcs(path):
             raise CheckError("%s line %d cannot be read: %s" % (path, number, line))
     if corner is None or not ports or not clocks or not arcs or not complete:
         raise CheckError("%s is incomplete: no corner, port, clock, arc or end line" % path)
-    return arcs, ports, clocks, derates
+    return arcs, ports, clocks, derates, through
 
 
 def group_of(name):
@@ -219,9 +224,10 @@ def group_of(name):
 
 
 def compare(liberty, measured, cell, limits):
-    flat_by_slew, ports, clocks, derates = flat_arcs(measured)
+    flat_by_slew, ports, clocks, derates, through = flat_arcs(measured)
     tables = liberty_tables(liberty, cell)
-    problems = []
+    problems = ["%s to %s: a path from input to output, which the model has no arc for" % pair
+                for pair in through]
     for name, arc_type, clock, edge in tables:
         if name not in ports:
             problems.append("%s is a pin of the model and not a port of the netlist" % name)

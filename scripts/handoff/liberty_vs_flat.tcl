@@ -176,6 +176,18 @@ proc measure {slew} {
 foreach slew $::env(PORT_SLEWS) {
   measure $slew
 }
+
+# paths from an input straight to an output
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock [get_ports $inputs]
+  set_output_delay 0 -clock $clock [all_outputs]
+  foreach path [find_timing_paths -from [get_ports $inputs] -to [all_outputs] -path_delay max \
+                    -group_path_count 10 -endpoint_path_count 1] {
+    puts $result "through [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+  }
+  unset_input_delay -clock $clock [get_ports $inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
 puts $result "end"
 close $result
 puts "measured [llength $inputs] inputs and [llength $outputs] outputs at slews $::env(PORT_SLEWS) ps"
