@@ -208,10 +208,14 @@ The model may be optimistic by 5 ps at most. Its tables are linear between index
 and its delay arcs are derated by the global factor alone. It may be pessimistic by 20 ps,
 about 2 % of the core period, which costs the chip margin but no failure. The check fails
 when an arc lies outside these bounds, when an arc is found on one side only, when a port
-group has no arc unless each of its ports is held constant, cut or unconnected, and when a
-session does not finish or a file is missing or cannot be parsed.
+group has no arc unless each of its ports is held constant, cut or unconnected, when the
+flat timing finds a path from an input straight to an output or the model has a
+combinational arc, and when a session does not finish or a file is missing or cannot be
+parsed. It fails on copies of the slow view with the setup table of ``kv_tdata[5]`` raised
+by 50 ps, with the late rising table of ``dq_tvalid`` lowered by 10 ps, with the hold arc
+of ``kv_tvalid`` removed, and with the file cut off halfway.
 
-On the hand-off of run R10 (check of commit 0aa24cc) the views pass at both corners. The
+On the hand-off of run R10 (check of commit 6e88e18) the views pass at both corners. The
 largest differences over all bits and both slews, in ps, are:
 
 ==============================  =============  ============  =============  ============
@@ -227,7 +231,7 @@ early, ``reg_rdata``            17.7           none          9.5            none
 
 The views are pessimistic on ``reg_rdata[8]`` to ``reg_rdata[31]`` by 12 to 18 ps at SS,
 later on rising and earlier on falling data. The cause has not been found. It is not the
-case analysis of the BIST select, which was tried. The two sessions take about 40 s
+case analysis of the BIST select, which was tried. The two sessions take about 55 s
 together on four threads.
 
 Estimates
