@@ -230,8 +230,10 @@ early, ``reg_rdata``            17.7           none          9.5            none
 ==============================  =============  ============  =============  ============
 
 The views are pessimistic on ``reg_rdata[8]`` to ``reg_rdata[31]`` by 12 to 18 ps at SS,
-later on rising and earlier on falling data. The cause has not been found. It is not the
-case analysis of the BIST select, which was tried. The two sessions take about 55 s
+later on rising and earlier on falling data. These bits leave the tile through a
+four-input AND gate (AND4x1), and bits 0 to 7, which agree within 1.1 ps, through a
+two-input one. The cause has not been found. It is not the case analysis of the BIST
+select, which was tried. The two sessions take about 55 s
 together on four threads.
 
 Estimates
