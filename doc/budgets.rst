@@ -119,8 +119,8 @@ Every group meets its budget on both sides at both corners. The least setup slac
 behind ``bcast_data`` at FF, and the least on the tile's side is +31.3 ps, behind
 ``dbus_data`` at FF. The functional outputs keep 241 to 317 ps of setup slack inside the
 engine at SS, close to the 290 ps that the derivation leaves to a flip-flop next to the
-pin (478 - 188 ps). The engine's routed DEF of run R10 is the same as that of run R9, so
-the inside columns did not change from run R9.
+pin (478 - 188 ps). The inside columns read exactly as in the engine's sign-off run R7,
+from which these tables were made before.
 
 Flat timing
 -----------
