@@ -5,10 +5,9 @@ Test integration
 Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
 SRAM macros and is started and read through the register port. Scan reaches
 the flip-flops of the tile through 16 chains at the west edge. Both use only
-the ports listed in :doc:`interface`, where their timing budgets are given.
-Figures come from the final layout of run R9 (commit bc29fe1, sign-off run
-repeated on 0be6e17) unless a run of the table under `Runs`_ is named in
-brackets.
+the ports listed in the Interface document, where their timing budgets are given.
+Figures come from the final layout of run R10 (layout and sign-off runs of commit
+7a4e1bd) unless a run of the table under `Runs`_ is named in brackets.
 
 Memory BIST
 ===========
@@ -28,9 +27,9 @@ spine       dQ banks 0 to 3                  256   2,560     2,566 [B1]
 ==========  ===============================  ====  ========  ===============
 
 All nine controllers start in the same cycle, so the tile finishes with the
-spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL and on the
-routed netlist [B9], which is 64% of the 4,000-cycle limit and 2.85 us at the
-1.111 ns clock.
+spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL, on the
+synthesized netlist and on the routed netlist [B10], which is 64% of the
+4,000-cycle limit and 2.85 us at the 1.111 ns clock.
 
 Registers
 ---------
@@ -70,7 +69,10 @@ Result bits
 -----------
 
 A set fail bit names one macro. Instances inside an engine are given as the
-engine copy and the name in the engine's flat netlist.
+engine copy and the name in the engine's flat netlist. The instance names, the
+macro sizes and the controllers were compared with the hand-off netlists of run
+R10 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
+other [M10].
 
 ==========  ===  =================  ==============================================  ============  =====================
 Register    Bit  Macro              Instance                                        Words x bits  Controller
@@ -140,16 +142,21 @@ BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro
 Bits 28 to 31 of BIST_FAIL0 are not used and read zero.
 
 These runs of the tile's testbench place a stuck bit in one macro model and
-read the fail registers. Each ran on the RTL and on the routed netlist of run
-R9, the latter from three random start states and from all ones.
+read the fail registers. Each ran in the sign-off run of run R10 on the RTL, and
+on the synthesized and the routed netlist of the tile from three random start
+states and from all ones. In those netlist runs the engines are simulated as their
+RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
+run of run R10 repeats the same three runs with the engines as the engine's
+synthesized and routed netlist, from the same four start states, with the same
+results.
 
-========================  =========  ============  ============  ======
+========================  =========  ============  ============  =======
 Macro with a stuck bit    Bit        BIST_FAIL0    BIST_FAIL1    Run
-========================  =========  ============  ============  ======
-none                                 0x00000000    0x00000000    B9
-engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F9a
-dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F9b
-========================  =========  ============  ============  ======
+========================  =========  ============  ============  =======
+none                                 0x00000000    0x00000000    B10
+engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F10a
+dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F10b
+========================  =========  ============  ============  =======
 
 Scan
 ====
@@ -240,16 +247,16 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 =====  ===========  ============  =====  ============  ======  =====  ===================
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
-chain check on the routed DEF files [C9], and the shift simulation measured
-the same lengths and polarities [T9]. The pins' positions on the west edge
-are listed in :doc:`pin_order`.
+chain check on the routed DEF files [C10], and the shift simulation measured
+the same lengths and polarities [T10]. The pins' positions on the west edge
+are listed in the West-edge pin order.
 
 Chain listing
 -------------
 
 Pattern generation needs every flip-flop in shift order. ``make
 scan-listing`` traces the chains of the routed DEF files of both levels and
-writes ``build/handoff/tile/scan_chains.txt``, in about 10 s. Each chain
+writes ``build/handoff/tile/scan_chains.txt``, in about 11 s. Each chain
 starts with a line ``chain K scan_in[K] scan_out[K] length L scan_out
 POLARITY``. Each flip-flop follows on a line of its own with its position
 from ``scan_in``, its cell, its instance name and whether it holds the bit
@@ -282,10 +289,10 @@ than the spine's. Every spine segment therefore ends in a lockup latch,
 transparent while ``clk`` is low, takes its clock from the clock pin of the
 spine flip-flop before it, and is placed beside that flip-flop. The engine's
 first flip-flop then receives the bit half a shift cycle after the spine's
-edge. In the flat timing of ``shift`` on run R9's layout, the paths from the
-latches into the engines have at least +4,015.4 ps of setup slack at SS, and
+edge. In the flat timing of ``shift`` on run R10's layout, the paths from the
+latches into the engines have at least +3,604.7 ps of setup slack at SS, and
 none is among the ten worst hold paths across the engine boundary, the least
-of which has +41.1 ps at FF.
+of which has +30.9 ps at FF.
 
 No other chain crosses a clock tree boundary, and the engines' ``scan_out``
 pins go straight to the tile's ports, so no other lockup element is needed.
@@ -319,7 +326,7 @@ Not on a chain
 
 Synthesis infers most clock gates with their test enable tied low, and the
 stitch connects those test enables to ``test_mode`` (426 of 446 in the spine
-and 267 of 281 in an engine, run R9's stitch logs).
+and 267 of 281 in an engine, run R10's stitch logs).
 
 The two synchronizers of the register crossing, ``u_reg_file.u_request_sync``
 and ``u_reg_port.u_ack_sync``, are on chains. Each first stage is followed
@@ -328,8 +335,8 @@ a chain. The stitch finds the synchronizers by their instance names
 (``*_sync.first_q`` and ``*_sync.second_q``).
 
 ``scan_en`` reaches the scan enables through a buffer tree that the flow's
-repair builds, 446 buffers in 7 levels in an engine and 624 in 17 levels in
-the tile [C9].
+repair builds, 446 buffers in 7 levels in an engine and 864 in 21 levels in
+the tile [C10].
 
 Verification
 ============
@@ -368,7 +375,7 @@ is odd.
 Both scripts fail on a copy of the tile's DEF in which one scan input of
 chain 5 was moved one flip-flop ahead [T3], and the check fails on a copy in
 which gate inputs were moved onto an engine's scan nets [T5]. The listing
-script fails on a copy of run R9's DEF with the same kind of fault [L9].
+script fails on a copy of run R10's DEF with the same kind of fault [L10].
 
 Runs
 ====
@@ -383,29 +390,36 @@ Runs
    * - B1
      - ``atb_bist_tb`` of ``tests/common`` in four states
      - engine 1,286 and spine 2,566 cycles
-   * - B9
-     - the tile's testbench with ``+test=bist`` in sign-off run R9, on the
-       RTL and on the routed netlist (three random starts and all ones)
+   * - B10
+     - the tile's testbench with ``+test=bist`` in the sign-off run of run R10,
+       on the RTL and on the synthesized and routed netlists (three random
+       starts and all ones each)
      - BIST_CYCLES 2,567, fail registers zero, a functional case correct
-       after BIST and the core reset, in all five runs
-   * - F9a
-     - as B9 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
-     - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all five runs
-   * - F9b
-     - as B9 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
-     - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all five runs
-   * - C9
-     - ``check_chains`` on ``6_final.def`` of both levels of run R9
-     - 16 chains, no problem, in 12.6 s
-   * - T9
+       after BIST and the core reset, in all nine runs
+   * - F10a
+     - as B10 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
+     - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all nine runs
+   * - F10b
+     - as B10 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
+     - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
+   * - M10
+     - the 60 rows of the result bit table compared with the instances of
+       ``build/handoff/tile/atb_tile.v`` and ``build/handoff/engine/atb_engine.v``
+       of run R10, and with a copy of the table with one name and one size
+       changed
+     - 60 rows, 60 macros, no difference; the copy fails on both changes
+   * - C10
+     - ``check_chains`` on ``6_final.def`` of both levels of run R10
+     - 16 chains, no problem, in 11.3 s
+   * - T10
      - ``shift_sim`` on the same DEF files
-     - 16 passed, 0 failed, 5,381 shift cycles, 10 s in the simulator
-   * - L9
-     - ``chain_listing`` (``make scan-listing``) on the same DEF files, and on
-       a copy of the tile's DEF with the scan input of the 100th flip-flop of
-       chain 5 moved onto the output of the 98th
-     - 16 chains of 4,868 to 4,869 flip-flops, 77,889 in all, in 8 s; the
-       copy is refused with the fork after the 98th flip-flop and 675
+     - 16 passed, 0 failed, 5,381 shift cycles, 9 s in the simulator
+   * - L10
+     - ``chain_listing`` on the same DEF files, and ``chain_listing`` and
+       ``check_chains`` on a copy of the tile's DEF with the scan input of the
+       100th flip-flop of chain 5 moved onto the output of the 98th
+     - 16 chains of 4,868 to 4,869 flip-flops, 77,889 in all, in 11 s; the
+       copy is refused by both with the fork after the 98th flip-flop and 675
        flip-flops on no chain
    * - T3
      - ``check_chains`` and ``shift_sim`` on a copy of an earlier tile DEF
