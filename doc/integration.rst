@@ -6,8 +6,8 @@ Integration
 0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
-order given in :doc:`pin_order`. The figures below are from run R9 (layout of commit
-bc29fe1, sign-off run repeated on 0be6e17) unless another run is named.
+order given in the West-edge pin order. The figures below are from run R10 (layout and
+sign-off runs of commit 7a4e1bd) unless another run is named.
 
 Outline and abutment
 ====================
@@ -32,24 +32,25 @@ of M6 and M8 described under `Power`_.
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.560 um on
-M6. The port budgets of :doc:`interface` are counted from the mean clock arrival at the
-tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.124 um on
+M4. The port budgets of the Interface document are counted from the mean clock arrival at
+the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
 
 =========  ==========  ==========  ==========  =============  ==================
 Clock      Arrival SS  Arrival TT  Arrival FF  Port skew SS   Skew, all top regs
 =========  ==========  ==========  ==========  =============  ==================
-clk        784.3 ps    570.2 ps    445.4 ps    11.4 ps        94.1 ps
-clk_reg    117.5 ps    82.4 ps     62.5 ps     0.6 ps
+clk        831.7 ps    607.7 ps    477.0 ps    9.5 ps         101.5 ps
+clk_reg    112.3 ps    78.1 ps     58.7 ps     0.4 ps
 =========  ==========  ==========  ==========  =============  ==================
 
-Arrival is the mean over the 287 port registers of ``clk`` and the 35 of ``clk_reg``,
-and port skew the largest distance of one of them from that mean, on extracted wires in
-the tile's sign-off run. These figures count the top level's own registers. Each engine
-adds its own tree behind its clock pin, 325.1 ps at SS with 33.2 ps of skew (the
-engine's sign-off run R7), and the top balances the engines' registers against the
-band's, as :doc:`budgets` describes.
+Arrival is the mean over the 286 port registers of ``clk`` and the 35 of ``clk_reg`` in
+``func``, and port skew the largest distance of one of them from that mean, on extracted
+wires in the tile's sign-off run of run R10. The last column is that run's clock skew over
+all of the top level's registers. These figures count the top level's own registers. Each
+engine adds its own tree behind its clock pin, 325.1 ps at SS with 33.2 ps of skew (the
+engine's sign-off run of run R10), and the top balances the engines' registers against
+the band's, as the Partition budgets describe.
 
 ``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
 moves the register-port flip-flops to ``clk`` and ``clk_reg`` is not used.
@@ -63,10 +64,10 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      40 ns (36 cycles    115.920     core: sequencer, engines, registers, BIST results;
+rst_n      40 ns (36 cycles    115.836     core: sequencer, engines, registers, BIST results;
            of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
            4 of ``clk_reg``)               before ``kv_tready`` rises
-rst_reg_n  40 ns (4 cycles     116.688     the register-port handshake
+rst_reg_n  40 ns (4 cycles     115.932     the register-port handshake
            of ``clk_reg``)
 =========  ==================  ==========  ====================================================
 
@@ -122,39 +123,108 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R10;
-                1.11 % VSS       worst node at dQ bank 1 in the head
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R10,
+                1.11 % VSS       run alone after the engine's run; worst node at dQ bank
+                                 1 in the head
 engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R10)
 =======  =====  ===============  ========================================================
 
 The tile's check takes each engine at the power of its own sign-off run and spreads it
 evenly over the engine's M5 supply pins, which the abstract gives in 5.4 um pieces (see
-:doc:`floorplan`, section Static drop of the top). An even spread reads less than the
-engine's own power map would: the project's earlier check, which entered that map, read
-2.34 % on VDD on run R9.
+the Floorplan document, section Static drop of the top). An even spread reads less than
+the engine's own power map would: the project's earlier check, which entered that map,
+read 2.34 % on VDD on run R9.
 
 Power on the workload
 ---------------------
 
-The sign-off command's power check gives the tile 445.4 mW on the testbench's workload
-at the typical corner (run R10): each of the eight engines at the 51.1 mW of its own run,
-and the dQ banks and top-level cells 36.5 mW. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+The sign-off command's power check gives the tile 445.39 mW on the testbench's workload
+at the typical corner (run R10): each of the eight engines at the 51.11 mW of its own
+sign-off run of run R10, and the dQ banks and top-level cells 36.48 mW. That figure comes
+from the power check run alone after the engine's whole run had ended. The tile's whole
+run of run R10 overlapped the engine's and counted the engines at 0 mW (36.48 mW in all),
+so its power and IR figures are void. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3 and R7), and that run
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7 and R10), and that run
 stands for all eight copies, which are the same layout. The tile places the engine by
 the views written from its routed layout: its LEF and its Liberty at the slow, typical
 and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
-run checks that the engine's run said PASS on the same GDS and RTL. Timing of the tile
-with the views leaves out paths inside the engines, so the flat timing script times the
-routed tile with every engine as its netlist (:doc:`budgets`, section Flat timing).
+run checks that the engine's run said PASS on the same GDS and RTL. In run R10 that check
+failed in the tile's whole run, which started while the engine's run was still going, and
+passed when run alone afterwards.
+
+Timing of the tile with the views leaves out paths inside the engines, so the flat timing
+script times the routed tile with every engine as its netlist (the Partition budgets,
+section Flat timing). In run R10 the tile's sign-off run reads +63.5 ps of setup slack at
+SS and +8.6 ps of hold slack at FF with the views, and the flat run +39.0 ps and +9.5 ps
+over all four modes.
 
 The chip can take the tile the same way, by its own views and its sign-off run, and
 need not open the engines. The engines' test is reached through the tile's BIST and scan
-(:doc:`test_integration`).
+(the Test integration document).
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their routed databases into
+``build/handoff/engine`` and ``build/handoff/tile``. Every file name starts with the
+level's design name (``atb_engine`` or ``atb_tile``), written NAME below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - final layout of the level; the tile's holds the eight engines, and the SRAM
+       macros are empty cells that the memories' own layout replaces
+   * - ``NAME.lef``
+     - abstract; the engine's is the one that the tile was placed with, and the tile's
+       is written in the slow corner's session, with the west-edge pins opened for
+       access and the supply pins on the M8 and M9 straps
+   * - ``NAME.v``
+     - netlist of the routed level without tap cells; the tile's instantiates
+       ``atb_engine`` eight times
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing model at one corner
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - extracted parasitics of the level's own wires at one corner
+   * - ``NAME_func.sdc``, ``NAME_bist.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+     - constraints of one mode
+
+=========  ======  =======  ===========
+Corner     Cells   Supply   Temperature
+=========  ======  =======  ===========
+slow       SS      0.63 V   100 C
+typical    TT      0.70 V   25 C
+fast       FF      0.77 V   0 C
+=========  ======  =======  ===========
+
+Each Liberty view is written in a session with only its own corner loaded, because with
+several corners loaded every view takes the slow corner's clock to output. The tile's
+session reads the engine's view of the same corner. Every such session reads the ``func``
+constraints without their driving cells, since the timing model would otherwise count the
+clock port's driving cell into every arc. The SDC files keep the driving cells and give
+times in picoseconds, the unit of the libraries. They are written after the slow corner's
+parasitics have been read, because the port budgets refer to the register nearest the
+mean clock arrival. The tile's SPEF covers the top level alone, and a flat analysis reads
+the engine's SPEF once for each copy, under ``u_engine_0`` to ``u_engine_7``.
+
+``make handoff-checks`` runs two checks of the project's own on the tile's views, outside
+the sign-off command: the LEF pin check, which compares the pins of the tile's LEF with
+those of its routed DEF, and the check of the tile's Liberty views against its flat
+timing. The sign-off command's macro check compares the engine's LEF, Liberty and model,
+which showed no difference in the tile's run of run R10, and does not judge the tile's own
+views.
+
+The views of run R10 were built in the main work tree at commit aef91e6. They hold every
+file of the table except the tile's LEF, which was not built, and neither of the two own
+checks has been run on them.
 
 Estimates
 =========
@@ -164,12 +234,10 @@ constraints derate the macros' cell delays by 10 % at both ends, and the figures
 rest on those views are estimates:
 
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
-  at least 281 ps (run R9) and the engine's worst hold slack of +10.3 ps at FF, which
+  at least 281.1 ps over all 60 macros (run R10, into a write data pin of a dK macro of
+  ``u_engine_3``) and the engine's worst hold slack of +10.3 ps at FF (run R10), which
   ends at a write data pin of its K macro;
-* the macros' power, 38.2 of the engine's 51.1 mW, and the dQ banks' 3.0 mW each, which
-  is the specification's figure;
+* the macros' power, 38.24 of the engine's 51.11 mW (run R10), and the dQ banks' 3.0 mW
+  each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
 
-The top's static drop and the tile's power are estimates for a second reason, since
-they come from the project's own check, with an assumed activity for the top-level
-cells.
