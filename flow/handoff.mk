@@ -4,6 +4,11 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func bist shift capture
 TILE_VIEWS := $(BUILD)/tile/views
 tile_PIN_EDGE := 2
+
+# The chip's grid meets the tile from above on its M9 straps, and the M8 straps under them
+# reach both the west and the east edge. Both layers carry supply alone, since signals route
+# on M2 to M7, so their straps are the supply pins. The straps of M7 and below stay under the
+# obstruction.
 TILE_STRAP_LAYERS := M8 M9
 
 .PHONY: handoff handoff-engine handoff-tile handoff-checks views-tile
