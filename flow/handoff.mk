@@ -82,5 +82,6 @@ handoff: handoff-engine handoff-tile
 
 # own checks of the views
 handoff-checks: handoff
-	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def
+	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def \
+	  --supply-layers $(TILE_STRAP_LAYERS) --grown $(tile_PIN_EDGE)
 	scripts/handoff/liberty_vs_flat $(HANDOFF)/tile
