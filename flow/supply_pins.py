@@ -76,7 +76,7 @@ def main():
     text = "".join(pieces)
     missing = sorted(set(nets) - found)
     if missing:
-        sys.exit(f"{path}: no supply pin for {' '.join(missing)}, which have straps in {straps_path}")
+        sys.exit(f"{path}: no supply pin for the straps of {' '.join(missing)} in {straps_path}")
 
     # obstructions opened over the straps
     shapes = obstructions(text, path)
