@@ -26,8 +26,8 @@ the tile's GDS lies within the die (``scripts/layout/check_extent``), and the ro
 closing check and the sign-off command's routing check count no marker. In run R9, before
 this change, 16 layers reached up to 23 nm past the north and south edges.
 
-The west edge faces the chip's global buffer. The east edge carries only the supply pins
-of M6 and M8 described under `Power`_.
+The west edge faces the chip's global buffer. The east edge carries no signal pin, only
+the ends of the M6 and M8 supply straps described under `Power`_.
 
 Clocks
 ======
@@ -98,18 +98,50 @@ meets are these:
 =========  ==========  ========  =========  =============================  ========================
 Layer      Direction   Width     Pitch      Centre lines                   Extent
 =========  ==========  ========  =========  =============================  ========================
-M9         vertical    1.6 um    5.4 um     VSS x = 1.3 + 5.4k,            y = 0.5 to 218.1 um
-                                            VDD x = 3.9 + 5.4k
-M8         horizontal  1.6 um    5.4 um     VSS y = 1.3 + 5.4k,            west to east edge,
-                                            VDD y = 3.9 + 5.4k             pins on both
+M9         vertical    1.6 um    5.4 um     VSS x = 1.3 + 5.4k,            VSS y = 0.77 to 218.37,
+                                            VDD x = 3.9 + 5.4k             VDD y = 3.37 to 215.57 um
+M8         horizontal  1.6 um    5.4 um     VSS y = 1.3 + 5.4k,            west to east edge
+                                            VDD y = 3.9 + 5.4k
 M7         vertical    0.544 um  10.8 um    from x = 2.0 um                y = 0.37 to 218.1 um
-M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west to east edge,
-                                                                           pins on both
+M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west to east edge
 =========  ==========  ========  =========  =============================  ========================
 
 M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
 the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
-The M9 straps of copies stacked in one column line up.
+The M9 straps of copies stacked in one column line up. Each M9 strap ends on the
+outermost M8 strap of its own net (run R10).
+
+Supply pins of the LEF
+----------------------
+
+The tile's LEF for the chip (``build/handoff/tile/atb_tile.lef``) gives VDD and VSS as
+pins on the M8 and M9 straps, one shape a strap over its whole length, because these are
+the layers that the chip's grid meets and they carry no signal. The obstruction of M8 and
+M9 is opened over the straps and covers the rest of the die, so the chip can route nothing
+over the tile on those layers. The gaps between the straps are 1.0 um, the spacing that
+the 1.6 um straps need to a parallel wire on those layers, so no wire of the chip could
+run there anyway. The supply metal below M8 is not part of the pins and lies under the
+obstruction. The pins are added by ``flow/supply_pins.py`` from the list of strap shapes
+of the routed tile.
+
+===  ======  ============  ============  =============
+Pin  Use     Shapes on M8  Shapes on M9  Total
+===  ======  ============  ============  =============
+VDD  POWER   40            150           190
+VSS  GROUND  41            151           192
+===  ======  ============  ============  =============
+
+These counts are from the views of run R10 (layout of commit 7a4e1bd), from which the
+LEF was built by the two scripts of its make rule as of commit 94f94fe, not by
+``make handoff``. ``scripts/handoff/check_lef_pins`` compares the LEF with the routed
+DEF: the names, directions and uses of all 385 pins, the shapes of the signal pins
+against the DEF's pins and those of the supply pins against the DEF's straps on M8 and
+M9, each within 1 nm, every signal pin on the west edge, the LEF's size against the die,
+and no pin under an obstruction. A signal pin of the LEF may reach up to 2 um into the
+tile, further than the DEF's pin, because ``flow/pin_access.py`` extends each pin along
+the straight run of its own wire, so that a wire of the chip that ends on the pin meets
+pin metal rather than the obstruction (274 of the 383 signal pins on run R10). On run
+R10 the check passes.
 
 Static drop
 -----------
