@@ -83,5 +83,5 @@ handoff: handoff-engine handoff-tile
 # own checks of the views
 handoff-checks: handoff
 	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def \
-	  --supply-layers $(TILE_STRAP_LAYERS) --grown $(tile_PIN_EDGE)
+	  --supply-layers $(TILE_STRAP_LAYERS) --grown $(tile_PIN_EDGE) --tech-lef $(TECH_LEF)
 	scripts/handoff/liberty_vs_flat $(HANDOFF)/tile

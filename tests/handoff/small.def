@@ -54,9 +54,12 @@ SPECIALNETS 2 ;
       NEW M8 0 + SHAPE STRIPE ( 6700 1300 ) via8_9_1600 ;
 END SPECIALNETS
 NETS 4 ;
-    - clk ( PIN clk ) + USE SIGNAL ;
+    - clk ( PIN clk ) + USE SIGNAL
+      + ROUTED M4 ( 42 2172 ) ( 300 * ) ;
     - data_in ( PIN data_in ) + USE SIGNAL ;
-    - data_out ( PIN data_out ) + USE SIGNAL ;
+    - data_out ( PIN data_out ) + USE SIGNAL
+      + ROUTED M4 ( 42 1212 ) ( 454 * )
+      NEW M4 ( 477 1212 ) VIA45 ( * 1800 ) ;
     - scan_out ( PIN scan_out ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -14,7 +14,8 @@ CHECK = ROOT / "scripts" / "handoff" / "check_lef_pins"
 ABSTRACT = HERE / "small_abstract.lef"
 STRAPS = HERE / "small_straps.txt"
 DEF = HERE / "small.def"
-OPTIONS = ["--supply-layers", "M8", "M9", "--grown", "2"]
+TECH = HERE / "small_tech.lef"
+OPTIONS = ["--supply-layers", "M8", "M9", "--grown", "2", "--tech-lef", TECH]
 
 
 def run(*arguments):
@@ -45,7 +46,7 @@ def main():
         if status != 0 or not output.startswith("PASS"):
             failures.append(f"the check fails on the fixture: {output}")
         else:
-            print(f"passed  {'the fixture':34} {output}")
+            print(f"passed  {'the fixture':38} {output}")
 
         # bad straps for the supply pins
         straps = STRAPS.read_text()
@@ -61,7 +62,7 @@ def main():
             if status == 0:
                 failures.append(f"supply_pins.py accepts {label}")
             else:
-                print(f"refused {label:34} {output.splitlines()[-1]}")
+                print(f"refused {label:38} {output.splitlines()[-1]}")
 
         # bad LEF or DEF against the check
         moved_def = def_text.replace("FIXED ( 42 2172 )", "FIXED ( 5042 2172 )")
@@ -90,6 +91,11 @@ def main():
             ("a pin grown past the band",
              good.replace("RECT  0.000 1.200 0.500 1.224 ;", "RECT  0.000 1.200 2.500 1.224 ;"), def_text,
              "data_out: LEF shape on M4 at (0.000 1.200) (2.500 1.224) is not in the DEF"),
+            ("a pin grown past its own wire",
+             good.replace("RECT  0.000 1.200 0.500 1.224 ;", "RECT  0.000 1.200 0.520 1.224 ;"), def_text,
+             "data_out: LEF shape on M4 at (0.000 1.200) (0.520 1.224) reaches past the DEF pin"),
+            ("an unknown via on a grown pin's wire", good, def_text.replace("VIA45", "VIA46"),
+             "via VIA46 not known"),
             ("the abstract's supply pins", lef_text, def_text, "VDD: LEF shape on M1 at"),
             ("a polygon in a pin",
              good.replace("RECT  0.000 2.160 0.084 2.184 ;", "POLYGON  0 2.16 0.084 2.16 0.084 2.184 0 2.184 ;"),
@@ -122,12 +128,13 @@ def main():
             elif reason not in output:
                 failures.append(f"the check fails on {label} for another reason: {output}")
             else:
-                print(f"refused {label:34} {output.splitlines()[0].strip()}")
+                print(f"refused {label:38} {output.splitlines()[0].strip()}")
 
         # grown pins need the option, and inputs must exist
         lef.write_text(good)
         for label, arguments in {
             "a grown pin without --grown": [lef, DEF, "--supply-layers", "M8", "M9"],
+            "--grown without the technology LEF": [lef, DEF, "--supply-layers", "M8", "M9", "--grown", "2"],
             "a missing DEF": [lef, folder / "missing.def", *OPTIONS],
             "no supply layers": [lef, DEF],
         }.items():
@@ -135,7 +142,7 @@ def main():
             if status == 0:
                 failures.append(f"the check passes on {label}")
             else:
-                print(f"refused {label:34} {output.splitlines()[0].strip()}")
+                print(f"refused {label:38} {output.splitlines()[0].strip()}")
 
     for failure in failures:
         print("FAIL " + failure)
