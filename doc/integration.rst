@@ -140,8 +140,9 @@ M9, each within 1 nm, every signal pin on the west edge, the LEF's size against 
 and no pin under an obstruction. A signal pin of the LEF may reach up to 2 um into the
 tile, further than the DEF's pin, because ``flow/pin_access.py`` extends each pin along
 the straight run of its own wire, so that a wire of the chip that ends on the pin meets
-pin metal rather than the obstruction (274 of the 383 signal pins on run R10). On run
-R10 the check passes.
+pin metal rather than the obstruction (274 of the 383 signal pins on run R10). The check
+then requires the part past the DEF's pin to lie on the routed metal of the pin's own net
+in the DEF. On run R10 the check passes.
 
 Static drop
 -----------
