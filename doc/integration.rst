@@ -131,18 +131,20 @@ VDD  POWER   40            150           190
 VSS  GROUND  41            151           192
 ===  ======  ============  ============  =============
 
-These counts are from the views of run R10 (layout of commit 7a4e1bd), from which the
-LEF was built by the two scripts of its make rule as of commit 94f94fe, not by
-``make handoff``. ``scripts/handoff/check_lef_pins`` compares the LEF with the routed
-DEF: the names, directions and uses of all 385 pins, the shapes of the signal pins
-against the DEF's pins and those of the supply pins against the DEF's straps on M8 and
-M9, each within 1 nm, every signal pin on the west edge, the LEF's size against the die,
-and no pin under an obstruction. A signal pin of the LEF may reach up to 2 um into the
-tile, further than the DEF's pin, because ``flow/pin_access.py`` extends each pin along
-the straight run of its own wire, so that a wire of the chip that ends on the pin meets
-pin metal rather than the obstruction (274 of the 383 signal pins on run R10). The check
-then requires the part past the DEF's pin to lie on the routed metal of the pin's own net
-in the DEF. On run R10 the check passes.
+These counts are from a LEF built outside the build folder from copies of run R10's
+views (layout of commit 7a4e1bd), by the two scripts of its make rule as of commit
+94f94fe, not by ``make handoff``.
+
+``scripts/handoff/check_lef_pins`` compares the LEF with the routed DEF: the names,
+directions and uses of all 385 pins, the shapes of the signal pins against the DEF's pins
+and those of the supply pins against the DEF's straps on M8 and M9, each within 1 nm,
+every signal pin on the west edge, the LEF's size against the die, and no pin under an
+obstruction. A signal pin of the LEF may reach up to 2 um into the tile, further than the
+DEF's pin, because ``flow/pin_access.py`` extends each pin along the straight run of its
+own wire, so that a wire of the chip that ends on the pin meets pin metal rather than the
+obstruction (274 of the 383 signal pins on run R10). The check then requires the part
+past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On that
+LEF and run R10's routed DEF the check passes (commit 36cbdaf).
 
 Static drop
 -----------
