@@ -6,8 +6,8 @@ Integration
 0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
-order given in :doc:`pin_order`. The figures below are from run R9 (layout of commit
-bc29fe1, sign-off run repeated on 0be6e17) unless another run is named.
+order given in the West-edge pin order. The figures below are from run R10 (layout and
+sign-off runs of commit 7a4e1bd) unless another run is named.
 
 Outline and abutment
 ====================
@@ -26,30 +26,31 @@ the tile's GDS lies within the die (``scripts/layout/check_extent``), and the ro
 closing check and the sign-off command's routing check count no marker. In run R9, before
 this change, 16 layers reached up to 23 nm past the north and south edges.
 
-The west edge faces the chip's global buffer. The east edge carries only the supply pins
-of M6 and M8 described under `Power`_.
+The west edge faces the chip's global buffer. The east edge carries no signal pin, only
+the ends of the M6 and M8 supply straps described under `Power`_.
 
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.560 um on
-M6. The port budgets of :doc:`interface` are counted from the mean clock arrival at the
-tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.124 um on
+M4. The port budgets of the Interface document are counted from the mean clock arrival at
+the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
 
 =========  ==========  ==========  ==========  =============  ==================
 Clock      Arrival SS  Arrival TT  Arrival FF  Port skew SS   Skew, all top regs
 =========  ==========  ==========  ==========  =============  ==================
-clk        784.3 ps    570.2 ps    445.4 ps    11.4 ps        94.1 ps
-clk_reg    117.5 ps    82.4 ps     62.5 ps     0.6 ps
+clk        831.7 ps    607.7 ps    477.0 ps    9.5 ps         101.5 ps
+clk_reg    112.3 ps    78.1 ps     58.7 ps     0.4 ps
 =========  ==========  ==========  ==========  =============  ==================
 
-Arrival is the mean over the 287 port registers of ``clk`` and the 35 of ``clk_reg``,
-and port skew the largest distance of one of them from that mean, on extracted wires in
-the tile's sign-off run. These figures count the top level's own registers. Each engine
-adds its own tree behind its clock pin, 325.1 ps at SS with 33.2 ps of skew (the
-engine's sign-off run R7), and the top balances the engines' registers against the
-band's, as :doc:`budgets` describes.
+Arrival is the mean over the 286 port registers of ``clk`` and the 35 of ``clk_reg`` in
+``func``, and port skew the largest distance of one of them from that mean, on extracted
+wires in the tile's sign-off run of run R10. The last column is that run's clock skew over
+all of the top level's registers. These figures count the top level's own registers. Each
+engine adds its own tree behind its clock pin, 325.1 ps at SS with 33.2 ps of skew (the
+engine's sign-off run of run R10), and the top balances the engines' registers against
+the band's, as the Partition budgets describe.
 
 ``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
 moves the register-port flip-flops to ``clk`` and ``clk_reg`` is not used.
@@ -63,10 +64,10 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      40 ns (36 cycles    115.920     core: sequencer, engines, registers, BIST results;
+rst_n      40 ns (36 cycles    115.836     core: sequencer, engines, registers, BIST results;
            of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
            4 of ``clk_reg``)               before ``kv_tready`` rises
-rst_reg_n  40 ns (4 cycles     116.688     the register-port handshake
+rst_reg_n  40 ns (4 cycles     115.932     the register-port handshake
            of ``clk_reg``)
 =========  ==================  ==========  ====================================================
 
@@ -98,18 +99,53 @@ meets are these:
 =========  ==========  ========  =========  =============================  ========================
 Layer      Direction   Width     Pitch      Centre lines                   Extent
 =========  ==========  ========  =========  =============================  ========================
-M9         vertical    1.6 um    5.4 um     VSS x = 1.3 + 5.4k,            y = 0.5 to 218.1 um
-                                            VDD x = 3.9 + 5.4k
-M8         horizontal  1.6 um    5.4 um     VSS y = 1.3 + 5.4k,            west to east edge,
-                                            VDD y = 3.9 + 5.4k             pins on both
+M9         vertical    1.6 um    5.4 um     VSS x = 1.3 + 5.4k,            VSS y = 0.77 to 218.37,
+                                            VDD x = 3.9 + 5.4k             VDD y = 3.37 to 215.57 um
+M8         horizontal  1.6 um    5.4 um     VSS y = 1.3 + 5.4k,            west to east edge
+                                            VDD y = 3.9 + 5.4k
 M7         vertical    0.544 um  10.8 um    from x = 2.0 um                y = 0.37 to 218.1 um
-M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west to east edge,
-                                                                           pins on both
+M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west to east edge
 =========  ==========  ========  =========  =============================  ========================
 
 M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
 the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
-The M9 straps of copies stacked in one column line up.
+The M9 straps of copies stacked in one column line up. Each M9 strap ends on the
+outermost M8 strap of its own net (run R10).
+
+Supply pins of the LEF
+----------------------
+
+The tile's LEF for the chip (``build/handoff/tile/atb_tile.lef``) gives VDD and VSS as
+pins on the M8 and M9 straps, one shape a strap over its whole length, because these are
+the layers that the chip's grid meets and they carry no signal. The obstruction of M8 and
+M9 is opened over the straps and covers the rest of the die, so the chip can route nothing
+over the tile on those layers. The gaps between the straps are 1.0 um, the spacing that
+the 1.6 um straps need to a parallel wire on those layers, so no wire of the chip could
+run there anyway. The supply metal below M8 is not part of the pins and lies under the
+obstruction. The pins are added by ``flow/supply_pins.py`` from the list of strap shapes
+of the routed tile.
+
+===  ======  ============  ============  =============
+Pin  Use     Shapes on M8  Shapes on M9  Total
+===  ======  ============  ============  =============
+VDD  POWER   40            150           190
+VSS  GROUND  41            151           192
+===  ======  ============  ============  =============
+
+These counts are from a LEF built outside the build folder from copies of run R10's
+views (layout of commit 7a4e1bd), by the two scripts of its make rule as of commit
+94f94fe, not by ``make handoff``.
+
+``scripts/handoff/check_lef_pins`` compares the LEF with the routed DEF: the names,
+directions and uses of all 385 pins, the shapes of the signal pins against the DEF's pins
+and those of the supply pins against the DEF's straps on M8 and M9, each within 1 nm,
+every signal pin on the west edge, the LEF's size against the die, and no pin under an
+obstruction. A signal pin of the LEF may reach up to 2 um into the tile, further than the
+DEF's pin, because ``flow/pin_access.py`` extends each pin along the straight run of its
+own wire, so that a wire of the chip that ends on the pin meets pin metal rather than the
+obstruction (274 of the 383 signal pins on run R10). The check then requires the part
+past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On that
+LEF and run R10's routed DEF the check passes (commit 36cbdaf).
 
 Static drop
 -----------
@@ -122,39 +158,108 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R10;
-                1.11 % VSS       worst node at dQ bank 1 in the head
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R10,
+                1.11 % VSS       run alone after the engine's run; worst node at dQ bank
+                                 1 in the head
 engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R10)
 =======  =====  ===============  ========================================================
 
 The tile's check takes each engine at the power of its own sign-off run and spreads it
 evenly over the engine's M5 supply pins, which the abstract gives in 5.4 um pieces (see
-:doc:`floorplan`, section Static drop of the top). An even spread reads less than the
-engine's own power map would: the project's earlier check, which entered that map, read
-2.34 % on VDD on run R9.
+the Floorplan document, section Static drop of the top). An even spread reads less than
+the engine's own power map would: the project's earlier check, which entered that map,
+read 2.34 % on VDD on run R9.
 
 Power on the workload
 ---------------------
 
-The sign-off command's power check gives the tile 445.4 mW on the testbench's workload
-at the typical corner (run R10): each of the eight engines at the 51.1 mW of its own run,
-and the dQ banks and top-level cells 36.5 mW. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+The sign-off command's power check gives the tile 445.39 mW on the testbench's workload
+at the typical corner (run R10): each of the eight engines at the 51.11 mW of its own
+sign-off run of run R10, and the dQ banks and top-level cells 36.48 mW. That figure comes
+from the power check run alone after the engine's whole run had ended. The tile's whole
+run of run R10 overlapped the engine's and counted the engines at 0 mW (36.48 mW in all),
+so its power and IR figures are void. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3 and R7), and that run
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7 and R10), and that run
 stands for all eight copies, which are the same layout. The tile places the engine by
 the views written from its routed layout: its LEF and its Liberty at the slow, typical
 and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
-run checks that the engine's run said PASS on the same GDS and RTL. Timing of the tile
-with the views leaves out paths inside the engines, so the flat timing script times the
-routed tile with every engine as its netlist (:doc:`budgets`, section Flat timing).
+run checks that the engine's run said PASS on the same GDS and RTL. In run R10 that check
+failed in the tile's whole run, which started while the engine's run was still going, and
+passed when run alone afterwards.
+
+Timing of the tile with the views leaves out paths inside the engines, so the flat timing
+script times the routed tile with every engine as its netlist (the Partition budgets,
+section Flat timing). In run R10 the tile's sign-off run reads +63.5 ps of setup slack at
+SS and +8.6 ps of hold slack at FF with the views, and the flat run +39.0 ps and +9.5 ps
+over all four modes.
 
 The chip can take the tile the same way, by its own views and its sign-off run, and
 need not open the engines. The engines' test is reached through the tile's BIST and scan
-(:doc:`test_integration`).
+(the Test integration document).
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their routed databases into
+``build/handoff/engine`` and ``build/handoff/tile``. Every file name starts with the
+level's design name (``atb_engine`` or ``atb_tile``), written NAME below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - final layout of the level; the tile's holds the eight engines, and the SRAM
+       macros are empty cells that the memories' own layout replaces
+   * - ``NAME.lef``
+     - abstract; the engine's is the one that the tile was placed with, and the tile's
+       is written in the slow corner's session, with the west-edge pins opened for
+       access and the supply pins on the M8 and M9 straps
+   * - ``NAME.v``
+     - netlist of the routed level without tap cells; the tile's instantiates
+       ``atb_engine`` eight times
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing model at one corner
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - extracted parasitics of the level's own wires at one corner
+   * - ``NAME_func.sdc``, ``NAME_bist.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+     - constraints of one mode
+
+=========  ======  =======  ===========
+Corner     Cells   Supply   Temperature
+=========  ======  =======  ===========
+slow       SS      0.63 V   100 C
+typical    TT      0.70 V   25 C
+fast       FF      0.77 V   0 C
+=========  ======  =======  ===========
+
+Each Liberty view is written in a session with only its own corner loaded, because with
+several corners loaded every view takes the slow corner's clock to output. The tile's
+session reads the engine's view of the same corner. Every such session reads the ``func``
+constraints without their driving cells, since the timing model would otherwise count the
+clock port's driving cell into every arc. The SDC files keep the driving cells and give
+times in picoseconds, the unit of the libraries. They are written after the slow corner's
+parasitics have been read, because the port budgets refer to the register nearest the
+mean clock arrival. The tile's SPEF covers the top level alone, and a flat analysis reads
+the engine's SPEF once for each copy, under ``u_engine_0`` to ``u_engine_7``.
+
+``make handoff-checks`` runs two checks of the project's own on the tile's views, outside
+the sign-off command: the LEF pin check, which compares the pins of the tile's LEF with
+those of its routed DEF, and the check of the tile's Liberty views against its flat
+timing. The sign-off command's macro check compares the engine's LEF, Liberty and model,
+which showed no difference in the tile's run of run R10, and does not judge the tile's own
+views.
+
+The views of run R10 were built in the main work tree at commit aef91e6. They hold every
+file of the table except the tile's LEF, which was not built there. The check of the
+Liberty views has been run on them (section Views against flat timing below).
 
 Timing views
 ============
@@ -233,8 +338,7 @@ The views are pessimistic on ``reg_rdata[8]`` to ``reg_rdata[31]`` by 12 to 18 p
 later on rising and earlier on falling data. These bits leave the tile through a
 four-input AND gate (AND4x1), and bits 0 to 7, which agree within 1.1 ps, through a
 two-input one. The cause has not been found. It is not the case analysis of the BIST
-select, which was tried. The two sessions take about 55 s
-together on four threads.
+select, which was tried. The two sessions take about 55 s together on four threads.
 
 Estimates
 =========
@@ -244,12 +348,10 @@ constraints derate the macros' cell delays by 10 % at both ends, and the figures
 rest on those views are estimates:
 
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
-  at least 281 ps (run R9) and the engine's worst hold slack of +10.3 ps at FF, which
+  at least 281.1 ps over all 60 macros (run R10, into a write data pin of a dK macro of
+  ``u_engine_3``) and the engine's worst hold slack of +10.3 ps at FF (run R10), which
   ends at a write data pin of its K macro;
-* the macros' power, 38.2 of the engine's 51.1 mW, and the dQ banks' 3.0 mW each, which
-  is the specification's figure;
+* the macros' power, 38.24 of the engine's 51.11 mW (run R10), and the dQ banks' 3.0 mW
+  each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
 
-The top's static drop and the tile's power are estimates for a second reason, since
-they come from the project's own check, with an assumed activity for the top-level
-cells.

@@ -4,6 +4,11 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func bist shift capture
 TILE_VIEWS := $(BUILD)/tile/views
 tile_PIN_EDGE := 2
+
+# The chip's grid meets the tile from above on its M9 straps, and the M8 straps under them
+# reach both the west and the east edge. Both layers carry supply alone, since signals route
+# on M2 to M7, so their straps are the supply pins. The straps of M7 and below stay under the
+# obstruction.
 TILE_STRAP_LAYERS := M8 M9
 
 .PHONY: handoff handoff-engine handoff-tile handoff-checks check-tile-liberty views-tile
@@ -79,7 +84,8 @@ handoff: handoff-engine handoff-tile
 # The Liberty check reads the engine's netlist and SPEF from the hand-off too, and writes its
 # report to $(HANDOFF)/checks/liberty_vs_flat.rpt.
 handoff-checks: handoff check-tile-liberty
-	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def
+	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def \
+	  --supply-layers $(TILE_STRAP_LAYERS) --grown $(tile_PIN_EDGE) --tech-lef $(TECH_LEF)
 
 check-tile-liberty: handoff-tile handoff-engine
 	scripts/handoff/liberty_vs_flat $(HANDOFF)/tile $(HANDOFF)/checks
