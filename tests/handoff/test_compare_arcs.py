@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Bench of scripts/handoff/compare_arcs.py on a small block's Liberty and flat arcs, and on bad inputs."""
+
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+COMPARE = ROOT / "scripts" / "handoff" / "compare_arcs.py"
+LIBERTY = HERE / "small_timing.lib"
+ARCS = HERE / "small_arcs.txt"
+
+
+def run(liberty, arcs):
+    result = subprocess.run([sys.executable, str(COMPARE), "--liberty", str(liberty), "--measured", str(arcs),
+                             "--cell", "small", "--optimism", "5", "--pessimism", "20", "--title", "small"],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, (result.stdout + result.stderr).strip()
+
+
+# values of one table of a pin, shifted by a number of ps
+def shift_table(text, pin, timing_type, table, shift, early=False):
+    start = text.index('pin("%s")' % pin)
+    position = start
+    while True:
+        position = text.index("timing() {", position + 1)
+        group = text[position:text.index("\n      }\n", position)]
+        if "timing_type : %s;" % timing_type in group and ("sdf_cond" in group) == early:
+            break
+    values = text.index("values(", text.index(table, position))
+    end = text.index(");", values)
+    shifted = re.sub(r"-?\d+(?:\.\d+)?", lambda match: "%g" % (float(match.group(0)) + shift), text[values:end])
+    return text[:values] + shifted + text[end:]
+
+
+def remove_timing(text, pin, timing_type):
+    start = text.index("timing() {", text.index('pin("%s")' % pin))
+    end = text.index("\n      }\n", start) + len("\n      }\n")
+    if "timing_type : %s;" % timing_type not in text[start:end]:
+        raise ValueError("the first timing group of %s is not %s" % (pin, timing_type))
+    return text[:start] + text[end:]
+
+
+def main():
+    failures = []
+    liberty_text = LIBERTY.read_text()
+    arcs_text = ARCS.read_text()
+
+    status, output = run(LIBERTY, ARCS)
+    if status != 0 or "FAIL" in output:
+        failures.append("the check fails on the good views: " + output)
+    else:
+        print("passed  good views                        " + output.splitlines()[-1])
+
+    with tempfile.TemporaryDirectory() as folder:
+        folder = Path(folder)
+        liberty = folder / "small.lib"
+        arcs = folder / "small_arcs.txt"
+
+        # a pessimistic table within the bound passes
+        liberty.write_text(shift_table(liberty_text, "dout", "rising_edge", "cell_rise", 10))
+        arcs.write_text(arcs_text)
+        status, output = run(liberty, arcs)
+        if status != 0:
+            failures.append("the check fails on a late arc 10 ps pessimistic: " + output)
+        else:
+            print("passed  late arc 10 ps pessimistic        " + output.splitlines()[-1])
+
+        bad = [
+            ("setup table raised 50 ps", shift_table(liberty_text, "din", "setup_rising", "rise_constraint", 50),
+             arcs_text, "din setup to clk rise"),
+            ("late table lowered 10 ps", shift_table(liberty_text, "dout", "rising_edge", "cell_fall", -10),
+             arcs_text, "dout late to clk fall"),
+            ("early table raised 10 ps", shift_table(liberty_text, "dout", "rising_edge", "cell_rise", 10, early=True),
+             arcs_text, "dout early to clk rise"),
+            ("hold arc removed", remove_timing(liberty_text, "din", "hold_rising"), arcs_text,
+             "no arc in the model"),
+            ("Liberty cut off halfway", liberty_text[:len(liberty_text) // 2], arcs_text, "ends inside a group"),
+            ("combinational arc", liberty_text.replace('timing_type : rising_edge;\n        cell_rise(delay_table) {\n values("400',
+                                                       'timing_type : combinational;\n        cell_rise(delay_table) {\n values("400'),
+             arcs_text, "combinational arc"),
+            ("another cell", liberty_text.replace("cell (small)", "cell (large)"), arcs_text, "no cell small"),
+            ("flat path from input to output", liberty_text, arcs_text.replace("end\n", "through din dout\nend\n"),
+             "path from input to output"),
+            ("flat arcs cut off", liberty_text, arcs_text.replace("end\n", ""), "incomplete"),
+            ("unreadable arc line", liberty_text, arcs_text.replace("arc 0 din hold clk rise 120.00", "arc 0 din hold"),
+             "cannot be read"),
+            ("a connected port without arcs", liberty_text, arcs_text.replace("spare input 0 unconnected", "spare input 0 -"),
+             "spare has no arc"),
+            ("a flat arc the model lacks", liberty_text,
+             arcs_text.replace("end\n", "arc 0 din setup clk2 rise 10.00\nend\n"), "no arc in the model"),
+        ]
+        for label, liberty_content, arcs_content, reason in bad:
+            if (liberty_content, arcs_content) == (liberty_text, arcs_text):
+                failures.append(f"the edit for {label} changed nothing")
+                continue
+            liberty.write_text(liberty_content)
+            arcs.write_text(arcs_content)
+            status, output = run(liberty, arcs)
+            problems = [line for line in output.splitlines() if line.startswith("FAIL")]
+            if status == 0 or not problems:
+                failures.append(f"the check passes on {label}: {output}")
+            elif not any(reason in line for line in problems):
+                failures.append(f"the check fails on {label} for another reason: {problems}")
+            else:
+                print(f"refused {label:34} {problems[0]}")
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("%s Liberty arc bench, %d failures" % ("PASS" if not failures else "FAIL", len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
