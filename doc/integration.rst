@@ -318,7 +318,9 @@ flat timing finds a path from an input straight to an output or the model has a
 combinational arc, and when a session does not finish or a file is missing or cannot be
 parsed. It fails on copies of the slow view with the setup table of ``kv_tdata[5]`` raised
 by 50 ps, with the late rising table of ``dq_tvalid`` lowered by 10 ps, with the hold arc
-of ``kv_tvalid`` removed, and with the file cut off halfway.
+of ``kv_tvalid`` removed, and with the file cut off halfway. The comparison alone is
+also run in CI on a small block (``tests/handoff/test_compare_arcs.py``), which must pass
+and must refuse each of twelve bad views and measurements.
 
 On the hand-off of run R10 (check of commit 6e88e18) the views pass at both corners. The
 largest differences over all bits and both slews, in ps, are:
