@@ -9,6 +9,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / "tests" / "common"))
+from bench_summary import finish  # noqa: E402
 SCRIPT = ROOT / "scripts" / "doc" / "pin_order.py"
 sys.path.insert(0, str(SCRIPT.parent))
 import pin_order  # noqa: E402
@@ -102,10 +104,7 @@ def main():
     if heights != sorted(heights, reverse=True):
         failures.append("doc/pin_order.rst is not ordered from north to south")
 
-    for failure in failures:
-        print("FAIL " + failure)
-    print("%s pin order bench, %d failures" % ("PASS" if not failures else "FAIL", len(failures)))
-    return 1 if failures else 0
+    return finish("pin order bench", failures)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / "tests" / "common"))
+from bench_summary import finish  # noqa: E402
 COMPARE = ROOT / "scripts" / "handoff" / "compare_arcs.py"
 LIBERTY = HERE / "small_timing.lib"
 ARCS = HERE / "small_arcs.txt"
@@ -108,10 +110,7 @@ def main():
             else:
                 print(f"refused {label:34} {problems[0]}")
 
-    for failure in failures:
-        print("FAIL " + failure)
-    print("%s Liberty arc bench, %d failures" % ("PASS" if not failures else "FAIL", len(failures)))
-    return 1 if failures else 0
+    return finish("Liberty arc bench", failures)
 
 
 if __name__ == "__main__":

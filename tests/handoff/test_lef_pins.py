@@ -9,6 +9,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / "tests" / "common"))
+from bench_summary import finish  # noqa: E402
 SUPPLY_PINS = ROOT / "flow" / "supply_pins.py"
 CHECK = ROOT / "scripts" / "handoff" / "check_lef_pins"
 ABSTRACT = HERE / "small_abstract.lef"
@@ -144,10 +146,7 @@ def main():
             else:
                 print(f"refused {label:38} {output.splitlines()[0].strip()}")
 
-    for failure in failures:
-        print("FAIL " + failure)
-    print("%s LEF pin bench, %d failures" % ("PASS" if not failures else "FAIL", len(failures)))
-    return 1 if failures else 0
+    return finish("LEF pin bench", failures)
 
 
 if __name__ == "__main__":
