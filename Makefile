@@ -19,6 +19,7 @@ export DONT_USE_CELLS TAP_CELL SETRC_TCL MAKE_TRACKS NUM_CORES
 .PHONY: synth-engine floorplan-engine place-engine report-engine abstract-engine image-engine ci-engine equiv-engine
 .PHONY: synth-tile floorplan-tile place-tile report-tile image-tile ci-tile equiv-tile
 .PHONY: cts-engine route-engine final-engine gds-engine abstract-engine-placed cts-tile route-tile final-tile gds-tile
+.PHONY: image-overview-tile
 
 all: report-engine abstract-engine image-engine equiv-engine report-tile image-tile equiv-tile
 
@@ -244,6 +245,18 @@ $(eval $(call level_rules,engine))
 $(eval $(call level_rules,tile))
 $(eval $(call route_rules,engine))
 $(eval $(call route_rules,tile))
+
+# the routed tile with its parts in colour and the engines named, for chip integration
+tile_OVERVIEW_WIDTH := 1600
+$(BUILD)/tile/stamps/picture_overview: $(BUILD)/tile/6_final.def flow/image_overview.tcl flow/palette_png.py tools/tools.mk FORCE
+	$(call update_stamp,$(tile_SETTINGS) $(tile_OVERVIEW_WIDTH))
+$(BUILD)/tile/tile_overview.png: $(BUILD)/tile/stamps/picture_overview
+	@echo "tile: overview picture"
+	@$(call level_env,tile) INPUT_DEF=$(abspath $(BUILD)/tile/6_final.def) IMAGE=$(abspath $@) IMAGE_WIDTH=$(tile_OVERVIEW_WIDTH) \
+	  $(call run_view_window,$(FLOW_DIR)/image_overview.tcl,$(BUILD)/tile/logs/image_overview.log) || { tail $(BUILD)/tile/logs/image_overview.log; exit 1; }
+	@python3 flow/palette_png.py $@
+	@ls -l $@
+image-overview-tile: $(BUILD)/tile/tile_overview.png
 
 include tools/equiv.mk
 $(eval $(call equiv_rules,engine))
