@@ -14,9 +14,6 @@ HOOK_DIR  := $(TOOLS_DIR)/hooks
 run_synth = $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(2) 2>&1
 run_pnr   = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
 run_view  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads 1 -exit $(1) > $(2) 2>&1
-# Highlights and labels are drawn only with the viewer's window open, so this session opens
-# one on the offscreen platform.
-run_view_window = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads 1 -gui -exit $(1) > $(2) 2>&1
 
 # log lines that fail a CI run: unmatched SDC objects and unconstrained ends
 CI_LOG_ERRORS := $(TOOLS_DIR)/ci_log_errors.txt
