@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD    := build
 
 include tools/tools.mk
+include tools/view.mk
 include flow/platform.mk
 include flow/engine.mk
 include flow/tile.mk
@@ -248,7 +249,7 @@ $(eval $(call route_rules,tile))
 
 # the routed tile with its parts in colour and the engines named, for chip integration
 tile_OVERVIEW_WIDTH := 1600
-$(BUILD)/tile/stamps/picture_overview: $(BUILD)/tile/6_final.def flow/image_overview.tcl flow/palette_png.py tools/tools.mk FORCE
+$(BUILD)/tile/stamps/picture_overview: $(BUILD)/tile/6_final.def flow/image_overview.tcl flow/palette_png.py tools/view.mk FORCE
 	$(call update_stamp,$(tile_SETTINGS) $(tile_OVERVIEW_WIDTH))
 $(BUILD)/tile/tile_overview.png: $(BUILD)/tile/stamps/picture_overview
 	@echo "tile: overview picture"
