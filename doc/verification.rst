@@ -490,8 +490,8 @@ changed by hand (``MISMATCH range_ends block 0 dq tile 0 row 0 beat 31``) and in
 the draw. The four that survive are listed below, each with the reason that no
 port shows it in these runs. None of them is proved equivalent: the proofs of
 ``make equiv-mutant-NUMBER-TOP`` (``tests/mutants/survivors.tsv``) ended not
-equivalent at the engine's or the accumulator's ports for 25, 91 and 93, and
-undecided for 92 and 109; 24 needs the whole tile and was not run. The
+equivalent at the engine's or the accumulator's ports for 25, 91, 92 and 93, and
+undecided for 109; 24 needs the whole tile and was not run. The
 reasons below are read from the RTL.
 
 .. list-table::
@@ -526,7 +526,8 @@ registers free and the macros as boxes. The copies of 24 and 92 are wider
 than the draw's mutant: 24 clears the row end of bank 0 for all eight
 engines, and 92 changes only ``u_key`` through a parameter of the copy. None
 of the survivors is proved. Each proof had 240 s of wall time on four
-threads (300 s for 25), on the RTL of commit a1868c7.
+threads (300 s for 25), on the RTL of commit a1868c7. Mutants 92 and 109 were run again
+with 3,600 s and two threads each on commit aef91e6, whose RTL is the same.
 
 =======  ===================  ==================  ========================================
 Mutant   Top                  Result              Note
@@ -536,9 +537,13 @@ Mutant   Top                  Result              Note
                                                   before bank 1
 91       ``atb_engine``       not equivalent      at ``u_drain.flight_q[2]``; the engine's
                                                   ports allow a DRAIN during a drain
-92       ``atb_engine``       undecided           budget ran out
+92       ``atb_engine``       not equivalent      at ``u_key.rd_data_q[0]``, with a budget
+                                                  of 3,600 s (2,443 s used); 240 s had left
+                                                  it undecided
 93       ``atb_engine``       not equivalent      14 points differ in ``u_dot``
-109      ``atb_engine``       undecided           budget ran out, no relation between the
+109      ``atb_engine``       undecided           budget ran out at 240 s and again with
+                                                  3,600 s (2,437 s used, the search's
+                                                  share), no relation between the
                                                   registers found
 24       ``atb_tile``         not run             needs the engines' senders and the spine
 =======  ===================  ==================  ========================================
@@ -669,8 +674,8 @@ Open items
   than 0x7FC00000, or from scan.
 * The engine's own draw (whole run R7 of the engine) caught 28 of 30 mutants
   and 18 of 20 control mutants. Besides 6 and 13 above, two survive. Their
-  reasons below are read from the RTL; the proofs of 91 (not equivalent at the
-  engine's ports) and 92 (undecided) settle neither:
+  reasons below are read from the RTL; the proofs of 91 and 92 (both not equivalent at
+  the engine's ports) settle neither:
 
   .. list-table::
      :header-rows: 1
