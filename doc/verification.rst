@@ -527,7 +527,9 @@ than the draw's mutant: 24 clears the row end of bank 0 for all eight
 engines, and 92 changes only ``u_key`` through a parameter of the copy. None
 of the survivors is proved. Each proof had 240 s of wall time on four
 threads (300 s for 25), on the RTL of commit a1868c7. Mutants 92 and 109 were run again
-with 3,600 s and two threads each on commit aef91e6, whose RTL is the same.
+with 3,600 s and two threads each on commit aef91e6, whose RTL is the same. A third proof of 109, by hand
+with 1,800 s and the checker's option that lets registers that the reset leaves unset take
+any value chosen after reset, was also undecided.
 
 =======  ===================  ==================  ========================================
 Mutant   Top                  Result              Note
