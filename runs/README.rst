@@ -30,9 +30,9 @@ R9     tile        sign-off                bc29fe1    +68.4 +   0         +7.5 +
 R10    engine      sign-off                7a4e1bd    +58.5 +   0         +10.3 +  0         0      5,907       SIGNOFF PASS; abstract in pieces
 R10    tile        sign-off                7a4e1bd    +63.5 +   0         +8.6 +   0         0      7,983       nothing past the die; IR 1.17 %
 T1     engine      final report            aef91e6    +50.1     0         +10.9     0         0      n/a         delay cells for hold: 55.8 %
-T2     engine      sign-off                aef91e6    +46.0 +   0         +13.0 +   0         0      5,738       chains by clock leaf: 54.6 %
-R11    engine      sign-off, release       aef91e6    ENGSETUP +   0         ENGHOLD +   0         0      5,907       SIGNOFF PASS under the release bars
-R11    tile        sign-off, release       aef91e6    TILESETUP +   0         TILEHOLD +    0         0      TILEAREA       TILEDECIDED
+T2     engine      sign-off                aef91e6    +46.0 +   0         +13.0 +  0         0      5,738       chains by clock leaf: 54.6 %
+R11    engine      sign-off, release       aef91e6    +58.5 +   0         +10.3 +  0         0      5,907       release bars pass; util. 56.2 %
+R11    tile        sign-off, release       aef91e6    +63.5 +   0         +8.6 +   0         0      7,984       release bars pass
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
