@@ -257,9 +257,10 @@ timing. The sign-off command's macro check compares the engine's LEF, Liberty an
 which showed no difference in the tile's run of run R10, and does not judge the tile's own
 views.
 
-The views of run R10 were built in the main work tree at commit aef91e6. They hold every
-file of the table except the tile's LEF, which was not built there. The check of the
-Liberty views has been run on them (section Views against flat timing below).
+The views of the release run R11 were built in its clean checkout at commit a37149e, on
+the routed databases of aef91e6, with ``make handoff-checks``. Both checks passed there:
+the LEF pin check (385 pins, 382 supply shapes on M8 and M9) and the check of the Liberty
+views against flat timing (section Views against flat timing below).
 
 Timing views
 ============

@@ -51,14 +51,59 @@ main work tree, on the same locked files.
 Own checks
 ==========
 
-OWNBLOCK
+``make -k own-checks-engine own-checks-tile`` ran in the same clone. Every check passed
+but one::
+
+  FAIL  utilization: 56.2% of 10591 um2 (target 54%)
+
+The tile's floorplan, chains (16 of 4,868 to 4,869 flip-flops, 0 problems), shift
+simulation (16 passed), four-state reset simulation, feed points, SRAM paths (at least
+281.1 ps), SLVT share (0 %), capture check, GDS extent (0 layers past the die) and the
+engine's chains, SRAM paths and SLVT share passed. Flat timing across both levels, with
+all eight engine copies on their own extracted wires, gave the figures of run R10 in
+every mode: setup +39.0 ps at SS and hold +9.5 ps at FF in ``func`` and ``bist``.
+
+To save time, the own checks were started by hand while the tile's DRC was still running,
+and ``make signoff`` was stopped once it had reached them, so that the two runs would not
+write the same reports. The first start of the flat timing ran eight timer sessions at
+once with the sign-off of CI beside it, and the machine ran out of memory: one session
+(``bist_slow``) was killed. The flat timing was then run again whole with four sessions
+at once (2,330 s), and the checks after it followed.
 
 Hand-off views
 ==============
 
-HANDOFFBLOCK
+The clone was then brought to commit a37149e, whose layout and sign-off inputs are those
+of aef91e6 (the commits between add the view checks, the overview picture and documents),
+and ``make handoff-checks image-overview-tile`` ran on the same build folder. No layout
+stage was redone. Both checks passed::
+
+  PASS Liberty views of atb_tile match the flat timing
+  PASS  lef pins: 385 LEF pins, 385 DEF pins (383 signal, 274 of them grown along their
+        wires, 2 supply), 382 supply shapes against the straps on M8 M9, SIZE 812.16 BY
+        220.32, equal to the DEF
+
+The Liberty views lie within 17.7 ps (pessimistic, ``reg_rdata[12]``) and 2.8 ps
+(optimistic, ``drain_tdata[48]``) of the flat timing at SS, and 9.5 and 1.1 ps at FF,
+over 2,886 arcs. The overview picture came out byte for byte as the committed one. The
+budget tables regenerated from R11's sign-off folders equal those of run R10 but for the
+run names.
 
 Results
 =======
 
-RESULTTABLE
+============================  ======================  ======================
+Figure                        Engine                  Tile
+============================  ======================  ======================
+verdict (release bars)        SIGNOFF PASS            SIGNOFF PASS
+setup SS / hold FF            +58.5 / +10.3 ps        +63.5 / +8.6 ps
+flat timing SS / FF           n/a                     +39.0 / +9.5 ps
+power on the workload         51.11 mW                445.39 mW
+static drop                   0.48 %                  1.17 % VDD, 1.11 % VSS
+mutants, all / control        29 of 30, 18 of 20      28 of 30, 18 of 20
+RTL coverage, lines/branches  100 / 100 %             100 / 99.8 %
+utilization (own check)       56.2 % (target 54 %)    n/a
+============================  ======================  ======================
+
+What is open after this run: the engine's utilization (trial T2 reaches 54.6 %, not yet
+in the release flow) and the mutant survivors listed in the verification plan.
