@@ -181,7 +181,7 @@ $$($(1)_DIR)/stamps/4_0_spread: $$($(1)_DIR)/3_3_detail_place.odb flow/spread.tc
 $$($(1)_DIR)/4_0_spread.odb: $$($(1)_DIR)/stamps/4_0_spread
 	$$(call pnr_stage,$(1),4_0_spread,$(FLOW_DIR)/spread.tcl,$$(call route_env,$(1)))
 
-$$($(1)_DIR)/stamps/4_1_cts: $$($(1)_DIR)/$$($(1)_CTS_INPUT).odb flow/cts.tcl $$($(1)_ROUTE_FLOW) $$($(1)_BLOCK_VIEW_FILES) FORCE
+$$($(1)_DIR)/stamps/4_1_cts: $$($(1)_DIR)/$$($(1)_CTS_INPUT).odb flow/cts.tcl $$(wildcard flow/scan/*.tcl) $$($(1)_ROUTE_FLOW) $$($(1)_BLOCK_VIEW_FILES) FORCE
 	$$(call update_stamp,$$($(1)_ROUTE_SETTINGS))
 $$($(1)_DIR)/4_1_cts.odb: $$($(1)_DIR)/stamps/4_1_cts
 	$$(call pnr_stage,$(1),4_1_cts,$(FLOW_DIR)/cts.tcl,$$(call route_env,$(1)))

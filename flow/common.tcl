@@ -53,6 +53,18 @@ proc read_constraints {{mode func}} {
   run_hook constraints
 }
 
+# hold repair may take the delay cells that the platform bars elsewhere
+proc repair_hold {margin} {
+  set cells [env_list HOLD_CELLS]
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+
 proc load_stage {name {mode func}} {
   read_libraries
   read_db [file join $::results $name.odb]

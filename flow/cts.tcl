@@ -199,6 +199,10 @@ foreach item $taps {
 }
 close $channel
 
+if {[info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER)} {
+  source [file join $flow_dir scan leaf_order.tcl]
+}
+
 # port budgets follow the tree
 # A second read adds delays against the tree's reference pins beside the ideal ones of the
 # first, which would then still set every hold check on the ports (at the tile, 800 ps of
@@ -218,7 +222,7 @@ report_clock_scenes $summary
 # repair after the tree
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(EARLY_HOLD_MARGIN)
+repair_hold $::env(EARLY_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

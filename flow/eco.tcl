@@ -69,7 +69,7 @@ if {!$extracted} {
   }
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_hold $::env(HOLD_MARGIN)
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -48,5 +48,12 @@ engine_PIN_EDGE := 2
 engine_SUPPLY_PIECE_ORIGIN := 2.7
 engine_SUPPLY_PIECE_PITCH := 5.4
 
-engine_ROUTE_ENV := SPREAD_DENSITY=$(engine_SPREAD_DENSITY) SLOT_DENSITY=$(engine_SLOT_DENSITY) SLOT_MOUTH=$(engine_SLOT_MOUTH) \
+# hold repair takes the delay cells, which give a scan path its delay in less area than
+# buffers do
+engine_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(MAIN_VT_TAG))
+
+# the chains visit the clock leaves one after another once the tree is built
+engine_SCAN_LEAF_ORDER := 1
+
+engine_ROUTE_ENV := SCAN_LEAF_ORDER=$(engine_SCAN_LEAF_ORDER) HOLD_CELLS="$(engine_HOLD_CELLS)" SPREAD_DENSITY=$(engine_SPREAD_DENSITY) SLOT_DENSITY=$(engine_SLOT_DENSITY) SLOT_MOUTH=$(engine_SLOT_MOUTH) \
   CORNER_DENSITY=$(engine_CORNER_DENSITY) CORNER_REACH=$(engine_CORNER_REACH) CTS_INPUT=$(engine_CTS_INPUT)

@@ -23,7 +23,7 @@ if {![run_hook repair_design_routes]} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(EARLY_HOLD_MARGIN)
+repair_hold $::env(EARLY_HOLD_MARGIN)
 repair_held_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
