@@ -294,19 +294,26 @@ abstract-engine: $(ENGINE_VIEWS)
 include flow/handoff.mk
 
 # sign-off
-# Every level is built to GDS, then the sign-off command judges each level in a whole run of
-# its own, one after the other, because a run of the tile takes most of the machine's memory.
-# The project's own checks cover what the command does not measure.
+# Each level is judged in a whole run of the command, and no two such runs overlap, because a
+# run of the tile takes most of the machine's memory. The engine's run goes beside the tile's
+# layout. The project's own checks and the hand-off views go beside the tile's run at a lower
+# priority, since its design-rule check keeps every core busy for most of its time.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
-.PHONY: signoff signoff-engine signoff-tile own-checks-engine own-checks-tile layout
+BESIDE := nice -n 10
+.PHONY: signoff signoff-engine signoff-tile own-checks-engine own-checks-tile checks-beside layout layout-engine layout-tile
 
-layout: gds-engine final-engine abstract-engine gds-tile final-tile image-routed-tile
+layout-engine: gds-engine final-engine abstract-engine
+layout-tile: gds-tile final-tile image-routed-tile
+layout: layout-engine layout-tile
 
-signoff: layout
-	$(MAKE) signoff-engine
-	$(MAKE) signoff-tile
-	$(MAKE) -k own-checks-engine own-checks-tile handoff-checks
+signoff:
+	$(MAKE) layout-engine
+	$(MAKE) -j 2 signoff-engine layout-tile
+	$(MAKE) -j 2 -k signoff-tile checks-beside
+
+checks-beside:
+	$(BESIDE) $(MAKE) -k own-checks-engine own-checks-tile handoff-checks
 
 signoff-engine:
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-engine.log
@@ -317,6 +324,9 @@ signoff-tile:
 	@tail -n 1 $(BUILD)/signoff-tile.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
 
 # each check a target of its own, so that make -k runs them all and fails at the end
+# A check that fails passes as open while a row of signoff/pending stands under its target's
+# name, and a row under a check that passes fails it.
+own_check = scripts/own_check $@ --
 OWN_ENGINE_CHECKS := floorplan chains sram vt
 OWN_TILE_CHECKS := feed floorplan chains shift flat sram vt capture extent xcheck
 .PHONY: $(addprefix own-engine-,$(OWN_ENGINE_CHECKS)) $(addprefix own-tile-,$(OWN_TILE_CHECKS))
@@ -324,34 +334,34 @@ own-checks-engine: $(addprefix own-engine-,$(OWN_ENGINE_CHECKS))
 own-checks-tile: $(addprefix own-tile-,$(OWN_TILE_CHECKS))
 
 own-engine-floorplan:
-	python3 scripts/check_floorplan engine $(BUILD)/engine/6_final.def
+	$(own_check) python3 scripts/check_floorplan engine $(BUILD)/engine/6_final.def
 own-engine-chains:
-	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def
+	$(own_check) python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def
 own-engine-sram:
-	scripts/timing/sram_slack engine
+	$(own_check) scripts/timing/sram_slack engine
 own-engine-vt:
-	scripts/timing/vt_share engine
+	$(own_check) scripts/timing/vt_share engine
 
 own-tile-feed:
-	scripts/power/feed_points --check
+	$(own_check) scripts/power/feed_points --check
 own-tile-floorplan:
-	python3 scripts/check_floorplan tile $(BUILD)/tile/6_final.def --lef $(ENGINE_ABSTRACT)/atb_engine.lef
+	$(own_check) python3 scripts/check_floorplan tile $(BUILD)/tile/6_final.def --lef $(ENGINE_ABSTRACT)/atb_engine.lef
 own-tile-chains:
-	python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
+	$(own_check) python3 scripts/scan_shift/check_chains --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
 own-tile-shift:
-	python3 scripts/scan_shift/shift_sim --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
+	$(own_check) python3 scripts/scan_shift/shift_sim --engine $(BUILD)/engine/6_final.def --tile $(BUILD)/tile/6_final.def
 own-tile-flat:
-	scripts/timing/flat_timing tile
+	$(own_check) scripts/timing/flat_timing tile
 own-tile-sram:
-	scripts/timing/sram_slack tile
+	$(own_check) scripts/timing/sram_slack tile
 own-tile-vt:
-	scripts/timing/vt_share
+	$(own_check) scripts/timing/vt_share
 own-tile-capture:
-	scripts/check_capture $(BUILD)/tile/6_final.def
+	$(own_check) scripts/check_capture $(BUILD)/tile/6_final.def
 own-tile-extent:
-	python3 scripts/layout/check_extent $(BUILD)/tile/6_final.gds $(BUILD)/tile/6_final.def
+	$(own_check) python3 scripts/layout/check_extent $(BUILD)/tile/6_final.gds $(BUILD)/tile/6_final.def
 own-tile-xcheck:
-	tests/xcheck/run.sh
+	$(own_check) tests/xcheck/run.sh
 
 clean:
 	rm -rf $(BUILD)/engine $(BUILD)/tile
