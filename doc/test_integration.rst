@@ -211,11 +211,16 @@ chains on its pins ``scan_in[1:0]`` and ``scan_out[1:0]``, one through the
 west half of its flip-flops and one through the east half, and all eight
 engines are the same layout.
 
-A chain is ordered in a serpentine through stripes of its area. The spine's
-flip-flops are divided by x into one group for each pair of engines, each
-group by y into the halves next to the north and the south engine, and each
-half by x into the two chains of that engine, so a spine segment ends next to
-the engine it feeds.
+A chain is first ordered in a serpentine through stripes of its area. The
+spine's flip-flops are divided by x into one group for each pair of engines,
+each group by y into the halves next to the north and the south engine, and
+each half by x into the two chains of that engine, so a spine segment ends
+next to the engine it feeds. Once the engine's clock tree is built, each
+engine chain is ordered again: it keeps its flip-flops and its last
+flip-flop, and visits the clock tree's leaf nets depth first along the tree,
+with the flip-flops of a leaf in a serpentine. A shift path then mostly joins
+two flip-flops of one leaf or of two leaves of one buffer, which need no hold
+cells.
 
 =======  ===============  ===========  ====================================
 Level    Scan flip-flops  Chains       Length
@@ -264,9 +269,10 @@ shifted in (``true``) or its complement (``inverted``). Flip-flops inside an
 engine are named ``u_engine_E/NAME``, and the lockup latch has a line of its
 own without a position. The listing is built from the final layout by
 ``scripts/scan_shift/chain_listing``, which refuses a broken chain and a
-chain with an inverter between two flip-flops. The stitch's own chain file,
-``3_2_scan_chains.txt`` in the level's results folder, gives the same order
-with each engine as a single line.
+chain with an inverter between two flip-flops. The stitch's own chain files in
+the level's results folder give the same order, with each engine as a single
+line: ``3_2_scan_chains.txt`` for the tile, and ``4_1_scan_chains.txt``, the
+order after the clock tree, for the engine.
 
 Inversion
 ---------

@@ -1,6 +1,6 @@
-============================================
-T1 and T2: engine utilization, trial layouts
-============================================
+==============================================================
+T1, T2 and RC1: engine utilization, trials and the leaf order
+==============================================================
 
 The floorplan check reads the routed engine of run R10 at 56.2 % utilization against the
 plan's 54 %. Two trial layouts of the engine were built beside the release run R11, each in
@@ -65,11 +65,72 @@ R10's cell area, which T2 lowers by 2.9 %. Once the GDS had been written,
 ``--only drc,lvs`` passed on it (``PASS  drc  3 of 3 items passed`` and ``PASS  lvs  7 of 7 items passed``).
 The cell area is the only figure that needs a new record.
 
+Fourth attempt: leaves in tree order
+====================================
+
+The probe below read T2's routed engine: the clock arrival at each flip-flop at the fast
+corner, the clock cells above each leaf net, and which shift paths between leaves had a
+hold cell in front of the scan input. The leaves' arrivals spread over only 14 ps (156.7
+to 170.8 ps), and the order in which two leaves are clocked does not decide the hold need.
+How far up the tree their clock paths part does, because the early and late derates
+apply to the part of the path that the two flip-flops do not share.
+
+===========================================  =============  ===================
+Shift paths between leaves in T2             Paths          With hold cells
+===========================================  =============  ===================
+capture leaf clocked earlier                 261            67
+capture leaf clocked at the same time/later  272            102
+leaves of one buffer                         204            2
+paths parting two levels higher              88             9
+paths parting at the first tree levels       166            132
+===========================================  =============  ===================
+
+An order in which no path captures on a later leaf would sort the leaves by arrival, and
+since the arrivals of different branches overlap, most paths would then part near the
+root, which needs hold cells four times in five. The chains therefore visit the leaves
+depth first along the tree (``flow/scan/leaf_order.tcl``): below each clock cell the
+branches are taken nearest first, and the branch that leads to the chain's fixed last
+flip-flop goes last. The stitch log of the new order counts 441 of the 531 leaf changes
+between leaves of one buffer and 31 that part three or more levels higher.
+
+Two ways to take back the area that repair gives to paths with slack to spare were
+judged at placement and global route on the same input, and dropped:
+
+* The first placement's timing passes buffer and size at an overflow of 0.3 and keep
+  what they add (153 um2 in T2). Without them
+  (``-keep_resize_below_overflow 0``) the cells after the spread were 10 um2 fewer, but the
+  placement changed, the clock tree grew from 368 cells (76.2 um2) to 513 (100.0 um2), and
+  global routing ended in overflow.
+* Setup repair before the tree took the worst path on the legal placement past the
+  target by sizing and then kept buffering, with every end met. Repair without buffers
+  (``-skip_buffering``) ended the spread 2 um2 larger, and global routing needed 395 hold
+  buffers and ended at 54.3 % in the flow's count.
+
+The tree order alone went into the flow and is the layout of the release candidate RC1
+(commit c0f3932, eight threads), which the release run repeats.
+
+==============================  ===========  ===========  ===========
+Routed engine                   R10          T2           RC1
+==============================  ===========  ===========  ===========
+utilization (floorplan check)   56.2 %       54.6 %       54.6 %
+cell area with taps             5,954.9 um2  5,786.2 um2  5,779.7 um2
+hold cells                      2,522        652          463
+of them before scan inputs      about 2,300  about 238    21
+hold cell area                  191.8 um2    41.6 um2     30.4 um2
+flow setup slack, SS            +49.4 ps     +35.8 ps     +44.6 ps
+flow hold slack, FF             +11.8 ps     +13.3 ps     +11.3 ps
+==============================  ===========  ===========  ===========
+
+Hold cells before scan inputs are counted from the routed DEF by following each hold
+cell's output to the first pin that is not a buffer's. Of RC1's 463, 223 stand before
+data inputs of flip-flops and 192 before the SRAMs' inputs, which need 50 ps of hold at
+every corner.
+
 What limits it
 ==============
 
-T2 comes within 0.6 points (64 um2) of the plan. What is left is the synthesized netlist
-(52.9 % after detailed placement, where the flip-flops alone are 3,058 um2 of 5,783), the
-clock tree (76 um2), the taps (about 45 um2), timing repair (149 um2) and the 165 shift
-paths between leaves that still need hold cells. With the area recovery of run R10 this
-makes three attempts, and the miss stays listed with T2's figure as the best one.
+RC1 stays 0.6 points (60 um2) above the plan. Of its 5,780 um2, the scan flip-flops take
+3,058, the 5,199 inverters that their QN outputs feed directly about 230, the clock
+tree 76 and its clock gates 92, the taps 48, buffers of timing repair 181 and hold cells 30.
+Scan hold cells are no longer a cause. With the area recovery of run R10 and trials T1
+and T2 this makes four attempts, and the miss stands in the pending list with RC1's figure.
