@@ -73,6 +73,7 @@ coarse_cells: true
 clock: [clk]
 hints: ['in/stages']
 report_json: 'equiv.json'
+trace_vcd: 'diff.vcd'
 budget_wall_s: $budget
 threads: $threads
 EOF
@@ -83,7 +84,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 case $status in
   0) echo "mutant $number at $top: proved equivalent in $seconds s" ;;
-  1) echo "mutant $number at $top: not equivalent ($seconds s), see $out/equiv.log" ;;
+  1) echo "mutant $number at $top: not equivalent ($seconds s), see $out/equiv.log and the waves in $out/diff.vcd" ;;
   2) echo "mutant $number at $top: undecided after $seconds s, see $out/equiv.log" ;;
   *) echo "mutant $number at $top: no proof (exit $status), see $out/equiv.log" ;;
 esac
