@@ -88,7 +88,8 @@
       "+test=reg_reset",
       "+test=both_resets",
       "+test=reset_sweep_register",
-      "+test=reset_sweep_stream"
+      "+test=reset_sweep_stream",
+      "+test=commit_monitor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1636,6 +1636,63 @@ module atb_tile_tb;
     check_counts(slot_rows[slot], 1, "stalls");
   endtask
 
+  // PERF_COMMIT_MAX in the cycles after a block's first commit
+  // The first partial of a row commits 799 cycles before the row pulse that PERF_FIRST_ROW records
+  // (15 rounds of 48 cycles, 36 from a round's bank 0 grant to its bank 3 grant, 42 from the first
+  // engine to the last and one to the pulse), and bank 1 takes its first partial 12 cycles after
+  // bank 0. The read is raised so that the core samples the monitor in the middle of those 12
+  // cycles, where it must already show the latency. The first pass finds the row pulse and the
+  // second repeats its timing.
+  localparam int LOAD_START_CYCLES = 1000;
+  localparam int COMMIT_READ_LEAD = 791;
+
+  task automatic test_commit_monitor();
+    int slot = load_block("short", 0);
+    int errors = error_count;
+    logic [31:0] first_row [2];
+    logic [31:0] commit = '0;
+    check_clear_time("power-on");
+    for (int pass = 0; pass < 2; pass++) begin
+      bit complete;
+      write_scales(slot);
+      expect_dq(slot, slot_rows[slot]);
+      expect_drain(slot);
+      if (cycle - core_release_cycle >= LOAD_START_CYCLES)
+        fail($sformatf("pass %0d: scales written only %0d cycles after the release", pass,
+                       cycle - core_release_cycle));
+      wait (cycle - core_release_cycle >= LOAD_START_CYCLES);
+      fork
+        begin
+          send_kv(slot, complete);
+          send_rows(slot, 0, slot_rows[slot], 1'b1, complete);
+        end
+        if (pass == 1) begin
+          wait (cycle - core_release_cycle >= longint'(first_row[0]) - COMMIT_READ_LEAD);
+          #(clk_period * 0.3);
+          reg_read_word(REG_PERF_COMMIT_MAX, commit);
+        end
+      join
+      first_row[pass] = '0;
+      while (first_row[pass] == 0 && cycle - core_release_cycle < 20_000)
+        reg_read_word(REG_PERF_FIRST_ROW, first_row[pass]);
+      $display("[%t] pass %0d: PERF_FIRST_ROW %0d", $realtime, pass, first_row[pass]);
+      if (pass == 0) begin
+        off_edge(0.3);
+        core_reset(RESET_NS);
+      end
+    end
+    wait_outputs(40_000, "short after the monitor read");
+
+    if (first_row[1] !== first_row[0] || first_row[0] == 0)
+      fail($sformatf("PERF_FIRST_ROW %0d in the second pass and %0d in the first, so the read missed its window",
+                     first_row[1], first_row[0]));
+    $display("PERF_COMMIT_MAX %0d, %0d cycles before the row pulse", commit, COMMIT_READ_LEAD);
+    if (commit == 0 || commit > COMMIT_MAX)
+      fail($sformatf("PERF_COMMIT_MAX %0d between the first commits of banks 0 and 1, expected 1 to %0d", commit,
+                     COMMIT_MAX));
+    group("commit monitor", errors);
+  endtask
+
   // two blocks, the second written and loaded while the first drains, with a drain stall of 10,000 cycles
   task automatic test_two_blocks();
     int first = load_block("two_blocks", 0);
@@ -1715,6 +1772,7 @@ module atb_tile_tb;
       "dq_stall": test_dq_stall();
       "stalls": test_stalls();
       "two_blocks": test_two_blocks();
+      "commit_monitor": test_commit_monitor();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
