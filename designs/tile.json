@@ -88,8 +88,7 @@
       "+test=reg_reset",
       "+test=both_resets",
       "+test=reset_sweep_register",
-      "+test=reset_sweep_stream",
-      "+test=commit_monitor"
+      "+test=reset_sweep_stream"
     ]
   },
   "spec": "doc/specification.rst",

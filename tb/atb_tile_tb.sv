@@ -1400,6 +1400,7 @@ module atb_tile_tb;
     end
     run_block(slot, "short after both resets");
     check_counts(slot_rows[slot], 1, "short after both resets");
+    check_commit_monitor(slot);
   endtask
 
   int acked_before = 0;
@@ -1642,23 +1643,23 @@ module atb_tile_tb;
   // engine to the last and one to the pulse), and bank 1 takes its first partial 12 cycles after
   // bank 0. The read is raised so that the core samples the monitor in the middle of those 12
   // cycles, where it must already show the latency. The first pass finds the row pulse and the
-  // second repeats its timing.
+  // second repeats its timing after another core reset.
   localparam int LOAD_START_CYCLES = 1000;
   localparam int COMMIT_READ_LEAD = 791;
 
-  task automatic test_commit_monitor();
-    int slot = load_block("short", 0);
+  task automatic check_commit_monitor(int slot);
     int errors = error_count;
     logic [31:0] first_row [2];
     logic [31:0] commit = '0;
-    check_clear_time("power-on");
     for (int pass = 0; pass < 2; pass++) begin
       bit complete;
+      off_edge(0.3);
+      core_reset(RESET_NS);
       write_scales(slot);
       expect_dq(slot, slot_rows[slot]);
       expect_drain(slot);
       if (cycle - core_release_cycle >= LOAD_START_CYCLES)
-        fail($sformatf("pass %0d: scales written only %0d cycles after the release", pass,
+        fail($sformatf("commit monitor pass %0d: scales written only %0d cycles after the release", pass,
                        cycle - core_release_cycle));
       wait (cycle - core_release_cycle >= LOAD_START_CYCLES);
       fork
@@ -1675,11 +1676,7 @@ module atb_tile_tb;
       first_row[pass] = '0;
       while (first_row[pass] == 0 && cycle - core_release_cycle < 20_000)
         reg_read_word(REG_PERF_FIRST_ROW, first_row[pass]);
-      $display("[%t] pass %0d: PERF_FIRST_ROW %0d", $realtime, pass, first_row[pass]);
-      if (pass == 0) begin
-        off_edge(0.3);
-        core_reset(RESET_NS);
-      end
+      $display("[%t] commit monitor pass %0d: PERF_FIRST_ROW %0d", $realtime, pass, first_row[pass]);
     end
     wait_outputs(40_000, "short after the monitor read");
 
@@ -1772,7 +1769,6 @@ module atb_tile_tb;
       "dq_stall": test_dq_stall();
       "stalls": test_stalls();
       "two_blocks": test_two_blocks();
-      "commit_monitor": test_commit_monitor();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
