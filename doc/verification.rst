@@ -249,8 +249,15 @@ the rule of :doc:`interface` that it covers.
      - Both resets for 40 ns during a load, asserted together, with the core
        reset 7.3 ns later and with it 7.3 ns earlier. Each is followed by a read
        of ID in the first cycle, the bank clear time and the reset values. The
-       short block is compared at the end.
-     - resets
+       short block is compared after them. Then the commit monitor is read: the
+       short block runs twice more, each time after a core reset and with its
+       load started 1,000 cycles after the release. The first pass reads
+       PERF_FIRST_ROW. In the second, PERF_COMMIT_MAX is requested 791 cycles
+       before the count that PERF_FIRST_ROW gave, so that the core samples it in
+       the middle of the 12 cycles between the first commits of banks 0 and 1,
+       and it must read 1 to 12. PERF_FIRST_ROW must be the same in both passes,
+       and the second pass's outputs are compared.
+     - resets, PERF_COMMIT_MAX
    * - test=reset_sweep_register
      - ``rst_n`` (40 ns) is asserted 0 to 74 core cycles into a register
        transfer, which takes 72 cycles, at three ``clk_reg`` phases, with writes
@@ -338,6 +345,11 @@ The sign-off bench check (``--only design,bench``) passes the eleven runs of
 against 16.7 s before the longer bist_fault, core_reset and two_blocks runs.
 With the bank run added the total stays near 25 s, within the 40 s limit. The
 build takes about 60 s with four jobs.
+
+The table predates the commit monitor at the end of both_resets. With it the
+run simulates 48.7 us in 3.2 s on its own (commit a0c6f7b), and it passes
+from random starts (``+verilator+rand+reset+2`` with seeds 4, 5 and 6) and from
+all ones.
 
 =========================  ======  =====  =============================================
 Figure                     Value   Limit  Source
@@ -487,12 +499,13 @@ own netlist of it: the repeated request gives engine 2 a second DRAIN while it
 drains, and the drain stops there. Mutant 3 (``atb_fp32_add.sv:94``) is
 caught by the range_ends blocks at the end of core_reset, on a copy of the RTL
 changed by hand (``MISMATCH range_ends block 0 dq tile 0 row 0 beat 31``) and in
-the draw. The four that survive are listed below, each with the reason that no
-port shows it in these runs. None of them is proved equivalent: the proofs of
-``make equiv-mutant-NUMBER-TOP`` (``tests/mutants/survivors.tsv``) ended not
-equivalent at the engine's or the accumulator's ports for 25, 91, 92 and 93, and
-undecided for 109; 24 needs the whole tile and was not run. The
-reasons below are read from the RTL.
+the draw. Mutant 25 (``atb_dq_accum.sv:252``, bank 0's maximum left out of
+PERF_COMMIT_MAX) is caught by the commit monitor at the end of both_resets on a
+copy of the RTL changed by hand (``PERF_COMMIT_MAX 0 between the first commits of
+banks 0 and 1, expected 1 to 12``). The three that survive are listed below, each
+with the reason that no port shows it. None of them is proved equivalent. The
+proofs of ``make equiv-mutant-NUMBER-TOP`` and the counterexamples they gave are
+described in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -503,14 +516,11 @@ reasons below are read from the RTL.
    * - 24, ``atb_dq_xbar.sv:52``, ``part_row_end`` of bank 0 stuck at 0
      - An engine marks the row end only on its bank-3 partial, so bank 0
        never carries it.
-   * - 25, ``atb_dq_accum.sv:252``, the compare of banks 0 and 1 (2 and 3)
-       stuck at 0
-     - Every bank has the same pipeline from the engine's output register to
-       its commit, so the four maxima are equal and PERF_COMMIT_MAX is
-       unchanged.
    * - 93, ``atb_engine_dot.sv:68``, ``waiting_q`` never set
-     - The staging read is repeated while K or V is busy, which gives the
-       same operands one cycle later, inside the row's schedule.
+     - The staging read is repeated while K is busy, so with the lanes running
+       the dot products of a row take 617 cycles instead of 417. They still
+       end inside the 768 cycles of the row before, so the lanes start at the
+       same cycle and no port changes.
    * - 109, ``atb_engine_softmax.sv:99``, the load of ``centered_q``
        inverted
      - ``add_y`` holds the centred value for the cycles before its use, and
@@ -525,36 +535,124 @@ at module ``TOP`` and compares it with the original RTL from reset, with
 registers free and the macros as boxes. The copies of 24 and 92 are wider
 than the draw's mutant: 24 clears the row end of bank 0 for all eight
 engines, and 92 changes only ``u_key`` through a parameter of the copy. None
-of the survivors is proved. Each proof had 240 s of wall time on four
+of the survivors is proved. Each proof first had 240 s of wall time on four
 threads (300 s for 25), on the RTL of commit a1868c7. Mutants 92 and 109 were run again
-with 3,600 s and two threads each on commit aef91e6, whose RTL is the same. A third proof of 109, by hand
+with 3,600 s and two threads each on commit aef91e6, whose RTL is the same: 92 ended not
+equivalent after 2,443 s, where 240 s had left it undecided, and 109 stayed undecided
+(2,437 s used, the search's share). A third proof of 109, by hand
 with 1,800 s and the checker's option that lets registers that the reset leaves unset take
 any value chosen after reset, was also undecided.
 
-=======  ===================  ==================  ========================================
-Mutant   Top                  Result              Note
-=======  ===================  ==================  ========================================
-25       ``atb_dq_accum``     not equivalent      ``perf_commit_max[0]`` differs; the
-                                                  module's inputs allow a commit on bank 0
-                                                  before bank 1
-91       ``atb_engine``       not equivalent      at ``u_drain.flight_q[2]``; the engine's
-                                                  ports allow a DRAIN during a drain
-92       ``atb_engine``       not equivalent      at ``u_key.rd_data_q[0]``, with a budget
-                                                  of 3,600 s (2,443 s used); 240 s had left
-                                                  it undecided
-93       ``atb_engine``       not equivalent      14 points differ in ``u_dot``
-109      ``atb_engine``       undecided           budget ran out at 240 s and again with
-                                                  3,600 s (2,437 s used, the search's
-                                                  share), no relation between the
-                                                  registers found
-24       ``atb_tile``         not run             needs the engines' senders and the spine
-=======  ===================  ==================  ========================================
+The proofs of 25, 91, 92 and 93 were run once more on commit dad8b2f, whose RTL is
+that of a1868c7 and whose proofs also write the waves of a difference
+(``diff.vcd`` beside the report). 25, 91 and 93 had 1,800 s and one thread each
+and 92 had 3,600 s and two threads, all four side by side. Each ended not
+equivalent again. The inputs of each trace were
+then replayed cycle by cycle in the simulator on the original RTL and on the
+mutant's copy, with the macro models, from the same reset.
 
-A difference at the engine says only that the engine's ports allow an input
-that the spine never sends. The traces were not read, and 340 registers of
-the reference found no partner in the mutant's netlist, so a difference
-caused by the set-up itself is not ruled out. No new tile test catches any
-of the six, and the draws' counts are unchanged.
+=======  ===================  ===========  ========================================
+Mutant   Top                  Time used    Difference in the trace
+=======  ===================  ===========  ========================================
+25       ``atb_dq_accum``     65 s         ``perf_commit_max[0]``, 17 cycles after
+                                           the reset
+91       ``atb_engine``       288 s        the dK even macro's ``ce_in``, 6 cycles
+                                           after the reset
+92       ``atb_engine``       2,434 s      the dK even macro's ``wd_in[246]``, 303
+                                           cycles after the reset
+93       ``atb_engine``       327 s        the staging macro's ``ce_in``, 6 cycles
+                                           after the reset
+109      ``atb_engine``       not run      undecided in the earlier runs, no
+                                           relation between the registers found
+24       ``atb_tile``         not run      needs the engines' senders and the spine
+=======  ===================  ===========  ========================================
+
+The macros are boxes whose input pins are compare points and whose outputs are
+free in every cycle. The proofs of the engine also leave ``engine_id``,
+``test_mode`` and ``bist_mode`` free, and the traces change them from cycle to
+cycle, although the tile ties the first and holds the others static. The
+outcome of each trace is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Inputs that make the difference
+     - Outcome
+   * - 25
+     - ``link_valid`` of several engines during the bank clear, with no grant.
+       Engine 0's partial reaches bank 0 in round 0, six cycles after the
+       release, and commits there before any other bank takes one, so
+       PERF_COMMIT_MAX reads 11 in the original and 0 in the copy. The
+       slot-table assertion (``partial of engine 0 off its slot``) fails on the
+       same inputs. The replay gives the same difference.
+     - The trace is excluded: an engine sends a partial only on a grant (the
+       specification, chapter Engine and spine interface, section Partials
+       and grants), and no grant is given during the bank clear (the dQ
+       accumulator chapter, section Slot table). The difference itself is
+       reached by the tile. After every core reset the first partial of the
+       first row reaches bank 0 alone, and bank 1 takes its first one 12
+       cycles later, because every engine is granted its banks in the order 0
+       to 3, 12 cycles apart (same section). For those 12 cycles the copy
+       reads 0, where PERF_COMMIT_MAX trails the commit by three cycles (the
+       dQ accumulator chapter, section Monitors). The commit monitor check at
+       the end of both_resets reads it there and catches the mutant.
+   * - 91
+     - DRAIN for the engine in the second cycle after the release and again
+       two cycles later, while the first drain's read is in flight. The
+       original clears ``flight_q`` and issues the next dK read, the copy keeps
+       the read in flight and issues none. The engine's assertion ``drain
+       started while draining`` fails on the same inputs. The replay gives the
+       same difference.
+     - Excluded. The spine sends DRAIN to engines 0 to 7 once each, engine
+       ``e`` only after engine ``e - 1`` has received all its credits, and a
+       drain starts only when the block's last row has finished its updates,
+       which the next block's first row cannot do before GO, sent after the
+       last beat of the drain (the spine chapter, section Sequencer,
+       Interlocks). An engine's reads all land before its last beat leaves, so
+       ``flight_q`` is zero at every DRAIN that the spine can send. Not caught.
+   * - 92
+     - ROW_LAST in almost every cycle, with no load, and ``bist_mode`` changing
+       from cycle to cycle. At the end the K macro's ``rd_out`` differs from
+       the word that ``rd_data_q`` holds in a cycle with no read, the copy
+       loads it and the original does not, and the difference reaches the dK
+       write data. The replay, with the macro models filled from a random
+       two-state start, shows no difference in the K macro's read data or at the
+       dK even macro's pins in any of the 307 cycles.
+     - An artefact of the set-up. The box lets ``rd_out`` change in a cycle
+       with ``ce_in`` low, where the macro keeps its value (the chapter
+       Memories, BIST, resets and clocks, section Macros), so a read data
+       register that loads in every cycle loads the word it already holds.
+       The trace's inputs are excluded as well: ROW beats are at least two
+       cycles apart, rows come only after a load (the specification, section
+       Broadcast operations, and the spine chapter, section Interlocks), and
+       ``bist_mode`` is the BIST select, which only a register write changes
+       (the specification, section Clocks, resets and modes). Not caught.
+   * - 93
+     - ROW_LAST in the first cycle after the release, with no load and no row
+       beats, which starts the dot products, then a KV beat that writes K in
+       the cycle in which the dot-product unit reads staging. The original
+       reads K in the next cycle without a staging read, the copy reads
+       staging again. The replay gives the same difference.
+     - The trace is excluded: rows come only after a load, and K is written
+       only during a load, when no row is in the engine (the engine chapter,
+       section Staging port). The copy's own change is reached by the tile
+       whenever a staging read of the dot-product unit falls in a cycle in
+       which the lanes read K (the engine chapter, section Macro ports). It
+       costs time alone, 617 instead of 417 cycles for a row's dot products
+       in engine 0 of the workload run on a copy changed by hand (the first
+       row, with the lanes idle, takes 314 in both), and the row
+       interval stays 768. The lanes could start later only for a row that
+       arrives late in the row before, and no rule of the interface bounds
+       that delay. Not caught.
+
+The replays start from reset with the macro models, so the differences of 25,
+91 and 93 come neither from a free start value of a register nor from the
+registers of the reference that found no partner in the copy's netlist (340 or
+341 in the engine's proofs, 187 in the accumulator's). That of 92 comes from the
+free output of the K macro's box. The differences of 91, 92 and 93 are at macro
+pins, which the proofs compare as outputs. No tile test catches 91, 92 or 93.
 
 Checks seen to fail
 ===================
@@ -618,6 +716,10 @@ sums.
    * - no load accepted while a drain runs
      - two_blocks
      - the second block's load stands at 0 beats after the stalled drain
+   * - PERF_COMMIT_MAX without bank 0's maximum (mutant 25)
+     - both_resets
+     - PERF_COMMIT_MAX reads 0 between the first commits of banks 0 and 1,
+       expected 1 to 12
 
 The mutant of the broadcast that ends a load at every beat
 (``kv_beat_q == 11'd2047`` stuck at 1) is caught by stalls, which now offers
@@ -675,9 +777,11 @@ Open items
   from the block context's multiplier and the exponential, which give no NaN other
   than 0x7FC00000, or from scan.
 * The engine's own draw (whole run R7 of the engine) caught 28 of 30 mutants
-  and 18 of 20 control mutants. Besides 6 and 13 above, two survive. Their
-  reasons below are read from the RTL; the proofs of 91 and 92 (both not equivalent at
-  the engine's ports) settle neither:
+  and 18 of 20 control mutants. Besides 6 and 13 above, two survive. The proofs
+  of 91 and 92 end not equivalent, and their counterexamples (section Proofs of
+  the survivors) need a second DRAIN during a drain (91), which the spine never
+  sends, and a change of the K macro's read data without a read (92), which the
+  macro never makes:
 
   .. list-table::
      :header-rows: 1
@@ -693,7 +797,8 @@ Open items
          at 1
        - The read data register then loads every cycle. The lanes and the
          dot product sample it at a fixed latency after each of their reads,
-         when it holds that read's data either way.
+         when it holds that read's data either way, and between reads the
+         macro keeps ``rd_out``, so the register loads the word it holds.
 
 * The sign-off command's ``gatesim`` check runs this bench on the netlists of
   both levels from random and all-ones starts (24 of 24 runs pass on the tile
