@@ -1643,7 +1643,8 @@ module atb_tile_tb;
   // engine to the last and one to the pulse), and bank 1 takes its first partial 12 cycles after
   // bank 0. The read is raised so that the core samples the monitor in the middle of those 12
   // cycles, where it must already show the latency. The first pass finds the row pulse and the
-  // second repeats its timing after another core reset.
+  // second repeats its timing after another core reset. Both are cut by a core reset once
+  // PERF_FIRST_ROW is read, because both_resets has compared this block already.
   localparam int LOAD_START_CYCLES = 1000;
   localparam int COMMIT_READ_LEAD = 791;
 
@@ -1678,7 +1679,8 @@ module atb_tile_tb;
         reg_read_word(REG_PERF_FIRST_ROW, first_row[pass]);
       $display("[%t] commit monitor pass %0d: PERF_FIRST_ROW %0d", $realtime, pass, first_row[pass]);
     end
-    wait_outputs(40_000, "short after the monitor read");
+    off_edge(0.3);
+    core_reset(RESET_NS);
 
     if (first_row[1] !== first_row[0] || first_row[0] == 0)
       fail($sformatf("PERF_FIRST_ROW %0d in the second pass and %0d in the first, so the read missed its window",
