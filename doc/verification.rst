@@ -250,13 +250,13 @@ the rule of :doc:`interface` that it covers.
        reset 7.3 ns later and with it 7.3 ns earlier. Each is followed by a read
        of ID in the first cycle, the bank clear time and the reset values. The
        short block is compared after them. Then the commit monitor is read: the
-       short block runs twice more, each time after a core reset and with its
-       load started 1,000 cycles after the release. The first pass reads
-       PERF_FIRST_ROW. In the second, PERF_COMMIT_MAX is requested 791 cycles
-       before the count that PERF_FIRST_ROW gave, so that the core samples it in
-       the middle of the 12 cycles between the first commits of banks 0 and 1,
-       and it must read 1 to 12. PERF_FIRST_ROW must be the same in both passes,
-       and the second pass's outputs are compared.
+       short block starts twice more, each time after a core reset and with its
+       load started 1,000 cycles after the release, and each pass is cut by a
+       core reset once PERF_FIRST_ROW has been read. In the second pass,
+       PERF_COMMIT_MAX is requested 791 cycles before the count that the first
+       pass read from PERF_FIRST_ROW, so that the core samples it in the middle
+       of the 12 cycles between the first commits of banks 0 and 1, and it must
+       read 1 to 12. PERF_FIRST_ROW must be the same in both passes.
      - resets, PERF_COMMIT_MAX
    * - test=reset_sweep_register
      - ``rst_n`` (40 ns) is asserted 0 to 74 core cycles into a register
@@ -347,9 +347,9 @@ With the bank run added the total stays near 25 s, within the 40 s limit. The
 build takes about 60 s with four jobs.
 
 The table predates the commit monitor at the end of both_resets. With it the
-run simulates 48.7 us in 3.2 s on its own (commit a0c6f7b), and it passes
-from random starts (``+verilator+rand+reset+2`` with seeds 4, 5 and 6) and from
-all ones.
+run simulates 36.2 us in 2.5 s on its own (commit ece367b, on a machine with a
+load of about 9), and it passes from random starts (``+verilator+rand+reset+2``
+with seeds 4, 5 and 6) and from all ones.
 
 =========================  ======  =====  =============================================
 Figure                     Value   Limit  Source
@@ -462,7 +462,10 @@ reset_sweep_register           0         none              pass
 reset_sweep_stream             6,568     42                pass
 =============================  ========  ================  ======
 
-The figures are from commit a1868c7. On a copy of ``atb_dq_xbar.sv`` that
+The figures are from commit a1868c7. At commit ece367b the twelve runs pass
+again, both_resets with 3,728 messages (the commit monitor's two passes added)
+and core_reset with 15,840 (the range_ends blocks), both with a closest distance
+of 42. On a copy of ``atb_dq_xbar.sv`` that
 drops the dimension bits from the word address, so that the eight groups of a
 slot share one word, 11 of the 12 runs fail at the first repeat with
 ``word 0 hit again 6 cycles after its last message, write-back takes 8``.
@@ -477,15 +480,23 @@ with four cores, and 727 s with eight cores after the DRAIN wait of
 two_blocks (commit b97ad3a). The draw covers every module of the tile, the
 engine's included.
 
-=============  ===============  ===============  ================  ===============  ======
-Draw           Before           After stalls     After DRAIN wait  After range end  Bar
-=============  ===============  ===============  ================  ===============  ======
-all modules    26 of 30 caught  26 of 30 caught  27 of 30 caught   28 of 30 caught  26
-control        17 of 20 caught  18 of 20 caught  18 of 20 caught   18 of 20 caught  14
-=============  ===============  ===============  ================  ===============  ======
+=============  ===============  ===============  ================  ===============  ================  ======
+Draw           Before           After stalls     After DRAIN wait  After range end   After commit      Bar
+                                                                                     monitor
+=============  ===============  ===============  ================  ===============  ================  ======
+all modules    26 of 30 caught  26 of 30 caught  27 of 30 caught   28 of 30 caught  29 of 30 caught   26
+control        17 of 20 caught  18 of 20 caught  18 of 20 caught   18 of 20 caught  18 of 20 caught   14
+=============  ===============  ===============  ================  ===============  ================  ======
 
-The last column is the draw on the branch that added the range_ends case to core_reset
+The column after range end is the draw on the branch that added the range_ends case to core_reset
 (``--only bench,mutants``, 975 s with four cores): mutant 3 is caught by core_reset.
+The next is ``--only lock,design,bench,coverage,mutants`` on commit ece367b (1,108 s for
+the mutants with four cores, on a machine with a load of about 9): mutant 25 is caught by
+both_resets (``BENCH FAIL PERF_COMMIT_MAX 0 between the first commits of banks 0 and 1,
+expected 1 to 12``). The survivors there are 24 in the draw over all modules and 93 and
+109 in the control draw. In the same run the twelve runs took 40.4 s of simulation
+together, at the 40 s that the sign-off command advises, against 23.3 s measured
+earlier on a quieter machine.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
