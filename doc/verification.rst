@@ -494,9 +494,10 @@ The next is ``--only lock,design,bench,coverage,mutants`` on commit ece367b (1,1
 the mutants with four cores, on a machine with a load of about 9): mutant 25 is caught by
 both_resets (``BENCH FAIL PERF_COMMIT_MAX 0 between the first commits of banks 0 and 1,
 expected 1 to 12``). The survivors there are 24 in the draw over all modules and 93 and
-109 in the control draw. In the same run the twelve runs took 40.4 s of simulation
-together, at the 40 s that the sign-off command advises, against 23.3 s measured
-earlier on a quieter machine.
+109 in the control draw. In the same run, beside the coverage runs, the twelve bench
+runs took 40.4 s of simulation together, at the 40 s that the sign-off command advises.
+Alone (``--only bench`` on commit d8ce498, same machine) they took 32.9 s, against
+23.3 s measured earlier on a quieter machine.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
@@ -511,9 +512,9 @@ drains, and the drain stops there. Mutant 3 (``atb_fp32_add.sv:94``) is
 caught by the range_ends blocks at the end of core_reset, on a copy of the RTL
 changed by hand (``MISMATCH range_ends block 0 dq tile 0 row 0 beat 31``) and in
 the draw. Mutant 25 (``atb_dq_accum.sv:252``, bank 0's maximum left out of
-PERF_COMMIT_MAX) is caught by the commit monitor at the end of both_resets on a
+PERF_COMMIT_MAX) is caught by the commit monitor at the end of both_resets, on a
 copy of the RTL changed by hand (``PERF_COMMIT_MAX 0 between the first commits of
-banks 0 and 1, expected 1 to 12``). The three that survive are listed below, each
+banks 0 and 1, expected 1 to 12``) and in the draw. The three that survive are listed below, each
 with the reason that no port shows it. None of them is proved equivalent. The
 proofs of ``make equiv-mutant-NUMBER-TOP`` and the counterexamples they gave are
 described in the next section.
