@@ -301,6 +301,10 @@ include flow/handoff.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 BESIDE := nice -n 10
+# Timer sessions of the own checks at once beside the tile's run. Each of the flat timing
+# takes about 6.5 GB, and with three of them beside the tile's run the machine used 41 of
+# its 47 GB.
+BESIDE_JOBS ?= 2
 .PHONY: signoff signoff-engine signoff-tile own-checks-engine own-checks-tile checks-beside layout layout-engine layout-tile
 
 layout-engine: gds-engine final-engine abstract-engine
@@ -313,7 +317,7 @@ signoff:
 	$(MAKE) -j 2 -k signoff-tile checks-beside
 
 checks-beside:
-	$(BESIDE) $(MAKE) -k own-checks-engine own-checks-tile handoff-checks
+	JOBS=$(BESIDE_JOBS) $(BESIDE) $(MAKE) -k own-checks-engine own-checks-tile handoff-checks
 
 signoff-engine:
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-engine.log
