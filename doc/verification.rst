@@ -226,8 +226,7 @@ the rule of :doc:`interface` that it covers.
      - BIST, requests that meet
    * - test=bist_fault (bank)
      - As bist_fault with ``+sram_fault=g_bank[2].u_bank.u_sram``, a fault in
-       spine bank 2, whose bit 58 (BIST_FAIL1 bit 30) alone must fail. This
-       run is not yet in ``designs/tile.json``.
+       spine bank 2, whose bit 58 (BIST_FAIL1 bit 30) alone must fail.
      - BIST
    * - test=core_reset
      - The workload block, with a scale write during it, is cut by ``rst_n``
@@ -788,8 +787,9 @@ Open items
   ignoring bit 13) cannot be caught from the tile's ports: that operand comes only
   from the block context's multiplier and the exponential, which give no NaN other
   than 0x7FC00000, or from scan.
-* The engine's own draw (whole run R7 of the engine) caught 28 of 30 mutants
-  and 18 of 20 control mutants. Besides 6 and 13 above, two survive. The proofs
+* The engine's own draw catches 29 of 30 mutants and 18 of 20 control mutants
+  in the engine's whole run of the release candidate RC1 (28 of 30 in run R7,
+  before mutant 6 was caught). Besides 13 above, two survive. The proofs
   of 91 and 92 end not equivalent, and their counterexamples (section Proofs of
   the survivors) need a second DRAIN during a drain (91), which the spine never
   sends, and a change of the K macro's read data without a read (92), which the
