@@ -317,7 +317,7 @@ signoff:
 	$(MAKE) -j 2 -k signoff-tile checks-beside
 
 checks-beside:
-	JOBS=$(BESIDE_JOBS) $(BESIDE) $(MAKE) -k own-checks-engine own-checks-tile handoff-checks
+	JOBS=$(BESIDE_JOBS) $(BESIDE) $(MAKE) -j 1 -k own-checks-engine own-checks-tile handoff-checks
 
 signoff-engine:
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff-engine.log
