@@ -2,18 +2,18 @@ name,figure,value
 engine,bench_bist_cycles,2567
 engine,bench_dq_commit_cycles,11
 engine,bench_row_interval,768
-engine,cell_area_um2,5906.96
+engine,cell_area_um2,5731.73
 engine,core_area_um2,17899.1
 engine,die_area_um2,17899.1
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.010312
+engine,hold_slack_ns,0.011009
 engine,period_ns,1.111
-engine,power_mw,51.1143
-engine,setup_slack_ns,0.058469
+engine,power_mw,50.9845
+engine,setup_slack_ns,0.058885
 engine,synth_cells,32154
 engine,timed_endpoints,55320
-engine,wire_length_um,375194
+engine,wire_length_um,370707
 tile,bench_bist_cycles,2567
 tile,bench_dq_commit_cycles,11
 tile,bench_row_interval,768
