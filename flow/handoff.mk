@@ -11,7 +11,7 @@ tile_PIN_EDGE := 2
 # obstruction.
 TILE_STRAP_LAYERS := M8 M9
 
-.PHONY: handoff handoff-engine handoff-tile handoff-checks check-tile-liberty views-tile
+.PHONY: handoff handoff-engine handoff-tile handoff-checks check-tile-lef check-tile-liberty views-tile
 
 # tile views, one session a corner, each with the engine views of its own corner
 # The LEF comes from the slow session, and its SPEF serves the sessions of the modes.
@@ -83,9 +83,11 @@ handoff: handoff-engine handoff-tile
 # own checks of the views
 # The Liberty check reads the engine's netlist and SPEF from the hand-off too, and writes its
 # report to $(HANDOFF)/checks/liberty_vs_flat.rpt.
-handoff-checks: handoff check-tile-liberty
-	python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def \
+handoff-checks: handoff check-tile-lef check-tile-liberty
+
+check-tile-lef: handoff-tile
+	$(own_check) python3 scripts/handoff/check_lef_pins $(HANDOFF)/tile/atb_tile.lef $(BUILD)/tile/6_final.def \
 	  --supply-layers $(TILE_STRAP_LAYERS) --grown $(tile_PIN_EDGE) --tech-lef $(TECH_LEF)
 
 check-tile-liberty: handoff-tile handoff-engine
-	scripts/handoff/liberty_vs_flat $(HANDOFF)/tile $(HANDOFF)/checks
+	$(own_check) scripts/handoff/liberty_vs_flat $(HANDOFF)/tile $(HANDOFF)/checks
