@@ -33,6 +33,8 @@ T1     engine      final report            aef91e6    +50.1     0         +10.9 
 T2     engine      sign-off                aef91e6    +46.0 +   0         +13.0 +  0         0      5,738       chains by clock leaf: 54.6 %
 R11    engine      sign-off, release       aef91e6    +58.5 +   0         +10.3 +  0         0      5,907       release bars pass; util. 56.2 %
 R11    tile        sign-off, release       aef91e6    +63.5 +   0         +8.6 +   0         0      7,984       release bars pass
+RC1    engine      sign-off, record        c0f3932    +58.9 +   0         +11.0 +  0         0      5,732       leaves in tree order: 54.6 %
+RC1    tile        sign-off, record        c0f3932    +60.5 +   0         +8.7 +   0         0      8,324       flat -16.7 ps; Liberty view off
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
