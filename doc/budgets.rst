@@ -125,32 +125,37 @@ Flat timing
 
 The flat timing script (``scripts/timing/flat_timing tile``) times the routed tile with
 every engine copy read as its netlist and extracted wires, so it also covers the paths
-that the views leave out. On the layout of run R10 (``build/sta/flat_tile``) it reads:
+that the views leave out. On the layout of run R12 (``build/sta/flat_tile``) it reads:
 
 =======  ======  =========  ========  =================  ================
 Mode     Corner  Setup ps   Hold ps   Crossing setup ps  Crossing hold ps
 =======  ======  =========  ========  =================  ================
-func     SS      +39.0      +29.6     +85.3              +82.0
-func     FF      +274.7     +9.5      +587.7             +30.9
-bist     SS      +39.0      +29.6     +85.3              +82.0
-bist     FF      +274.7     +9.5      +587.7             +30.9
-shift    SS      +3604.7    +29.6     +3604.7            +82.0
-shift    FF      +4185.1    +9.5      +4185.1            +30.9
-capture  SS      +3604.7    +29.6     +3604.7            +82.0
-capture  FF      +4185.1    +9.5      +4185.1            +30.9
+func     SS      -16.7      +26.7     -16.7              +81.5
+func     FF      +273.5     +9.9      +550.8             +28.2
+bist     SS      -16.7      +26.7     -16.7              +81.5
+bist     FF      +273.5     +9.9      +550.8             +28.2
+shift    SS      +3812.1    +26.7     +3812.1            +81.5
+shift    FF      +4259.5    +9.9      +4259.5            +28.2
+capture  SS      +3812.1    +26.7     +3812.1            +81.5
+capture  FF      +4259.5    +9.9      +4259.5            +28.2
 =======  ======  =========  ========  =================  ================
 
-The crossing columns are the worst paths through any pin of an engine copy. The worst
-setup path lies in the top level, from the input ``dq_tready`` to
-``u_dq_accum.u_flush.u_fifo.head_q[62]`` (+39.0 ps). The tile's sign-off run times the
-same path at +65.0 ps. The launch reference is almost the same in both (882.5 and 884.7 ps
-at SS), but in the flat run the clock reaches the capturing flip-flop 27.2 ps earlier
-(760.3 against 787.5 ps). The cause of that difference has not been traced. The worst
-crossing setup path runs from a band's ``engine_bist_mode`` register through the engine's
-``bist_mode`` pin to ``u_dk.data_q`` of ``u_engine_0`` (+85.3 ps). Each level holds
-``bist_mode`` at a constant, so only the flat run times it. The worst crossing hold path
-leaves ``u_drain.dbus_data_q`` of ``u_engine_6`` for the band (+30.9 ps at FF). In
-``shift`` the worst setup path across the boundary starts at a lockup latch.
+The crossing columns are the worst paths through any pin of an engine copy. Setup fails at
+SS in ``func`` and ``bist`` by 16.7 ps (total -31.8 ps), and the miss stands in the pending
+list. The two failing paths start at ``u_band_0.engine_bist_mode``, the band's copy of the
+BIST select, and pass through the engine's ``bist_mode`` pin to ``u_dk.data_q[70]`` of
+``u_engine_0`` (-16.7 ps) and of ``u_engine_1`` (-15.2 ps). Inside the engine the select
+passes an inverter, six buffers and an AO21 gate (about 780 ps at SS) before it reaches
+the dK wrapper's data register. The engine's constraints hold ``bist_mode`` at a constant in ``func`` and
+``bist``, so the engine's layout never timed that buffer tree at the core period, and its
+Liberty views carry no arc from the pin, so the tile's sign-off run cannot see the path.
+On the layout of run R10 the same path had +85.3 ps. The worst setup path of the tile's
+sign-off run, from the input ``dq_tready`` to ``u_dq_accum.u_flush.u_fifo.count_q[3]``,
+has +60.5 ps at SS.
+
+The worst crossing hold path leaves ``u_drain.dbus_data_q[38]`` of ``u_engine_3`` for
+``u_band_1`` (+28.2 ps at FF). In ``shift`` the worst setup path across the boundary
+starts at a lockup latch (``scan_lockup_13`` into ``u_engine_6``, +3812.1 ps at SS).
 
 Tile ports
 ==========
