@@ -6,8 +6,8 @@ Integration
 0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
-order given in the West-edge pin order. The figures below are from run R10 (layout and
-sign-off runs of commit 7a4e1bd) unless another run is named.
+order given in the West-edge pin order. The figures below are from the release run R12
+(commit 9b30036) unless another run is named.
 
 Outline and abutment
 ====================
@@ -21,7 +21,7 @@ the x axis (MX) with the same rail on both sides of the seam.
 No shape of the tile may lie outside its die, so that abutted copies need no gap. The
 tile's rows leave 0.27 um free at the north and south edges, because a cell's rails and
 wells reach up to 22 nm past its row, and the engines stand 54 nm inside those edges,
-since their M5 strap ends reach 23 nm past their own outline. In run R10 every layer of
+since their M5 strap ends reach 23 nm past their own outline. In run R12 every layer of
 the tile's GDS lies within the die (``scripts/layout/check_extent``), and the router's
 closing check and the sign-off command's routing check count no marker. In run R9, before
 this change, 16 layers reached up to 23 nm past the north and south edges.
@@ -40,16 +40,16 @@ insertion delay below and balance it against the registers that face the tile's 
 =========  ==========  ==========  ==========  =============  ==================
 Clock      Arrival SS  Arrival TT  Arrival FF  Port skew SS   Skew, all top regs
 =========  ==========  ==========  ==========  =============  ==================
-clk        831.7 ps    607.7 ps    477.0 ps    9.5 ps         101.5 ps
-clk_reg    112.3 ps    78.1 ps     58.7 ps     0.4 ps
+clk        873.2 ps    633.0 ps    493.0 ps    25.2 ps        103.9 ps
+clk_reg    143.1 ps    100.6 ps    76.1 ps     0.7 ps
 =========  ==========  ==========  ==========  =============  ==================
 
-Arrival is the mean over the 286 port registers of ``clk`` and the 35 of ``clk_reg`` in
+Arrival is the mean over the 285 port registers of ``clk`` and the 35 of ``clk_reg`` in
 ``func``, and port skew the largest distance of one of them from that mean, on extracted
-wires in the tile's sign-off run of run R10. The last column is that run's clock skew over
+wires in the tile's sign-off run of run R12. The last column is that run's clock skew over
 all of the top level's registers. These figures count the top level's own registers. Each
-engine adds its own tree behind its clock pin, 325.1 ps at SS with 33.2 ps of skew (the
-engine's sign-off run of run R10), and the top balances the engines' registers against
+engine adds its own tree behind its clock pin, 325.3 ps at SS with 32.0 ps of skew (the
+engine's sign-off run of run R12), and the top balances the engines' registers against
 the band's, as the Partition budgets describe.
 
 ``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
