@@ -110,7 +110,7 @@ M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west 
 M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
 the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
 The M9 straps of copies stacked in one column line up. Each M9 strap ends on the
-outermost M8 strap of its own net (run R10).
+outermost M8 strap of its own net (run R12).
 
 Supply pins of the LEF
 ----------------------
@@ -132,9 +132,7 @@ VDD  POWER   40            150           190
 VSS  GROUND  41            151           192
 ===  ======  ============  ============  =============
 
-These counts are from a LEF built outside the build folder from copies of run R10's
-views (layout of commit 7a4e1bd), by the two scripts of its make rule as of commit
-94f94fe, not by ``make handoff``.
+These counts are from the LEF that ``make handoff`` wrote in run R12.
 
 ``scripts/handoff/check_lef_pins`` compares the LEF with the routed DEF: the names,
 directions and uses of all 385 pins, the shapes of the signal pins against the DEF's pins
@@ -143,9 +141,9 @@ every signal pin on the west edge, the LEF's size against the die, and no pin un
 obstruction. A signal pin of the LEF may reach up to 2 um into the tile, further than the
 DEF's pin, because ``flow/pin_access.py`` extends each pin along the straight run of its
 own wire, so that a wire of the chip that ends on the pin meets pin metal rather than the
-obstruction (274 of the 383 signal pins on run R10). The check then requires the part
-past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On that
-LEF and run R10's routed DEF the check passes (commit 36cbdaf).
+obstruction (280 of the 383 signal pins in run R12). The check then requires the part
+past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On the LEF
+and the routed DEF of run R12 the check passes.
 
 Static drop
 -----------
@@ -158,10 +156,9 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R10,
-                1.11 % VSS       run alone after the engine's run; worst node at dQ bank
-                                 1 in the head
-engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R10)
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R12;
+                1.11 % VSS       worst node at dQ bank 1 in the head
+engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R12)
 =======  =====  ===============  ========================================================
 
 The tile's check takes each engine at the power of its own sign-off run and spreads it
@@ -173,13 +170,10 @@ read 2.34 % on VDD on run R9.
 Power on the workload
 ---------------------
 
-The sign-off command's power check gives the tile 445.39 mW on the testbench's workload
-at the typical corner (run R10): each of the eight engines at the 51.11 mW of its own
-sign-off run of run R10, and the dQ banks and top-level cells 36.48 mW. That figure comes
-from the power check run alone after the engine's whole run had ended. The tile's whole
-run of run R10 overlapped the engine's and counted the engines at 0 mW (36.48 mW in all),
-so its power and IR figures are void. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+The sign-off command's power check gives the tile 445.30 mW on the testbench's workload
+at the typical corner (run R12): each of the eight engines at the 50.98 mW of its own
+sign-off run, and the dQ banks and top-level cells 37.42 mW. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Reuse of the engine
 ===================
