@@ -178,19 +178,21 @@ simulation without cell delays, so glitch power is left out.
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3, R7 and R10), and that run
-stands for all eight copies, which are the same layout. The tile places the engine by
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10 and R12), and that
+run stands for all eight copies, which are the same layout. The tile places the engine by
 the views written from its routed layout: its LEF and its Liberty at the slow, typical
 and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
-run checks that the engine's run said PASS on the same GDS and RTL. In run R10 that check
-failed in the tile's whole run, which started while the engine's run was still going, and
-passed when run alone afterwards.
+run checks that the engine's run said PASS on the same GDS and RTL, and in run R12 it
+passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
 script times the routed tile with every engine as its netlist (the Partition budgets,
-section Flat timing). In run R10 the tile's sign-off run reads +63.5 ps of setup slack at
-SS and +8.6 ps of hold slack at FF with the views, and the flat run +39.0 ps and +9.5 ps
-over all four modes.
+section Flat timing). In run R12 the tile's sign-off run reads +60.5 ps of setup slack at
+SS and +8.7 ps of hold slack at FF with the views. The flat run holds +9.9 ps of hold slack
+at FF but misses setup by 16.7 ps at SS in ``func`` and ``bist``, on the path from the
+band's copy of the BIST select (``u_band_0.engine_bist_mode``) into the dK wrapper's data
+register of engines 0 and 1. The engine's views have no arc from ``bist_mode``, so the
+tile's sign-off run does not time that path. The miss is open in the pending list.
 
 The chip can take the tile the same way, by its own views and its sign-off run, and
 need not open the engines. The engines' test is reached through the tile's BIST and scan
