@@ -250,13 +250,14 @@ the engine's SPEF once for each copy, under ``u_engine_0`` to ``u_engine_7``.
 the sign-off command: the LEF pin check, which compares the pins of the tile's LEF with
 those of its routed DEF, and the check of the tile's Liberty views against its flat
 timing. The sign-off command's macro check compares the engine's LEF, Liberty and model,
-which showed no difference in the tile's run of run R10, and does not judge the tile's own
+which showed no difference in the tile's run of run R12, and does not judge the tile's own
 views.
 
-The views of the release run R11 were built in its clean checkout at commit a37149e, on
-the routed databases of aef91e6, with ``make handoff-checks``. Both checks passed there:
-the LEF pin check (385 pins, 382 supply shapes on M8 and M9) and the check of the Liberty
-views against flat timing (section Views against flat timing below).
+In run R12 ``make signoff`` builds the views and runs both checks beside the tile's
+sign-off run. The LEF pin check passes (385 pins, 382 supply shapes on M8 and M9). The
+check of the Liberty views against flat timing fails on the slow corner's view and passes
+on the fast corner's (section Views against flat timing below), and the miss is open in
+the pending list.
 
 Timing views
 ============
@@ -319,25 +320,38 @@ of ``kv_tvalid`` removed, and with the file cut off halfway. The comparison alon
 also run in CI on a small block (``tests/handoff/test_compare_arcs.py``), which must pass
 and must refuse each of twelve bad views and measurements.
 
-On the hand-off of run R10 (check of commit 6e88e18) the views pass at both corners. The
-largest differences over all bits and both slews, in ps, are:
+On the hand-off views of run R12 the fast corner's view passes and the slow corner's
+fails, on 48 of its 2,886 arcs. The largest differences over all bits and both slews, in
+ps, are:
 
 ==============================  =============  ============  =============  ============
 Arcs                            Pessimism SS   Optimism SS   Pessimism FF   Optimism FF
 ==============================  =============  ============  =============  ============
-setup, every timed input        0.1            0.0           0.1            0.0
+setup, every timed input        0.0            0.0           0.1            0.0
 hold, every timed input         0.0            0.1           0.0            0.1
-late, outputs but reg_rdata     1.5            2.8           0.9            1.1
-early, outputs but reg_rdata    4.0            none          1.6            none
-late, ``reg_rdata``             12.8           0.8           6.1            0.3
-early, ``reg_rdata``            17.7           none          9.5            none
+late, outputs but reg_rdata     1.3            6.6           1.0            2.8
+early, outputs but reg_rdata    7.6            none          3.5            none
+late, ``reg_rdata``             0.4            7.7           0.1            3.2
+early, ``reg_rdata``            22.7           none          11.9           none
 ==============================  =============  ============  =============  ============
 
-The views are pessimistic on ``reg_rdata[8]`` to ``reg_rdata[31]`` by 12 to 18 ps at SS,
-later on rising and earlier on falling data. These bits leave the tile through a
-four-input AND gate (AND4x1), and bits 0 to 7, which agree within 1.1 ps, through a
-two-input one. The cause has not been found. It is not the case analysis of the BIST
-select, which was tried. The two sessions take about 55 s together on four threads.
+At SS the slow view is optimistic by more than the 5 ps allowed on the late rising arcs
+of ``reg_rdata`` bits 8, 11, 13, 16, 17, 19 and 29 (5.5 to 7.7 ps, worst on
+``reg_rdata[17]``), on the late falling arc of ``reg_rdata[17]`` (5.6 ps), and on the
+late rising arcs of ``dq_tdata`` bits 38, 39, 44, 53 and 54, ``drain_tdata`` bits 20,
+31, 37, 52 and 57, ``drain_tlast`` and ``row_tready`` (5.1 to 6.6 ps). It is pessimistic
+by more than the 20 ps allowed on the early falling arcs of ``reg_rdata`` bits 8, 11, 15,
+16, 17, 19, 29 and 30 (20.7 to 22.7 ps).
+
+The early falling arcs of 22 of the bits 8 to 31 of ``reg_rdata`` read 14 to 23 ps
+pessimistic at SS, where they read 12 to 18 ps on the views of run R10, and those of bits
+0 to 7 agree within 4.8 ps. Most of bits 8 to 31 leave the tile through a four-input AND
+gate (AND4x1), and bits 0 to 7 through a two-input one. In run R12 hold repair left
+buffers in front of 156 of the tile's 183 output pins, one to nine each, where run R10's
+layout had one or two in front of 34 pins. Every arc outside the bounds ends at a pin with
+three to seven of them. Whether these buffers cause the differences has not been checked,
+and the cause is not traced. On run R10's views the case analysis of the BIST select was
+tried and ruled out. The two sessions took 51 s together on four threads.
 
 Estimates
 =========
