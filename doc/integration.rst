@@ -361,10 +361,9 @@ constraints derate the macros' cell delays by 10 % at both ends, and the figures
 rest on those views are estimates:
 
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
-  at least 281.1 ps over all 60 macros (run R10, into a write data pin of a dK macro of
-  ``u_engine_3``) and the engine's worst hold slack of +10.3 ps at FF (run R10), which
-  ends at a write data pin of its K macro;
-* the macros' power, 38.24 of the engine's 51.11 mW (run R10), and the dQ banks' 3.0 mW
+  at least 386.4 ps over all 60 macros (run R12, into a write data pin of the dK macro
+  ``u_dk.u_even`` of ``u_engine_0``);
+* the macros' power, 38.24 of the engine's 50.98 mW (run R12), and the dQ banks' 3.0 mW
   each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
 
