@@ -6,8 +6,8 @@ Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
 SRAM macros and is started and read through the register port. Scan reaches
 the flip-flops of the tile through 16 chains at the west edge. Both use only
 the ports listed in the Interface document, where their timing budgets are given.
-Figures come from the final layout of run R10 (layout and sign-off runs of commit
-7a4e1bd) unless a run of the table under `Runs`_ is named in brackets.
+Figures come from the final layout of the release run R12 (commit 9b30036) unless a run
+of the table under `Runs`_ is named in brackets.
 
 Memory BIST
 ===========
@@ -28,7 +28,7 @@ spine       dQ banks 0 to 3                  256   2,560     2,566 [B1]
 
 All nine controllers start in the same cycle, so the tile finishes with the
 spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL, on the
-synthesized netlist and on the routed netlist [B10], which is 64% of the
+synthesized netlist and on the routed netlist [B12], which is 64% of the
 4,000-cycle limit and 2.85 us at the 1.111 ns clock.
 
 Registers
@@ -71,8 +71,8 @@ Result bits
 A set fail bit names one macro. Instances inside an engine are given as the
 engine copy and the name in the engine's flat netlist. The instance names, the
 macro sizes and the controllers were compared with the hand-off netlists of run
-R10 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
-other [M10].
+R12 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
+other [M12].
 
 ==========  ===  =================  ==============================================  ============  =====================
 Register    Bit  Macro              Instance                                        Words x bits  Controller
@@ -142,20 +142,20 @@ BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro
 Bits 28 to 31 of BIST_FAIL0 are not used and read zero.
 
 These runs of the tile's testbench place a stuck bit in one macro model and
-read the fail registers. Each ran in the sign-off run of run R10 on the RTL, and
+read the fail registers. Each ran in the sign-off run of run R12 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start
 states and from all ones. In those netlist runs the engines are simulated as their
 RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
-run of run R10 repeats the same three runs with the engines as the engine's
+run of run R12 repeats the same three runs with the engines as the engine's
 synthesized and routed netlist, from the same four start states, with the same
 results.
 
 ========================  =========  ============  ============  =======
 Macro with a stuck bit    Bit        BIST_FAIL0    BIST_FAIL1    Run
 ========================  =========  ============  ============  =======
-none                                 0x00000000    0x00000000    B10
-engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F10a
-dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F10b
+none                                 0x00000000    0x00000000    B12
+engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F12a
+dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F12b
 ========================  =========  ============  ============  =======
 
 Scan
@@ -396,22 +396,22 @@ Runs
    * - B1
      - ``atb_bist_tb`` of ``tests/common`` in four states
      - engine 1,286 and spine 2,566 cycles
-   * - B10
-     - the tile's testbench with ``+test=bist`` in the sign-off run of run R10,
+   * - B12
+     - the tile's testbench with ``+test=bist`` in the sign-off run of run R12,
        on the RTL and on the synthesized and routed netlists (three random
        starts and all ones each)
      - BIST_CYCLES 2,567, fail registers zero, a functional case correct
        after BIST and the core reset, in all nine runs
-   * - F10a
-     - as B10 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
+   * - F12a
+     - as B12 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
      - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all nine runs
-   * - F10b
-     - as B10 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
+   * - F12b
+     - as B12 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
      - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
-   * - M10
+   * - M12
      - the 60 rows of the result bit table compared with the instances of
        ``build/handoff/tile/atb_tile.v`` and ``build/handoff/engine/atb_engine.v``
-       of run R10, and with a copy of the table with one name and one size
+       of run R12, and with a copy of the table with one name and one size
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
    * - C10
