@@ -252,8 +252,8 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 =====  ===========  ============  =====  ============  ======  =====  ===================
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
-chain check on the routed DEF files [C10], and the shift simulation measured
-the same lengths and polarities [T10]. The pins' positions on the west edge
+chain check on the routed DEF files [C12], and the shift simulation measured
+the same lengths and polarities [T12]. The pins' positions on the west edge
 are listed in the West-edge pin order.
 
 Chain listing
@@ -295,10 +295,10 @@ than the spine's. Every spine segment therefore ends in a lockup latch,
 transparent while ``clk`` is low, takes its clock from the clock pin of the
 spine flip-flop before it, and is placed beside that flip-flop. The engine's
 first flip-flop then receives the bit half a shift cycle after the spine's
-edge. In the flat timing of ``shift`` on run R10's layout, the paths from the
-latches into the engines have at least +3,604.7 ps of setup slack at SS, and
+edge. In the flat timing of ``shift`` on run R12's layout, the paths from the
+latches into the engines have at least +3,812.1 ps of setup slack at SS, and
 none is among the ten worst hold paths across the engine boundary, the least
-of which has +30.9 ps at FF.
+of which has +28.2 ps at FF.
 
 No other chain crosses a clock tree boundary, and the engines' ``scan_out``
 pins go straight to the tile's ports, so no other lockup element is needed.
@@ -332,7 +332,7 @@ Not on a chain
 
 Synthesis infers most clock gates with their test enable tied low, and the
 stitch connects those test enables to ``test_mode`` (426 of 446 in the spine
-and 267 of 281 in an engine, run R10's stitch logs).
+and 267 of 281 in an engine, run R12's stitch logs).
 
 The two synchronizers of the register crossing, ``u_reg_file.u_request_sync``
 and ``u_reg_port.u_ack_sync``, are on chains. Each first stage is followed
@@ -341,8 +341,8 @@ a chain. The stitch finds the synchronizers by their instance names
 (``*_sync.first_q`` and ``*_sync.second_q``).
 
 ``scan_en`` reaches the scan enables through a buffer tree that the flow's
-repair builds, 446 buffers in 7 levels in an engine and 864 in 21 levels in
-the tile [C10].
+repair builds, 435 buffers in 11 levels in an engine and 638 in 19 levels in
+the tile [C12].
 
 Verification
 ============
@@ -414,10 +414,10 @@ Runs
        of run R12, and with a copy of the table with one name and one size
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
-   * - C10
-     - ``check_chains`` on ``6_final.def`` of both levels of run R10
-     - 16 chains, no problem, in 11.3 s
-   * - T10
+   * - C12
+     - ``check_chains`` on ``6_final.def`` of both levels of run R12
+     - 16 chains, no problem
+   * - T12
      - ``shift_sim`` on the same DEF files
      - 16 passed, 0 failed, 5,381 shift cycles, 9 s in the simulator
    * - L10
