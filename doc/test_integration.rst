@@ -421,9 +421,10 @@ Runs
      - ``shift_sim`` on the same DEF files
      - 16 passed, 0 failed, 5,381 shift cycles, 9 s in the simulator
    * - L10
-     - ``chain_listing`` on the same DEF files, and ``chain_listing`` and
-       ``check_chains`` on a copy of the tile's DEF with the scan input of the
-       100th flip-flop of chain 5 moved onto the output of the 98th
+     - ``chain_listing`` on ``6_final.def`` of both levels of run R10, and
+       ``chain_listing`` and ``check_chains`` on a copy of that tile DEF with the
+       scan input of the 100th flip-flop of chain 5 moved onto the output of the
+       98th
      - 16 chains of 4,868 to 4,869 flip-flops, 77,889 in all, in 11 s; the
        copy is refused by both with the fork after the 98th flip-flop and 675
        flip-flops on no chain
