@@ -95,11 +95,11 @@ is the engine's whole sign-off run of run R12 (``build/signoff/engine``, verdict
 PASS), timed with the budgets as input and output delays. Outside is the tile's whole
 sign-off run of run R12 (``build/signoff/tile``, verdict SIGNOFF PASS), timed with the
 engine's Liberty views over all eight copies. Both are on extracted wires, with propagated
-clocks. The script run with ``--mode bist`` on the same two folders
-gives the same figures, because the two modes differ only in the BIST select, which each
-level holds at a constant. A group marked held is set by case analysis at that level
-(``bist_mode``, ``engine_id``, ``scan_en`` and ``test_mode``). The tile's constraints cut
-the engines' scan pins in ``func``, so their outside columns read none.
+clocks. The script run with ``--mode bist`` on the same two folders gives the same
+figures, because the two modes differ only in the BIST select, which each level holds at a
+constant. A group marked held is set by case analysis at that level (``bist_mode``,
+``engine_id``, ``scan_en`` and ``test_mode``). The tile's constraints cut the engines'
+scan pins in ``func``, so their outside columns read none.
 
 The sign-off reports keep one path for each endpoint. An output's inside figure is exact,
 because the path ends at the pin. An input's inside figure is the worst among the
@@ -141,21 +141,21 @@ capture  FF      +4259.5    +9.9      +4259.5            +28.2
 =======  ======  =========  ========  =================  ================
 
 The crossing columns are the worst paths through any pin of an engine copy. Setup fails at
-SS in ``func`` and ``bist`` by 16.7 ps (total -31.8 ps), and the miss stands in the pending
-list. The two failing paths start at ``u_band_0.engine_bist_mode``, the band's copy of the
-BIST select, and pass through the engine's ``bist_mode`` pin to ``u_dk.data_q[70]`` of
-``u_engine_0`` (-16.7 ps) and of ``u_engine_1`` (-15.2 ps). Inside the engine the select
-passes an inverter, six buffers and an AO21 gate (about 780 ps at SS) before it reaches
-the dK wrapper's data register. The engine's constraints hold ``bist_mode`` at a constant in ``func`` and
-``bist``, so the engine's layout never timed that buffer tree at the core period, and its
-Liberty views carry no arc from the pin, so the tile's sign-off run cannot see the path.
-On the layout of run R10 the same path had +85.3 ps. The worst setup path of the tile's
-sign-off run, from the input ``dq_tready`` to ``u_dq_accum.u_flush.u_fifo.count_q[3]``,
-has +60.5 ps at SS.
+SS in ``func`` and ``bist`` by 16.7 ps (total -31.8 ps), and the miss stands in the
+pending list. The two failing paths start at ``u_band_0.engine_bist_mode``, the band's
+copy of the BIST select, and pass through the engine's ``bist_mode`` pin to
+``u_dk.data_q[70]`` of ``u_engine_0`` (-16.7 ps) and of ``u_engine_1`` (-15.2 ps). Inside
+the engine the select passes an inverter, six buffers and an AO21 gate (about 780 ps at
+SS) before it reaches the dK wrapper's data register. The engine's constraints hold
+``bist_mode`` at a constant in ``func`` and ``bist``, so the engine's layout never timed
+that buffer tree at the core period, and its Liberty views carry no arc from the pin, so
+the tile's sign-off run cannot see the path. On the layout of run R10 the same path had
++85.3 ps. The worst setup path of the tile's sign-off run, from the input ``dq_tready`` to
+``u_dq_accum.u_flush.u_fifo.count_q[3]``, has +60.5 ps at SS.
 
 The worst crossing hold path leaves ``u_drain.dbus_data_q[38]`` of ``u_engine_3`` for
 ``u_band_1`` (+28.2 ps at FF). In ``shift`` the worst setup path across the boundary
-starts at a lockup latch (``scan_lockup_13`` into ``u_engine_6``, +3812.1 ps at SS).
+starts at a lockup latch (``scan_lockup_13`` into ``u_engine_6``, +3,812.1 ps at SS).
 
 Tile ports
 ==========
