@@ -32,8 +32,8 @@ the ends of the M6 and M8 supply straps described under `Power`_.
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.124 um on
-M4. The port budgets of the Interface document are counted from the mean clock arrival at
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.176 um on
+M6. The port budgets of the Interface document are counted from the mean clock arrival at
 the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
 
@@ -67,7 +67,7 @@ Reset      Minimum length      Pin y (um)  Use
 rst_n      40 ns (36 cycles    115.836     core: sequencer, engines, registers, BIST results;
            of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
            4 of ``clk_reg``)               before ``kv_tready`` rises
-rst_reg_n  40 ns (4 cycles     115.932     the register-port handshake
+rst_reg_n  40 ns (4 cycles     115.920     the register-port handshake
            of ``clk_reg``)
 =========  ==================  ==========  ====================================================
 
