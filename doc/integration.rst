@@ -344,8 +344,8 @@ by more than the 20 ps allowed on the early falling arcs of ``reg_rdata`` bits 8
 16, 17, 19, 29 and 30 (20.7 to 22.7 ps).
 
 The early falling arcs of 22 of the bits 8 to 31 of ``reg_rdata`` read 14 to 23 ps
-pessimistic at SS, where they read 12 to 18 ps on the views of run R10, and those of bits
-0 to 7 agree within 4.8 ps. Most of bits 8 to 31 leave the tile through a four-input AND
+pessimistic at SS, where the same bits read 13 to 18 ps on the views of run R10, and the
+arcs of bits 0 to 7 agree within 4.8 ps. Most of bits 8 to 31 leave the tile through a four-input AND
 gate (AND4x1), and bits 0 to 7 through a two-input one. In run R12 hold repair left
 buffers in front of 156 of the tile's 183 output pins, one to nine each, where run R10's
 layout had one or two in front of 34 pins. Every arc outside the bounds ends at a pin with
