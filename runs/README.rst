@@ -35,13 +35,16 @@ R11    engine      sign-off, release       aef91e6    +58.5 +   0         +10.3 
 R11    tile        sign-off, release       aef91e6    +63.5 +   0         +8.6 +   0         0      7,984       release bars pass
 RC1    engine      sign-off, record        c0f3932    +58.9 +   0         +11.0 +  0         0      5,732       leaves in tree order: 54.6 %
 RC1    tile        sign-off, record        c0f3932    +60.5 +   0         +8.7 +   0         0      8,324       flat -16.7 ps; Liberty view off
+R12    engine      sign-off, release       9b30036    +58.9 +   0         +11.0 +  0         0      5,732       release 1.0; util. 54.6 %
+R12    tile        sign-off, release       9b30036    +60.5 +   0         +8.7 +   0         0      8,324       release 1.0; flat -16.7 ps
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
 :doc:`p5_tile_paths`, :doc:`p6_placement`, :doc:`r1_engine_route`, :doc:`r2_tile_global_route`,
 :doc:`r3_engine_signoff`, :doc:`r4_tile_route`, :doc:`r5_tile_head`, :doc:`r6_tile_signoff`,
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
-:doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`.
+:doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
+:doc:`r12_release`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
