@@ -496,7 +496,10 @@ expected 1 to 12``). The survivors there are 24 in the draw over all modules and
 109 in the control draw. In the same run, beside the coverage runs, the twelve bench
 runs took 40.4 s of simulation together, at the 40 s that the sign-off command advises.
 Alone (``--only bench`` on commit d8ce498, same machine) they took 32.9 s, against
-23.3 s measured earlier on a quieter machine.
+23.3 s measured earlier on a quieter machine. The tile's whole run in the release run
+R12 (commit 9b30036, eight cores, another machine) caught 29 of 30 and 18 of 20, with the
+same survivors (24; 93 and 109), mutant 20 replaced as equivalent, and 31.2 s of
+simulation for the bench runs.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
@@ -788,7 +791,8 @@ Open items
   from the block context's multiplier and the exponential, which give no NaN other
   than 0x7FC00000, or from scan.
 * The engine's own draw catches 29 of 30 mutants and 18 of 20 control mutants
-  in the engine's whole run of the release candidate RC1 (28 of 30 in run R7,
+  in the engine's whole run of the release candidate RC1 and again in the release
+  run R12 (28 of 30 in run R7,
   before mutant 6 was caught). Besides 13 above, two survive. The proofs
   of 91 and 92 end not equivalent, and their counterexamples (section Proofs of
   the survivors) need a second DRAIN during a drain (91), which the spine never
