@@ -37,6 +37,7 @@ RC1    engine      sign-off, record        c0f3932    +58.9 +   0         +11.0 
 RC1    tile        sign-off, record        c0f3932    +60.5 +   0         +8.7 +   0         0      8,324       flat -16.7 ps; Liberty view off
 R12    engine      sign-off, release       9b30036    +58.9 +   0         +11.0 +  0         0      5,732       release 1.0; util. 54.6 %
 R12    tile        sign-off, release       9b30036    +60.5 +   0         +8.7 +   0         0      8,324       release 1.0; flat -16.7 ps
+T3     engine      final report            9b30036 *  +42.3     0         +13.2     0         5      n/a         bist_mode timed; ECO left shorts
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
@@ -44,10 +45,12 @@ Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constrai
 :doc:`r3_engine_signoff`, :doc:`r4_tile_route`, :doc:`r5_tile_head`, :doc:`r6_tile_signoff`,
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
 :doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
-:doc:`r12_release`.
+:doc:`r12_release`, :doc:`t3_bist_select`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
 the hold ECO, with estimated or extracted wires as its record says.
 A slack marked + is the sign-off command's on extracted wires. R4's figures are global-route
-estimates of the routed tile, which its shorts keep from extraction.
+estimates of the routed tile, which its shorts keep from extraction. The commit of T3,
+marked *, is 9b30036 with the one-line change of the engine's constraints that its record
+gives.
