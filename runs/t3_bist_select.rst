@@ -58,9 +58,22 @@ Two route mends were tried on the ECO, each on the same database:
   5 shorts fell to 4;
 * then the wires of the 6 nets that the markers name removed and routed again: 11 markers.
 
-Neither closes the route, and the trial stopped there. The sign-off command's whole run
-of this engine was started and stopped before it ended, since its routing checks would
-fail on the shorts.
+Neither closes the route. A third ECO ran hold and setup repair only where a scene falls
+short, which none did, so only the design repair changed the layout (4 buffers, one cell
+resized, 7 nets touched); its route left 4 shorts, and a second call 2, again at the same
+corner (x 56.66 to 56.90 um, y 52.32 to 52.58 um, on M2 and M3). The ECO's report then
+named the 7 pins over the slew limit of 320 ps on the extracted route::
+
+  _35464_/C      372.88 ps     _35365_/C      372.88 ps     _53990_/C2     371.96 ps
+  _55411_/B2     366.84 ps     _55411_/B3     366.84 ps     rebuffer2253/A 338.87 ps
+  _34461_/A      322.01 ps
+
+The route before the ECO is clean in every try, so the shorts come from taking up the
+touched nets again beside that corner, and the ECO is there only for these slews, which
+the repair before the route, with its 15 % margin on estimated wires, left up to 53 ps
+over. The nets behind these pins were not traced to ``bist_mode``. The trial stopped
+there. The sign-off command's whole run of this engine was started and stopped before
+it ended, since its routing checks would fail on the shorts.
 
 Flat timing
 ===========
@@ -85,10 +98,10 @@ engines' estimated wires and are not comparable with the release's extracted one
 Next
 ====
 
-* Keep the ECO from crowding the macro corners: run its hold repair only where a scene
-  fails hold, and keep the cells that it adds out of the macros' corner pockets, or leave
-  the ``bist_mode`` tree no slew to mend after the route (its pre-route repair with the
-  slew margin of the ECO).
+* Trace the 7 pins to their drivers and leave them no slew to mend after the route (the
+  repair before the route with a margin that covers the routed wires there), so that the
+  ECO has nothing to do; or keep what the ECO adds and re-routes clear of the macros'
+  corner pockets.
 * Then the sign-off command's whole run of both levels on the new layout, the record of
   their figures, and a release run.
 * The tile holds the BIST select register by case analysis in its functional modes too,
