@@ -71,8 +71,16 @@ named the 7 pins over the slew limit of 320 ps on the extracted route::
 The route before the ECO is clean in every try, so the shorts come from taking up the
 touched nets again beside that corner, and the ECO is there only for these slews, which
 the repair before the route, with its 15 % margin on estimated wires, left up to 53 ps
-over. The nets behind these pins were not traced to ``bist_mode``. The trial stopped
-there. The sign-off command's whole run of this engine was started and stopped before
+over. Traced in the routed DEF, the nets behind them are not the ``bist_mode`` tree: they
+are outputs of read data registers of the dK and dV wrappers (``u_dk.rd_data_odd_q[95]``,
+``[104]`` and ``u_dv.data_q[66]``, through repair buffers at y 85 to 95 um) that run 40 to
+75 um to logic at x 67 to 71 um, y 34 to 51 um, with a scan input on the same nets.
+
+A fourth try raised the engine's slew margin from 15 to 30 % for every repair from the
+spread on. The ECO's route then closed (0 markers), but the extracted route had 21 pins
+over the limit (up to 390.8 ps, at ``rebuffer2253/A``), and 7 were left after the ECO, so
+a larger margin on estimated wires does not reach these nets; the change was dropped.
+The trial stopped there. The sign-off command's whole run of this engine was started and stopped before
 it ended, since its routing checks would fail on the shorts.
 
 Flat timing
@@ -98,10 +106,10 @@ engines' estimated wires and are not comparable with the release's extracted one
 Next
 ====
 
-* Trace the 7 pins to their drivers and leave them no slew to mend after the route (the
-  repair before the route with a margin that covers the routed wires there), so that the
-  ECO has nothing to do; or keep what the ECO adds and re-routes clear of the macros'
-  corner pockets.
+* Find why the routed slews of these long read-data nets exceed the estimate by a third
+  (their layers, detours round the macros, or the scan input on each), and place or
+  buffer them so that the ECO has nothing to do; or keep what the ECO adds and re-routes
+  clear of the macros' corner pockets.
 * Then the sign-off command's whole run of both levels on the new layout, the record of
   their figures, and a release run.
 * The tile holds the BIST select register by case analysis in its functional modes too,
