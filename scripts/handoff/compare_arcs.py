@@ -160,9 +160,10 @@ def liberty_tables(path, cell_name):
     cells = [cell for cell in library.find("cell") if cell.args == [cell_name]]
     if len(cells) != 1:
         raise CheckError("%s has no cell %s" % (path, cell_name))
-    tables = {}
+    tables, capacitances = {}, {}
     for pin in port_pins(cells[0]):
         name = pin.args[0]
+        capacitances[name] = pin_capacitance(pin, path)
         for timing in pin.find("timing"):
             timing_type = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin")
@@ -182,7 +183,15 @@ def liberty_tables(path, cell_name):
                 tables[key] = Table(table_group, templates, path)
     if not tables:
         raise CheckError("%s has no setup, hold or clock to output arc" % path)
-    return tables
+    return tables, capacitances
+
+
+def pin_capacitance(pin, path):
+    try:
+        total = float(pin.attributes.get("capacitance", 0.0))
+        return {edge: float(pin.attributes.get(edge + "_capacitance", total)) for edge in ("rise", "fall")}
+    except ValueError:
+        raise CheckError("%s: pin %s has a capacitance that is not a number" % (path, pin.args[0]))
 
 
 # flat measurement of the session
@@ -225,7 +234,7 @@ def group_of(name):
 
 def compare(liberty, measured, cell, limits):
     flat_by_slew, ports, clocks, derates, through = flat_arcs(measured)
-    tables = liberty_tables(liberty, cell)
+    tables, capacitances = liberty_tables(liberty, cell)
     problems = ["%s to %s: a path from input to output, which the model has no arc for" % pair
                 for pair in through]
     for name, arc_type, clock, edge in tables:
@@ -244,10 +253,14 @@ def compare(liberty, measured, cell, limits):
     for slew, flat in sorted(flat_by_slew.items()):
         model = {}
         for key, table in tables.items():
-            name, arc_type = key[:2]
+            name, arc_type, _, edge = key
+            # The chip's timer loads an output of the model with the pin's own capacitance
+            # (the tile's wire and last driver) on top of the net outside, so the tables are
+            # read at that sum. The flat session sees the same sum at the buffer that drives
+            # the port.
+            load = ports.get(name, {}).get("load", 0.0) + capacitances[name][edge]
             point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
-                     "input_net_transition": slew,
-                     "total_output_net_capacitance": ports.get(name, {}).get("load", 0.0)}
+                     "input_net_transition": slew, "total_output_net_capacitance": load}
             model[key] = table.value(point)
             # The model's delay arcs carry no derate and its checks carry it, because the top
             # derates a cell's delays and not its checks. The delays are derated as the top would.

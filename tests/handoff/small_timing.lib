@@ -58,7 +58,7 @@ library (small_slow) {
     }
     pin("dout") {
       direction : output;
-      capacitance : 0.3;
+      capacitance : 4;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;

@@ -85,6 +85,8 @@ def main():
                                                        'timing_type : combinational;\n        cell_rise(delay_table) {\n values("400'),
              arcs_text, "combinational arc"),
             ("another cell", liberty_text.replace("cell (small)", "cell (large)"), arcs_text, "no cell small"),
+            ("output pin capacitance left out", liberty_text.replace("capacitance : 4;", "capacitance : 0;"), arcs_text,
+             "dout late to clk"),
             ("flat path from input to output", liberty_text, arcs_text.replace("end\n", "through din dout\nend\n"),
              "path from input to output"),
             ("flat arcs cut off", liberty_text, arcs_text.replace("end\n", ""), "incomplete"),
