@@ -232,7 +232,7 @@ def group_of(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def compare(liberty, measured, cell, limits):
+def compare(liberty, measured, cell, limits, held=False):
     flat_by_slew, ports, clocks, derates, through = flat_arcs(measured)
     tables, capacitances = liberty_tables(liberty, cell)
     problems = ["%s to %s: a path from input to output, which the model has no arc for" % pair
@@ -266,12 +266,16 @@ def compare(liberty, measured, cell, limits):
             # derates a cell's delays and not its checks. The delays are derated as the top would.
             if arc_type in derates:
                 model[key] *= derates[arc_type]
+        # A mode that holds a port's logic leaves it no path at all. With held set, that
+        # port's model arcs are listed as held and not failed, since the views are written
+        # in another mode. A port with any flat path is compared in full.
+        held_ports = {name for name in ports if held and not any(key[0] == name for key in flat)}
         for group, names in sorted(groups.items()):
-            rows += group_rows(group, names, slew, model, flat, ports, limits, problems, extremes)
+            rows += group_rows(group, names, slew, model, flat, ports, limits, problems, extremes, held_ports)
     return rows, problems, extremes
 
 
-def group_rows(group, names, slew, model, flat, ports, limits, problems, extremes):
+def group_rows(group, names, slew, model, flat, ports, limits, problems, extremes, held_ports):
     keys = sorted({key[1:] for key in list(model) + list(flat) if key[0] in names},
                   key=lambda key: (list(WORST).index(key[0]), key[1], key[2]))
     if not keys:
@@ -285,6 +289,7 @@ def group_rows(group, names, slew, model, flat, ports, limits, problems, extreme
         label = "%s to %s %s at %g ps" % (arc_type, clock, edge, slew)
         status = "ok"
         pairs = []
+        held = 0
         for name in names:
             key = (name, arc_type, clock, edge)
             if key in model and key in flat:
@@ -292,6 +297,8 @@ def group_rows(group, names, slew, model, flat, ports, limits, problems, extreme
             elif key in flat:
                 status = "FAIL"
                 problems.append("%s %s: no arc in the model, flat %.1f ps" % (name, label, flat[key]))
+            elif key in model and name in held_ports:
+                held += 1
             elif key in model:
                 status = "FAIL"
                 problems.append("%s %s: model %.1f ps, no path flat" % (name, label, model[key]))
@@ -307,8 +314,10 @@ def group_rows(group, names, slew, model, flat, ports, limits, problems, extreme
             worst_bit = max((abs(pessimism(arc_type, m, f)), name, pessimism(arc_type, m, f)) for name, m, f in pairs)
             for name, m, f in pairs:
                 extremes.append((pessimism(arc_type, m, f), "%s %s" % (name, label)))
-        if status == "ok" and len(pairs) < len(names):
-            status = "ok, %d of %d bits" % (len(pairs), len(names))
+        if status == "ok" and held == len(names):
+            status = "held in this mode"
+        elif status == "ok" and len(pairs) < len(names):
+            status = "ok, %d of %d bits" % (len(pairs), len(names)) + (", %d held" % held if held else "")
         rows.append([group, len(names), slew, arc_type, clock, edge, fmt(worst_model), fmt(worst_flat),
                      fmt(None if worst_model is None else pessimism(arc_type, worst_model, worst_flat)),
                      "-" if worst_bit is None else "%s %s" % (fmt(worst_bit[2]), worst_bit[1]), status])
@@ -339,10 +348,12 @@ def main():
     parser.add_argument("--optimism", type=float, required=True, help="ps the model may be optimistic by")
     parser.add_argument("--pessimism", type=float, required=True, help="ps the model may be pessimistic by")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--held", action="store_true",
+                        help="list, not fail, the model arcs of ports that have no flat path at all")
     args = parser.parse_args()
     try:
         rows, problems, extremes = compare(args.liberty, args.measured, args.cell,
-                                 {"optimism": args.optimism, "pessimism": args.pessimism})
+                                 {"optimism": args.optimism, "pessimism": args.pessimism}, args.held)
     except CheckError as error:
         print("%s\nFAIL %s" % (args.title, error))
         return 1
@@ -356,6 +367,9 @@ def main():
     if extremes:
         print("most pessimistic bit %.1f ps (%s), most optimistic %.1f ps (%s), %d arcs"
               % (*max(extremes), *min(extremes), len(extremes)))
+    held = sorted({row[0] for row in rows if "held" in row[-1]})
+    if held:
+        print("held in this mode, model arcs not compared: " + ", ".join(held))
     for problem in problems:
         print("FAIL " + problem)
     return 1 if problems else 0

@@ -16,9 +16,9 @@ LIBERTY = HERE / "small_timing.lib"
 ARCS = HERE / "small_arcs.txt"
 
 
-def run(liberty, arcs):
+def run(liberty, arcs, *options):
     result = subprocess.run([sys.executable, str(COMPARE), "--liberty", str(liberty), "--measured", str(arcs),
-                             "--cell", "small", "--optimism", "5", "--pessimism", "20", "--title", "small"],
+                             "--cell", "small", "--optimism", "5", "--pessimism", "20", "--title", "small", *options],
                             capture_output=True, text=True, timeout=60)
     return result.returncode, (result.stdout + result.stderr).strip()
 
@@ -71,6 +71,16 @@ def main():
         else:
             print("passed  late arc 10 ps pessimistic        " + output.splitlines()[-1])
 
+        # an output that the mode holds has no flat path, and --held lists its arcs
+        held_arcs = "".join(line + "\n" for line in arcs_text.splitlines() if not line.startswith("arc") or " dout " not in line)
+        arcs.write_text(held_arcs)
+        liberty.write_text(liberty_text)
+        status, output = run(liberty, arcs, "--held")
+        if status != 0 or "held in this mode, model arcs not compared: dout" not in output:
+            failures.append("the check with --held fails on an output without flat paths: " + output)
+        else:
+            print("passed  output held, with --held          " + output.splitlines()[-1])
+
         bad = [
             ("setup table raised 50 ps", shift_table(liberty_text, "din", "setup_rising", "rise_constraint", 50),
              arcs_text, "din setup to clk rise"),
@@ -97,13 +107,19 @@ def main():
             ("a flat arc the model lacks", liberty_text,
              arcs_text.replace("end\n", "arc 0 din setup clk2 rise 10.00\nend\n"), "no arc in the model"),
         ]
-        for label, liberty_content, arcs_content, reason in bad:
+        partly_held = "".join(line + "\n" for line in arcs_text.splitlines() if not line.startswith("arc 0 dout early"))
+        bad += [
+            ("output held, without --held", liberty_text, held_arcs, "dout late to clk rise at 0 ps: model", ()),
+            ("part of a held output, --held", liberty_text, partly_held,
+             "dout early to clk rise at 0 ps: model", ("--held",)),
+        ]
+        for label, liberty_content, arcs_content, reason, *options in bad:
             if (liberty_content, arcs_content) == (liberty_text, arcs_text):
                 failures.append(f"the edit for {label} changed nothing")
                 continue
             liberty.write_text(liberty_content)
             arcs.write_text(arcs_content)
-            status, output = run(liberty, arcs)
+            status, output = run(liberty, arcs, *(options[0] if options else ()))
             problems = [line for line in output.splitlines() if line.startswith("FAIL")]
             if status == 0 or not problems:
                 failures.append(f"the check passes on {label}: {output}")
