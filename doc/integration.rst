@@ -255,9 +255,8 @@ views.
 
 In run R12 ``make signoff`` builds the views and runs both checks beside the tile's
 sign-off run. The LEF pin check passes (385 pins, 382 supply shapes on M8 and M9). The
-check of the Liberty views against flat timing fails on the slow corner's view and passes
-on the fast corner's (section Views against flat timing below), and the miss is open in
-the pending list.
+check of the Liberty views against flat timing passes on the views of all three corners
+in modes ``func`` and ``bist`` (section Views against flat timing below).
 
 Timing views
 ============
@@ -266,13 +265,31 @@ The tile's Liberty views give every input its setup and hold requirement against
 pin and every output its delay from that pin, with the tile's clock tree counted in. They
 are written from the routed tile at the slow, typical and fast corners, one corner a
 session with the engines' views of the same corner, from the constraints of mode ``func``
-read without their driving cells. The chip must read them with these properties in mind:
+read without their driving cells.
+
+The views cover modes ``func`` and ``bist``, which have the same clocks and hold the same
+test pins. ``bist`` also holds the BIST select high, and with it the stream handshakes
+``kv_tready``, ``kv_tvalid``, ``row_tready`` and ``row_tvalid``. The views keep the
+``func`` arcs of these four ports, which ``bist`` does not time, so the chip may leave them
+in its ``bist`` analysis or cut them. Every other arc holds in both modes.
+
+The views do not cover ``shift`` and ``capture``. These modes define no ``clk_reg``, move
+the register-port flip-flops to ``clk`` and time the scan ports, none of which the views
+hold. In these two modes the chip must time the tile from the hand-off netlists and SPEF
+files of both levels with the mode's SDC, each engine copy under its own instance.
+
+The chip must read the views with these properties in mind:
 
 =====================  ====================================================================
 Property               What the views hold
 =====================  ====================================================================
+modes                  ``func`` and ``bist``, as described above
 clocks                 arcs against ``clk`` or ``clk_reg``, from the pin's edge
 port edges             ideal (0 ps) when written, and tables up to about 320 ps of slew
+output loads           tables over the whole capacitance on the pin's net, which starts at
+                       the pin's own capacitance (the tile's wire behind the pin, up to
+                       2.26 fF), so the chip's timer adds that to its own net as it does
+                       for any cell's output
 derates                in the setup and hold arcs, not in the delay arcs, which take the
                        chip's own derate as any cell's delay does
 clock uncertainty      none, the chip adds its own
@@ -289,69 +306,97 @@ Views against flat timing
 -------------------------
 
 ``scripts/handoff/liberty_vs_flat HANDOFF/tile [OUTPUT]`` (``make check-tile-liberty``)
-compares the views of the slow and fast corners with the routed tile timed flat, every
-engine copy as its netlist on its extracted SPEF, in mode ``func``. It reads only the
-hand-off folders of the tile and the engine and the flow's libraries, and writes
-``liberty_vs_flat.rpt`` with one table per corner to ``HANDOFF/checks`` or the folder
-given. The flat session reads the constraints as the views were written, so the port
-budgets become zero delays, the driving cells and the clock uncertainty are left out, and
-a bound from a port or a cut from a port toward one clock is dropped. A cut of a whole port
-stays.
+compares the view of every hand-off corner with the routed tile timed flat, every engine
+copy as its netlist on its extracted SPEF, in modes ``func`` and ``bist``. It reads only
+the hand-off folders of the tile and the engine and the flow's libraries, and writes
+``liberty_vs_flat.rpt`` with one table per corner and mode to ``HANDOFF/checks`` or the
+folder given. The flat session reads each mode's constraints as the views were written,
+so the port budgets become zero delays, the driving cells and the clock uncertainty are
+left out, and a bound from a port or a cut from a port toward one clock is dropped. A cut
+of a whole port stays.
 
 For every input and each clock the flat session takes the worst setup and hold
 requirement of any path from the port to a register, against the edge at the clock port,
 for rising and falling data. For every output it takes the latest and earliest arrival
-from each clock port. The Liberty tables are read at the same port slew and at the
-constraints' load of 10 fF, and their delay arcs are derated as the chip would derate
-them. Both sides are taken at 0 ps, the slew the views were written at, and at 30 ps,
-which lies between index points of every table. Every bit is compared, and so is the
-worst bit of each port group against the worst flat bit.
+from each clock port. The Liberty tables are read at the same port slew and at the load
+that the chip's timer puts on an output of the view, the constraints' 10 fF plus the
+capacitance of the view's own pin. The flat session has the same sum on the cell that
+drives the port. The delay arcs are derated as the chip would derate them. Both sides are
+taken at 0 ps, the slew the views were written at, and at 30 ps, which lies between index
+points of every table. Every bit is compared, and so is the worst bit of each port group
+against the worst flat bit. In ``bist`` a port that has no flat path at all is listed as
+held, and its arcs are not failed. A port with any flat path is compared in full. The
+report names ``shift`` and ``capture`` as not compared.
 
 The model may be optimistic by 5 ps at most. Its tables are linear between index points,
 and its delay arcs are derated by the global factor alone. It may be pessimistic by 20 ps,
 about 2 % of the core period, which costs the chip margin but no failure. The check fails
-when an arc lies outside these bounds, when an arc is found on one side only, when a port
-group has no arc unless each of its ports is held constant, cut or unconnected, when the
-flat timing finds a path from an input straight to an output or the model has a
-combinational arc, and when a session does not finish or a file is missing or cannot be
-parsed. It fails on copies of the slow view with the setup table of ``kv_tdata[5]`` raised
-by 50 ps, with the late rising table of ``dq_tvalid`` lowered by 10 ps, with the hold arc
-of ``kv_tvalid`` removed, and with the file cut off halfway. The comparison alone is
-also run in CI on a small block (``tests/handoff/test_compare_arcs.py``), which must pass
-and must refuse each of twelve bad views and measurements.
+when an arc lies outside these bounds, when an arc is found on one side only (but for the
+held ports of ``bist``), when a port group has no arc unless each of its ports is held
+constant, cut or unconnected, when the flat timing finds a path from an input straight to
+an output or the model has a combinational arc, and when a session does not finish or a
+file is missing or cannot be parsed. It fails on copies of the slow view with the setup
+table of ``kv_tdata[5]`` raised by 50 ps, with the late rising table of ``dq_tvalid``
+lowered by 10 ps, with the hold arc of ``kv_tvalid`` removed, and with the file cut off
+halfway, on a copy of the typical view with the late rising table of ``dq_tvalid`` lowered
+by 10 ps (10.1 ps optimistic in both modes), and without the typical SPEF or the ``bist``
+SDC. The comparison alone is also run in CI on a small block whose output pin has 4 fF of
+its own (``tests/handoff/test_compare_arcs.py``). It must pass on the good views, on a late
+arc 10 ps pessimistic and on an output held with ``--held``, and must refuse each of
+fifteen bad views and measurements, among them the output pin's capacitance left out.
 
-On the hand-off views of run R12 the fast corner's view passes and the slow corner's
-fails, on 48 of its 2,886 arcs. The largest differences over all bits and both slews, in
-ps, are:
+On the hand-off views of run R12 the six comparisons pass, 2,886 arcs each in ``func``
+and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 82 s
+on four threads. The largest differences over all bits and both slews, in ps, are:
 
-==============================  =============  ============  =============  ============
-Arcs                            Pessimism SS   Optimism SS   Pessimism FF   Optimism FF
-==============================  =============  ============  =============  ============
-setup, every timed input        0.0            0.0           0.1            0.0
-hold, every timed input         0.0            0.1           0.0            0.1
-late, outputs but reg_rdata     1.3            6.6           1.0            2.8
-early, outputs but reg_rdata    7.6            none          3.5            none
-late, ``reg_rdata``             0.4            7.7           0.1            3.2
-early, ``reg_rdata``            22.7           none          11.9           none
-==============================  =============  ============  =============  ============
+==========  ======  ==========  =========  ========================================
+Corner      Mode    Pessimism   Optimism   Most pessimistic arc
+==========  ======  ==========  =========  ========================================
+slow        func    17.5        0.1        ``reg_rdata[29]`` early, falling
+slow        bist    17.5        0.1        ``reg_rdata[29]`` early, falling
+typical     func    12.1        0.1        ``reg_rdata[29]`` early, falling
+typical     bist    12.1        0.1        ``reg_rdata[29]`` early, falling
+fast        func    9.3         0.1        ``reg_rdata[29]`` early, falling
+fast        bist    9.3         0.1        ``reg_rdata[29]`` early, falling
+==========  ======  ==========  =========  ========================================
 
-At SS the slow view is optimistic by more than the 5 ps allowed on the late rising arcs
-of ``reg_rdata`` bits 8, 11, 13, 16, 17, 19 and 29 (5.5 to 7.7 ps, worst on
-``reg_rdata[17]``), on the late falling arc of ``reg_rdata[17]`` (5.6 ps), and on the
-late rising arcs of ``dq_tdata`` bits 38, 39, 44, 53 and 54, ``drain_tdata`` bits 20,
-31, 37, 52 and 57, ``drain_tlast`` and ``row_tready`` (5.1 to 6.6 ps). It is pessimistic
-by more than the 20 ps allowed on the early falling arcs of ``reg_rdata`` bits 8, 11, 15,
-16, 17, 19, 29 and 30 (20.7 to 22.7 ps).
+Output loads of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The early falling arcs of 22 of the bits 8 to 31 of ``reg_rdata`` read 14 to 23 ps
-pessimistic at SS, where the same bits read 13 to 18 ps on the views of run R10, and the
-arcs of bits 0 to 7 agree within 4.8 ps. Most of bits 8 to 31 leave the tile through a four-input AND
-gate (AND4x1), and bits 0 to 7 through a two-input one. In run R12 hold repair left
-buffers in front of 156 of the tile's 183 output pins, one to nine each, where run R10's
-layout had one or two in front of 34 pins. Every arc outside the bounds ends at a pin with
-three to seven of them. Whether these buffers cause the differences has not been checked,
-and the cause is not traced. On run R10's views the case analysis of the BIST select was
-tried and ruled out. The two sessions took 51 s together on four threads.
+Before the check read the tables at the pin's capacitance too, it failed R12's slow view
+on 48 of 2,886 arcs, up to 7.7 ps optimistic and 22.7 ps pessimistic, and it had read 10 fF
+where the chip's timer reads 10 fF plus the pin. In run R12 hold repair left buffers in
+front of 156 of the 183 output pins, and the wire from the last of them to the pin gives
+the pin up to 2.26 fF, which the view states as the pin's capacitance. The late arcs
+of a pin behind such a wire gain about 3.5 ps a femtofarad at SS. Timed at the same loads,
+a wrapper that holds the view as a cell gives the arrivals of the corrected reading within
+0.1 ps. At SS, ``func`` and 0 ps of slew:
+
+==========================  ==========  ==============  ==========  ======  ==================
+Arc                         Pin (fF)    View at 10 fF   View with   Flat    Left after the
+                                                        the pin                 load
+==========================  ==========  ==============  ==========  ======  ==================
+``reg_rdata[17]`` late ^    2.26        784.7           792.7       792.4   0.3 pessimistic
+``reg_rdata[17]`` late v    2.26        745.0           750.9       750.6   0.3 pessimistic
+``reg_rdata[17]`` early v   2.26        483.6           489.0       506.3   17.3 pessimistic
+``dq_tdata[38]`` late ^     1.70        1258.0          1263.9      1263.1  0.9 pessimistic
+``drain_tdata[52]`` late ^  1.96        1328.6          1335.4      1334.6  0.8 pessimistic
+``row_tready`` late ^       1.73        1341.5          1347.5      1346.6  0.9 pessimistic
+==========================  ==========  ==============  ==========  ======  ==================
+
+The early falling arcs of 22 bits of ``reg_rdata`` stay 14 to 18 ps pessimistic at SS.
+Each of them leaves the tile through a four-input AND gate (AND4x1). The other ten agree
+within 0.7 ps: bits 0 to 7 behind AND2x2 gates, bit 26 behind a NOR2x1 and bit 13 behind
+an AND4x1 of its own. The view's early arrival at these pins lies about
+18 ps under the flat one at every load and slew, while the session that writes the view
+times the same path as the flat session does (532.97 ps underated on ``reg_rdata[17]``).
+Writing the view without derates changes only its setup and hold tables, and writing it
+without the bounds and hold cuts between ``clk`` and ``clk_reg`` (the ``set_max_delay
+-ignore_clock_latency`` of the constraints), without the clock uncertainty or without the
+port budgets changes no table. The arrival does not move with the BIST select,
+``test_mode`` and ``scan_en`` released. The difference is pessimistic, within the bound,
+and was 17.7 ps on ``reg_rdata[12]`` in run R11's views. Its cause inside the view
+writer is not traced.
 
 Estimates
 =========
