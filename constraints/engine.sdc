@@ -19,12 +19,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # mode pins
 set held [dict get {
-    func    {test_mode 0 scan_en 0 bist_mode 0}
+    func    {test_mode 0 scan_en 0}
     bist    {test_mode 0 scan_en 0 bist_mode 1}
     shift   {test_mode 1 scan_en 1}
     capture {test_mode 1 scan_en 0}
 } $mode]
-# each mode holds its test and bist selects, so only that mode's paths are timed
+# Each mode holds its test selects, so only that mode's paths are timed. A register write may
+# change bist_mode while the engine runs, so func leaves it free and times it as data, and the
+# func view carries its arcs. bist holds it at 1 and takes out only paths that func times too.
 dict for {port value} $held { set_case_analysis $value [get_ports $port] }
 
 # the top ties engine_id of each copy to its own constant, and the pins only feed

@@ -39,24 +39,24 @@ set held [dict get {
 dict for {port value} $held { set_case_analysis $value [get_ports $port] }
 
 # bist select
-if {$functional} {
-    set select_cell {}
-    foreach cell [get_cells -hierarchical *bist_select*] {
+# A register write may change the select while the streams run, so func leaves the select and
+# its band copies free and times them as data into the engines and the bank wrappers. bist
+# holds the register and each band copy at 1, as the engine's bist mode holds its pin, and
+# takes out only paths that func times as well.
+if {$mode eq "bist"} {
+    set select_cells {}
+    foreach cell [get_cells -hierarchical {*bist_select* *u_band_*bist_mode*}] {
         if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
-            lappend select_cell $cell
+            lappend select_cells $cell
         }
     }
-    if {[llength $select_cell] != 1} {
-        error "expected one bist select flip-flop, found [llength $select_cell]"
+    if {[llength $select_cells] != 9} {
+        error "expected the bist select flip-flop and 8 band copies, found [llength $select_cells]"
     }
-    set select_pin [get_pins -of_objects $select_cell -filter "direction == output"]
-    set select [expr {$mode eq "bist"}]
-    if {[string match *QN [get_full_name $select_pin]]} {
-        set select [expr {!$select}]
+    foreach cell $select_cells {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        set_case_analysis [expr {[string match *QN [get_full_name $pin]] ? 0 : 1}] $pin
     }
-    # the bist select register drives bist_mode of every engine and bank wrapper and changes only
-    # while the streams are stopped, so each functional mode holds it at its own value
-    set_case_analysis $select $select_pin
 }
 
 # drivers and loads

@@ -13,7 +13,7 @@ Modes and clocks
 =========  ========  =========  ==============================================
 Mode       clk       clk_reg    Held by case analysis
 =========  ========  =========  ==============================================
-func       1111 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0, BIST select 0
+func       1111 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0
 bist       1111 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0, BIST select 1
 shift      10 ns     none       ``test_mode`` 1, ``scan_en`` 1
 capture    10 ns     none       ``test_mode`` 1, ``scan_en`` 0
@@ -34,10 +34,11 @@ the multiplexer, so in the functional modes those flip-flops see ``clk_reg``
 alone.
 
 The BIST select is bit 0 of BIST_CTRL, held in one flip-flop of the register
-file. The tile constraints find that flip-flop by name in the flat netlist
-and hold its output pin, inverted when the cell has only a QN output. The
-engine receives the select on its ``bist_mode`` pin, which its own
-constraints hold directly.
+file. It reaches the dQ bank wrappers directly and each engine's ``bist_mode``
+pin through two flip-flops in its band pair. In ``bist`` the tile constraints
+find the select flip-flop and the eight band copies by name in the flat
+netlist and hold their output pins at 1 (0 on a QN output), and the engine's
+constraints hold ``bist_mode`` at 1. In ``func`` none of them is held.
 
 Port budgets
 ============
@@ -76,15 +77,25 @@ Every exception in the files has its reason in a comment directly above it.
 The only full false paths are the two on the scan chains below. The others are
 hold-only ones.
 
-``test_mode``, ``scan_en`` and ``bist_mode`` (both levels)
+``test_mode`` and ``scan_en`` (both levels)
    Held at the mode's values, so that each mode times only its own clocks and
    paths.
 
-BIST select (tile, ``func`` and ``bist``)
-   Held at 0 or 1. The select changes only through a register write while
-   ``row_`` and ``kv_`` are stopped, and a core reset follows BIST before
-   functional use, so no path through the multiplexers is used while the
-   select changes.
+BIST select and ``bist_mode`` (both levels)
+   Timed as ordinary core-clock paths in ``func``. A register write may set or
+   clear the select at any time, during traffic too (interface document,
+   section Requests that meet, BIST start during traffic), so no bound on the
+   cycles between a change of the select and the next macro access or stream
+   transfer holds, and a case analysis would take real transitions out of
+   timing. ``func`` therefore times the union of the functional and BIST
+   paths, together with the paths from the select flip-flop through the band
+   copies and each engine's ``bist_mode`` pin into the wrappers' multiplexers
+   and registers. ``bist`` holds the select, its band copies and ``bist_mode``
+   at 1, so that it reports the BIST paths alone. Every path that this removes
+   is timed in ``func`` at the same clock and corners, so the case analysis is
+   not an exception. The SRAM-path check reads ``func``, so it measures the
+   BIST multiplexers' paths to the macro pins against the same 50 ps as the
+   functional ones.
 
 ``engine_id`` (engine)
    Held at 0. The top ties each copy's identity to its own constant, and the

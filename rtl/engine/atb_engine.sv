@@ -30,8 +30,8 @@ module atb_engine (
 );
 
   // input registers
-  // test_mode and bist_mode are static selects held by case analysis and go straight to the
-  // clock gates and the wrappers' multiplexers
+  // test_mode and bist_mode go straight to the clock gates and the wrappers' multiplexers.
+  // bist_mode may change while the engine runs, so func times it as data.
   logic        reset;
   logic [2:0]  engine_id_q;
   logic        bcast_valid_q;
