@@ -173,3 +173,14 @@ proc report_vt_share {} {
   }
   return [expr {$total ? 100.0 * $counts(SL) / $total : 0}]
 }
+
+# router markers in a report of the detailed router, 0 where it wrote none
+proc marker_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}

@@ -4,16 +4,6 @@ source [file join $flow_dir scenes.tcl]
 load_scenes 5_1_global_route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-proc marker_count {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
 # A route that stops with markers left is taken up again from its wires, while that gains.
 set drc_file [file join $reports 5_2_route_drc.rpt]
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top

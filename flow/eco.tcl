@@ -8,15 +8,16 @@ set block [ord::get_db_block]
 set summary [file join $reports 5_3_eco.rpt]
 file delete $summary
 
-# hold counts as failing below its margin, which flat timing across the levels will spend
-proc failing_scenes {} {
-  set failing {}
+# scenes short of setup, or of the hold margin, which flat timing across the levels will spend
+proc scenes_short {check} {
+  set margin [expr {$check eq "min" ? $::env(HOLD_MARGIN) : 0}]
+  set short {}
   foreach scene [scenes] {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $::env(HOLD_MARGIN)} {
-      lappend failing $scene
+    if {[worst_slack -$check -scene $scene] < $margin} {
+      lappend short $scene
     }
   }
-  return $failing
+  return $short
 }
 
 proc electrical_violations {} {
@@ -43,22 +44,22 @@ proc signal_nets {} {
   return $nets
 }
 
-# A route that left shorts cannot be extracted, and a repair judged by the global routes would
-# only crowd the places that the router could not close, so the database is passed on as it is.
-set extracted [routed_parasitics 5_2_route]
-report_scenes [expr {$extracted ? "routed, extracted" : "routed, not extracted, global routes"}] $summary
-set failing [failing_scenes]
-set electrical [electrical_violations]
-puts "scenes short of their margins: [expr {[llength $failing] ? $failing : {none}}], slew, load and fanout violations: $electrical"
+# the slew, load and fanout limits that the route breaks, printed and kept in the summary
+proc report_violators {summary} {
+  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  puts $violators
+  set channel [open $summary a]
+  puts $channel $violators
+  close $channel
+}
 
-if {!$extracted} {
-  utl::warn FLW 52 "the route has shorts, no ECO is made"
-} elseif {[llength $failing] || $electrical} {
+# one repair on the extracted routes, with only new and resized cells free to move, and the
+# route of the nets that it touched
+proc eco_round {summary} {
+  global block flow_dir level reports
   foreach net [signal_nets] {
     set before([$net getName]) [net_signature $net]
   }
-
-  # repair on the extracted routes, with only new and resized cells free to move
   global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
@@ -68,9 +69,34 @@ if {!$extracted} {
     }
   }
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_hold $::env(HOLD_MARGIN)
+
+  # Timing is repaired only where the design repair leaves a scene short of its margin, since
+  # the hold repair also pads endpoints that meet their margin narrowly, and every cell it adds
+  # crowds wires that are already routed.
+  set setup_short [scenes_short max]
+  set hold_short [scenes_short min]
+  puts "short of setup: [expr {[llength $setup_short] ? $setup_short : {none}}], short of the hold margin: [expr {[llength $hold_short] ? $hold_short : {none}}]"
+  if {[llength $setup_short]} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {[llength $hold_short]} {
+    repair_hold $::env(HOLD_MARGIN)
+  }
+
+  # New cells keep out of the macro corners at the slots' mouths, where the macros' pins take
+  # every track: beside a new cell there the route of the touched nets left shorts.
+  set pockets {}
+  if {[info exists ::env(CORNER_REACH)]} {
+    uplevel #0 [list source [file join $flow_dir $level macros.tcl]]
+    foreach box [mouth_corners $::env(CORNER_REACH)] {
+      lassign $box x0 y0 x1 y1
+      lappend pockets [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    }
+  }
   detailed_placement
+  foreach pocket $pockets {
+    odb::dbBlockage_destroy $pocket
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -91,9 +117,10 @@ if {!$extracted} {
 
   # A pin that the router finds no way into (DRT-1231) can stop the route on nets that were
   # not touched. Their wires are removed as well and the route is run once more.
+  set drc_file [file join $reports 5_3_eco_drc.rpt]
   set route_args [list -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
                     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
-                    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc [file join $reports 5_3_eco_drc.rpt]]
+                    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $drc_file]
   if {[catch {detailed_route {*}$route_args} message]} {
     puts "route stopped: $message"
     set cleared 0
@@ -109,11 +136,61 @@ if {!$extracted} {
     }
     detailed_route {*}$route_args
   }
-  run_hook detail_route
 
-  routed_parasitics 5_3_eco
-  report_scenes "after the ECO" $summary
-  puts "slew, load and fanout violations after the ECO: [electrical_violations]"
+  # A route that stops with markers left is taken up again from its wires, while that gains.
+  set markers [marker_count $drc_file]
+  for {set call 2} {$markers > 0 && $call <= $::env(ROUTE_CALLS)} {incr call} {
+    puts "router markers left: $markers, route call $call"
+    detailed_route {*}$route_args
+    set left [marker_count $drc_file]
+    if {$left >= $markers} {
+      set markers $left
+      break
+    }
+    set markers $left
+  }
+  run_hook detail_route
+  return [routed_parasitics 5_3_eco]
+}
+
+# A route that left shorts cannot be extracted, and a repair judged by the global routes would
+# only crowd the places that the router could not close, so the database is passed on as it is.
+set extracted [routed_parasitics 5_2_route]
+report_scenes [expr {$extracted ? "routed, extracted" : "routed, not extracted, global routes"}] $summary
+set failing [lsort -unique [concat [scenes_short max] [scenes_short min]]]
+set electrical [electrical_violations]
+puts "scenes short of their margins: [expr {[llength $failing] ? $failing : {none}}], slew, load and fanout violations: $electrical"
+if {$electrical} {
+  report_violators $summary
+}
+
+# The cells that a round adds are placed and routed on estimates, so their own wires can break
+# a limit again. Rounds go on while a scene falls short or a limit is broken, and each gains.
+if {!$extracted} {
+  utl::warn FLW 52 "the route has shorts, no ECO is made"
+}
+for {set round 1} {$extracted && ([llength $failing] || $electrical) && $round <= $::env(ECO_ROUNDS)} {incr round} {
+  set extracted [eco_round $summary]
+  report_scenes "after ECO round $round" $summary
+  set failing [lsort -unique [concat [scenes_short max] [scenes_short min]]]
+  set left [electrical_violations]
+  puts "ECO round $round: scenes short [expr {[llength $failing] ? $failing : {none}}], slew, load and fanout violations $left"
+  if {$left} {
+    report_violators $summary
+  }
+  if {$left >= $electrical && ![llength $failing]} {
+    break
+  }
+  set electrical $left
+}
+
+# the stage passes on a clean route only
+set check_file [file join $reports 5_3_eco_check.rpt]
+drt::check_drc -output_file $check_file
+set markers [marker_count $check_file]
+puts "router markers left: $markers"
+if {$markers} {
+  error "the route leaves $markers router markers, see $check_file"
 }
 
 report_clock_scenes $summary

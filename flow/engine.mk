@@ -29,8 +29,9 @@ engine_CLOCK_LAYERS := M4-M5
 engine_CTS_MAX_SKEW := 25
 engine_MACRO_CLOCK_LEAD := 20
 engine_SETUP_MARGIN := 10
-# hold before routing is only mended where it fails, and the ECO on the extracted routes
-# keeps the margin
+# Hold before routing is only mended where it fails. The ECO mends it on the extracted routes
+# only where a scene falls below the margin, which flat timing across the levels spends: hold
+# inside an engine there reads up to 6 ps worse than in the engine alone.
 engine_EARLY_HOLD_MARGIN := 0
 engine_HOLD_MARGIN := 6
 engine_SLEW_MARGIN := 15

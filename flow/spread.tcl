@@ -15,14 +15,12 @@ foreach {name box} [slot_regions] {
   lassign $box x0 y0 x1 y1
   lappend blockages [create_blockage -region [list $x0 [expr {$y0 - $::env(SLOT_MOUTH)}] $x1 $y1] -max_density $::env(SLOT_DENSITY)]
   puts [format "slot %s held to %s%% from %.1f %.1f to %.1f %.1f" $name $::env(SLOT_DENSITY) $x0 [expr {$y0 - $::env(SLOT_MOUTH)}] $x1 $y1]
+}
 
-  # The lowest read data pins sit at the macros' corners, one on every M4 track, and their
-  # wires turn down through the mouth right there, so the corners are kept emptier still.
-  set reach $::env(CORNER_REACH)
-  foreach x [list $x0 $x1] {
-    set corner [list [expr {$x - $reach}] [expr {$y0 - $reach}] [expr {$x + $reach}] [expr {$y0 + $reach}]]
-    lappend blockages [create_blockage -region $corner -max_density $::env(CORNER_DENSITY)]
-  }
+# The lowest read data pins sit at the macros' corners, one on every M4 track, and their
+# wires turn down through the mouth right there, so the corners are kept emptier still.
+foreach corner [mouth_corners $::env(CORNER_REACH)] {
+  lappend blockages [create_blockage -region $corner -max_density $::env(CORNER_DENSITY)]
 }
 global_placement -incremental -timing_driven -routability_driven -density $::env(SPREAD_DENSITY)
 foreach blockage $blockages {

@@ -24,8 +24,8 @@ tile_CLOCK_LAYERS := M4-M7
 tile_CTS_MAX_SKEW := 25
 tile_MACRO_CLOCK_LEAD := 20
 tile_SETUP_MARGIN := 10
-# hold before routing is only mended where it fails, and the ECO on the extracted routes
-# keeps the margin
+# Hold before routing is only mended where it fails. The ECO mends it on the extracted routes
+# only where a scene falls below the margin.
 tile_EARLY_HOLD_MARGIN := 0
 tile_HOLD_MARGIN := 3
 tile_SLEW_MARGIN := 15

@@ -23,3 +23,15 @@ proc slot_regions {} {
   }
   return $regions
 }
+
+# the macro corners at the slots' mouths, each with the given reach round it
+proc mouth_corners {reach} {
+  set boxes {}
+  foreach {name box} [slot_regions] {
+    lassign $box x0 y0 x1 y1
+    foreach x [list $x0 $x1] {
+      lappend boxes [list [expr {$x - $reach}] [expr {$y0 - $reach}] [expr {$x + $reach}] [expr {$y0 + $reach}]]
+    }
+  }
+  return $boxes
+}
