@@ -209,7 +209,7 @@ Clocks, resets and modes
 =======  =========  ===========  ==========================================
 Mode     clk        clk_reg      Fixed by case analysis
 =======  =========  ===========  ==========================================
-func     1.111 ns   10 ns        test_mode = 0, scan_en = 0, BIST select = 0
+func     1.111 ns   10 ns        test_mode = 0, scan_en = 0
 bist     1.111 ns   10 ns        test_mode = 0, scan_en = 0, BIST select = 1
 shift    10 ns      not a clock  test_mode = 1, scan_en = 1
 =======  =========  ===========  ==========================================
@@ -218,11 +218,12 @@ shift    10 ns      not a clock  test_mode = 1, scan_en = 1
 period, hold uncertainty 8 ps, with 5% derates on cells and nets and 10% on
 the macros, whose views are typical only. The BIST select is one register bit
 in the spine that drives ``bist_mode`` of every engine and of the bank
-wrappers. In ``shift`` a test clock multiplexer puts the register-port
-flip-flops on ``clk``, so the whole tile is one scan clock domain. A capture
-cycle (test_mode = 1, scan_en = 0, ``clk`` at 10 ns) therefore also times the
-register-port flip-flops against the core, and the project's timing script
-checks that case at both corners.
+wrappers. A register write may change it during traffic, so ``func`` times it
+as data at both levels. In ``shift`` a test clock multiplexer puts the
+register-port flip-flops on ``clk``, so the whole tile is one scan clock
+domain. A capture cycle (test_mode = 1, scan_en = 0, ``clk`` at 10 ns)
+therefore also times the register-port flip-flops against the core, and the
+project's timing script checks that case at both corners.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. All other flip-flops use the synchronized

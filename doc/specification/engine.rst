@@ -23,9 +23,11 @@ atb_engine_drain       drain reader, credit counter, beat register
 =====================  ==============================================================
 
 Every input pin is registered before use and every output pin is driven by a
-flip-flop, with three exceptions. ``test_mode`` and ``bist_mode`` are static
-selects held by case analysis, so they go straight to the clock gates and to
-the wrappers' BIST multiplexers. ``scan_en`` and ``scan_in`` have no load in
+flip-flop, with three exceptions. ``test_mode`` and ``bist_mode`` go straight
+to the clock gates and to the wrappers' BIST multiplexers. ``test_mode`` is a
+static select held by case analysis, while ``bist_mode`` is timed as data in
+``func``, since a register write may change it during traffic. ``scan_en``
+and ``scan_in`` have no load in
 the RTL, and ``scan_out`` is tied to 0, because the chains are stitched in the
 layout.
 
