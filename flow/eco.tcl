@@ -29,7 +29,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
 }
@@ -53,6 +53,21 @@ proc report_violators {summary} {
   close $channel
 }
 
+# A route that stops with markers left is taken up again from its wires, while that gains.
+proc route_while_gaining {route_args drc_file} {
+  set markers [marker_count $drc_file]
+  for {set call 2} {$markers > 0 && $call <= $::env(ROUTE_CALLS)} {incr call} {
+    puts "router markers left: $markers, route call $call"
+    detailed_route {*}$route_args
+    set left [marker_count $drc_file]
+    if {$left >= $markers} {
+      return $left
+    }
+    set markers $left
+  }
+  return $markers
+}
+
 # one repair on the extracted routes, with only new and resized cells free to move, and the
 # route of the nets that it touched
 proc eco_round {summary} {
@@ -68,6 +83,29 @@ proc eco_round {summary} {
       lappend locked $inst
     }
   }
+  # Buffers that drive a net over the slew limit are sized up first, in place: a stronger
+  # driver mends a long routed wire without a new cell to place and route beside the macros.
+  with_output_to_variable violators {report_check_types -max_slew -violators}
+  set upsized 0
+  foreach line [split $violators \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $line 0]]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx([0-9]+)f?_(ASAP7_75t_.)$} $master -> drive suffix] && $drive < 12} {
+        replace_cell [$inst getName] BUFx12f_$suffix
+        $inst setPlacementStatus PLACED
+        incr upsized
+      }
+    }
+  }
+  puts "buffers sized up: $upsized"
   repair_design
 
   # Timing is repaired only where the design repair leaves a scene short of its margin, since
@@ -137,17 +175,21 @@ proc eco_round {summary} {
     detailed_route {*}$route_args
   }
 
-  # A route that stops with markers left is taken up again from its wires, while that gains.
-  set markers [marker_count $drc_file]
-  for {set call 2} {$markers > 0 && $call <= $::env(ROUTE_CALLS)} {incr call} {
-    puts "router markers left: $markers, route call $call"
-    detailed_route {*}$route_args
-    set left [marker_count $drc_file]
-    if {$left >= $markers} {
-      set markers $left
-      break
+  set markers [route_while_gaining $route_args $drc_file]
+
+  # Where the touched nets cannot be routed again beside the wires that stay, as at the pockets
+  # of the slots' mouths, every signal wire is taken up and the block is routed anew on its
+  # guides, as the route stage does.
+  if {$markers > 0} {
+    puts "router markers left: $markers, the block is routed anew"
+    foreach net [signal_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
-    set markers $left
+    detailed_route {*}$route_args -droute_end_iter $::env(ROUTE_ITERATIONS)
+    route_while_gaining $route_args $drc_file
   }
   run_hook detail_route
   return [routed_parasitics 5_3_eco]
@@ -165,7 +207,7 @@ if {$electrical} {
 }
 
 # The cells that a round adds are placed and routed on estimates, so their own wires can break
-# a limit again. Rounds go on while a scene falls short or a limit is broken, and each gains.
+# a limit again. Rounds go on while a scene falls short or a limit is broken, up to a bound.
 if {!$extracted} {
   utl::warn FLW 52 "the route has shorts, no ECO is made"
 }
@@ -177,9 +219,6 @@ for {set round 1} {$extracted && ([llength $failing] || $electrical) && $round <
   puts "ECO round $round: scenes short [expr {[llength $failing] ? $failing : {none}}], slew, load and fanout violations $left"
   if {$left} {
     report_violators $summary
-  }
-  if {$left >= $electrical && ![llength $failing]} {
-    break
   }
   set electrical $left
 }
