@@ -2,31 +2,31 @@ name,figure,value
 engine,bench_bist_cycles,2567
 engine,bench_dq_commit_cycles,11
 engine,bench_row_interval,768
-engine,cell_area_um2,5731.73
+engine,cell_area_um2,5741.56
 engine,core_area_um2,17899.1
 engine,die_area_um2,17899.1
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.011009
+engine,hold_slack_ns,0.009801
 engine,period_ns,1.111
-engine,power_mw,50.9845
-engine,setup_slack_ns,0.058885
-engine,synth_cells,32154
-engine,timed_endpoints,55320
-engine,wire_length_um,370707
+engine,power_mw,51.1421
+engine,setup_slack_ns,0.043712
+engine,synth_cells,31153
+engine,timed_endpoints,55332
+engine,wire_length_um,362536
 tile,bench_bist_cycles,2567
 tile,bench_dq_commit_cycles,11
 tile,bench_row_interval,768
-tile,cell_area_um2,8323.55
+tile,cell_area_um2,7876.26
 tile,core_area_um2,178497
 tile,die_area_um2,178935
-tile,excepted_endpoints,832
+tile,excepted_endpoints,856
 tile,exceptions,12
-tile,hold_slack_ns,0.008651
+tile,hold_slack_ns,0.007492
 tile,max_delays_ns,6.222
 tile,period_ns,1.111
-tile,power_mw,445.3
-tile,setup_slack_ns,0.060498
+tile,power_mw,445.543
+tile,setup_slack_ns,0.065825
 tile,synth_cells,37144
-tile,timed_endpoints,69537
-tile,wire_length_um,611337
+tile,timed_endpoints,69551
+tile,wire_length_um,592437
