@@ -38,6 +38,10 @@ RC1    tile        sign-off, record        c0f3932    +60.5 +   0         +8.7 +
 R12    engine      sign-off, release       9b30036    +58.9 +   0         +11.0 +  0         0      5,732       release 1.0; util. 54.6 %
 R12    tile        sign-off, release       9b30036    +60.5 +   0         +8.7 +   0         0      8,324       release 1.0; flat -16.7 ps
 T3     engine      final report            9b30036 *  +42.3     0         +13.2     0         5      n/a         bist_mode timed; ECO left shorts
+T4     engine      detailed route          e4ce2a7 *  +20.5     0         +11.8     0         0      n/a         wires of 100 um: 22 slews, dropped
+T5     engine      detailed route          e4ce2a7 *  +37.2     0         +12.3     0         0      n/a         slot nets at 55 %: 11 slews, dropped
+RC2    engine      sign-off, record        aadc5e2    +43.7 +   0         +9.8 +    0         0      5,742       band straps: drop 0.41 %
+RC2    tile        sign-off, record part   aadc5e2    +65.8 +   0         +7.5 +    0         n/a    7,876       select timed; flat +32.8 ps
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
@@ -45,7 +49,7 @@ Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constrai
 :doc:`r3_engine_signoff`, :doc:`r4_tile_route`, :doc:`r5_tile_head`, :doc:`r6_tile_signoff`,
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
 :doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
-:doc:`r12_release`, :doc:`t3_bist_select`.
+:doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2).
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
@@ -53,4 +57,6 @@ the hold ECO, with estimated or extracted wires as its record says.
 A slack marked + is the sign-off command's on extracted wires. R4's figures are global-route
 estimates of the routed tile, which its shorts keep from extraction. The commit of T3,
 marked *, is 9b30036 with the one-line change of the engine's constraints that its record
-gives.
+gives. T4 and T5, also marked *, are e4ce2a7 with the change of the global-route repair
+that the record of RC2 gives. RC2's tile ran only the checks that give the record's figures,
+so it has no DRC figure; its whole run is R13's.
