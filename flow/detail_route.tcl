@@ -39,7 +39,7 @@ if {[info exists ::env(CORNER_REACH)]} {
   puts "nets that leave a slot, routed first: [llength $first_nets]"
 }
 
-# A route that stops with markers left is taken up again from its wires, while that gains.
+# route
 set drc_file [file join $reports 5_2_route_drc.rpt]
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_file \
@@ -48,17 +48,7 @@ if {[llength $first_nets]} {
   lappend route_args -first_nets $first_nets
 }
 detailed_route {*}$route_args
-set markers [marker_count $drc_file]
-for {set call 2} {$markers > 0 && $call <= $::env(ROUTE_CALLS)} {incr call} {
-  puts "router markers left: $markers, route call $call"
-  detailed_route {*}$route_args
-  set left [marker_count $drc_file]
-  if {$left >= $markers} {
-    set markers $left
-    break
-  }
-  set markers $left
-}
+route_while_gaining $route_args $drc_file
 run_hook detail_route
 set check_file [file join $reports 5_2_route_check.rpt]
 drt::check_drc -output_file $check_file

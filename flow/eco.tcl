@@ -53,21 +53,6 @@ proc report_violators {summary} {
   close $channel
 }
 
-# A route that stops with markers left is taken up again from its wires, while that gains.
-proc route_while_gaining {route_args drc_file} {
-  set markers [marker_count $drc_file]
-  for {set call 2} {$markers > 0 && $call <= $::env(ROUTE_CALLS)} {incr call} {
-    puts "router markers left: $markers, route call $call"
-    detailed_route {*}$route_args
-    set left [marker_count $drc_file]
-    if {$left >= $markers} {
-      return $left
-    }
-    set markers $left
-  }
-  return $markers
-}
-
 # one repair on the extracted routes, with only new and resized cells free to move, and the
 # route of the nets that it touched
 proc eco_round {summary} {
