@@ -6,8 +6,8 @@ Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
 SRAM macros and is started and read through the register port. Scan reaches
 the flip-flops of the tile through 16 chains at the west edge. Both use only
 the ports listed in the Interface document, where their timing budgets are given.
-Figures come from the final layout of the release run R12 (commit 9b30036) unless a run
-of the table under `Runs`_ is named in brackets.
+Figures come from the final layout of the release run R13 (the release commit of release
+1.1) unless a run of the table under `Runs`_ is named in brackets.
 
 Memory BIST
 ===========
@@ -252,8 +252,8 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 =====  ===========  ============  =====  ============  ======  =====  ===================
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
-chain check on the routed DEF files [C12], and the shift simulation measured
-the same lengths and polarities [T12]. The pins' positions on the west edge
+chain check on the routed DEF files [C13], and the shift simulation measured
+the same lengths and polarities [T13]. The pins' positions on the west edge
 are listed in the West-edge pin order.
 
 Chain listing
@@ -332,7 +332,7 @@ Not on a chain
 
 Synthesis infers most clock gates with their test enable tied low, and the
 stitch connects those test enables to ``test_mode`` (426 of 446 in the spine
-and 267 of 281 in an engine, run R12's stitch logs).
+and 267 of 281 in an engine, run R13's stitch logs).
 
 The two synchronizers of the register crossing, ``u_reg_file.u_request_sync``
 and ``u_reg_port.u_ack_sync``, are on chains. Each first stage is followed
@@ -341,8 +341,8 @@ a chain. The stitch finds the synchronizers by their instance names
 (``*_sync.first_q`` and ``*_sync.second_q``).
 
 ``scan_en`` reaches the scan enables through a buffer tree that the flow's
-repair builds, 435 buffers in 11 levels in an engine and 638 in 19 levels in
-the tile [C12].
+repair builds, 430 buffers in 13 levels in an engine and 639 in 15 levels in
+the tile [C13].
 
 Verification
 ============
@@ -414,12 +414,12 @@ Runs
        of run R12, and with a copy of the table with one name and one size
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
-   * - C12
-     - ``check_chains`` on ``6_final.def`` of both levels of run R12
+   * - C13
+     - ``check_chains`` on ``6_final.def`` of both levels of run R13
      - 16 chains, no problem
-   * - T12
+   * - T13
      - ``shift_sim`` on the same DEF files
-     - 16 passed, 0 failed, 5,381 shift cycles, 9 s in the simulator
+     - 16 passed, 0 failed, 5,381 shift cycles, 5 s in the simulator
    * - L10
      - ``chain_listing`` on ``6_final.def`` of both levels of run R10, and
        ``chain_listing`` and ``check_chains`` on a copy of that tile DEF with the
