@@ -32,8 +32,8 @@ the ends of the M6 and M8 supply straps described under `Power`_.
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.176 um on
-M6. The port budgets of the Interface document are counted from the mean clock arrival at
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 105.564 um on
+M4. The port budgets of the Interface document are counted from the mean clock arrival at
 the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
 
@@ -64,10 +64,10 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      40 ns (36 cycles    115.836     core: sequencer, engines, registers, BIST results;
+rst_n      40 ns (36 cycles    105.936     core: sequencer, engines, registers, BIST results;
            of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
            4 of ``clk_reg``)               before ``kv_tready`` rises
-rst_reg_n  40 ns (4 cycles     115.920     the register-port handshake
+rst_reg_n  40 ns (4 cycles     105.680     the register-port handshake
            of ``clk_reg``)
 =========  ==================  ==========  ====================================================
 
@@ -110,7 +110,7 @@ M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west 
 M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
 the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
 The M9 straps of copies stacked in one column line up. Each M9 strap ends on the
-outermost M8 strap of its own net (run R12).
+outermost M8 strap of its own net (run R13).
 
 Supply pins of the LEF
 ----------------------
