@@ -21,7 +21,7 @@ the x axis (MX) with the same rail on both sides of the seam.
 No shape of the tile may lie outside its die, so that abutted copies need no gap. The
 tile's rows leave 0.27 um free at the north and south edges, because a cell's rails and
 wells reach up to 22 nm past its row, and the engines stand 54 nm inside those edges,
-since their M5 strap ends reach 23 nm past their own outline. In run R12 every layer of
+since their M5 strap ends reach 23 nm past their own outline. In run R13 every layer of
 the tile's GDS lies within the die (``scripts/layout/check_extent``), and the router's
 closing check and the sign-off command's routing check count no marker. In run R9, before
 this change, 16 layers reached up to 23 nm past the north and south edges.
@@ -48,8 +48,8 @@ Arrival is the mean over the 285 port registers of ``clk`` and the 35 of ``clk_r
 ``func``, and port skew the largest distance of one of them from that mean, on extracted
 wires in the tile's sign-off run of run R12. The last column is that run's clock skew over
 all of the top level's registers. These figures count the top level's own registers. Each
-engine adds its own tree behind its clock pin, 325.3 ps at SS with 32.0 ps of skew (the
-engine's sign-off run of run R12), and the top balances the engines' registers against
+engine adds its own tree behind its clock pin, 337.4 ps at SS with 31.2 ps of skew (the
+engine's sign-off run of run R13), and the top balances the engines' registers against
 the band's, as the Partition budgets describe.
 
 ``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
@@ -158,7 +158,7 @@ Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
 top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R12;
                 1.11 % VSS       worst node at dQ bank 1 in the head
-engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R12)
+engine   0.5 %  0.47 % (3.3 mV)  the engine's sign-off IR check (run R13)
 =======  =====  ===============  ========================================================
 
 The tile's check takes each engine at the power of its own sign-off run and spreads it
@@ -170,19 +170,19 @@ read 2.34 % on VDD on run R9.
 Power on the workload
 ---------------------
 
-The sign-off command's power check gives the tile 445.30 mW on the testbench's workload
-at the typical corner (run R12): each of the eight engines at the 50.98 mW of its own
-sign-off run, and the dQ banks and top-level cells 37.42 mW. The activity comes from a
+The sign-off command's power check gives the tile 445.54 mW on the testbench's workload
+at the typical corner (run R13): each of the eight engines at the 51.14 mW of its own
+sign-off run, and the dQ banks and top-level cells 36.41 mW. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10 and R12), and that
-run stands for all eight copies, which are the same layout. The tile places the engine by
-the views written from its routed layout: its LEF and its Liberty at the slow, typical
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10, R12 and R13), and
+that run stands for all eight copies, which are the same layout. The tile places the engine
+by the views written from its routed layout: its LEF and its Liberty at the slow, typical
 and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
-run checks that the engine's run said PASS on the same GDS and RTL, and in run R12 it
+run checks that the engine's run said PASS on the same GDS and RTL, and in run R13 it
 passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
@@ -408,7 +408,7 @@ rest on those views are estimates:
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
   at least 386.4 ps over all 60 macros (run R12, into a write data pin of the dK macro
   ``u_dk.u_even`` of ``u_engine_0``);
-* the macros' power, 38.24 of the engine's 50.98 mW (run R12), and the dQ banks' 3.0 mW
+* the macros' power, 38.02 of the engine's 51.14 mW (run R13), and the dQ banks' 3.0 mW
   each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
 
