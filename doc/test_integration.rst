@@ -295,10 +295,10 @@ than the spine's. Every spine segment therefore ends in a lockup latch,
 transparent while ``clk`` is low, takes its clock from the clock pin of the
 spine flip-flop before it, and is placed beside that flip-flop. The engine's
 first flip-flop then receives the bit half a shift cycle after the spine's
-edge. In the flat timing of ``shift`` on run R12's layout, the paths from the
-latches into the engines have at least +3,812.1 ps of setup slack at SS, and
+edge. In the flat timing of ``shift`` on run R13's layout, the paths from the
+latches into the engines have at least +3,822.9 ps of setup slack at SS, and
 none is among the ten worst hold paths across the engine boundary, the least
-of which has +28.2 ps at FF.
+of which has +31.7 ps at FF.
 
 No other chain crosses a clock tree boundary, and the engines' ``scan_out``
 pins go straight to the tile's ports, so no other lockup element is needed.
