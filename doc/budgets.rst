@@ -130,37 +130,40 @@ Flat timing
 
 The flat timing script (``scripts/timing/flat_timing tile``) times the routed tile with
 every engine copy read as its netlist and extracted wires, so it also covers the paths
-that the views leave out. On the layout of run R12 (``build/sta/flat_tile``) it reads:
+that the views leave out. On the layout of run R13 (``build/sta/flat_tile``) it reads:
 
 =======  ======  =========  ========  =================  ================
 Mode     Corner  Setup ps   Hold ps   Crossing setup ps  Crossing hold ps
 =======  ======  =========  ========  =================  ================
-func     SS      -16.7      +26.7     -16.7              +81.5
-func     FF      +273.5     +9.9      +550.8             +28.2
-bist     SS      -16.7      +26.7     -16.7              +81.5
-bist     FF      +273.5     +9.9      +550.8             +28.2
-shift    SS      +3812.1    +26.7     +3812.1            +81.5
-shift    FF      +4259.5    +9.9      +4259.5            +28.2
-capture  SS      +3812.1    +26.7     +3812.1            +81.5
-capture  FF      +4259.5    +9.9      +4259.5            +28.2
+func     SS      +32.8      +27.7     +157.3             +67.4
+func     FF      +275.7     +7.6      +616.1             +31.7
+bist     SS      +32.8      +27.7     +157.3             +67.4
+bist     FF      +275.7     +7.6      +616.1             +31.7
+shift    SS      +3822.9    +27.7     +3822.9            +67.4
+shift    FF      +4252.1    +7.6      +4252.1            +31.7
+capture  SS      +3822.9    +27.7     +3822.9            +67.4
+capture  FF      +4252.1    +7.6      +4252.1            +31.7
 =======  ======  =========  ========  =================  ================
 
-The crossing columns are the worst paths through any pin of an engine copy. Setup fails at
-SS in ``func`` and ``bist`` by 16.7 ps (total -31.8 ps), and the miss stands in the
-pending list. The two failing paths start at ``u_band_0.engine_bist_mode``, the band's
-copy of the BIST select, and pass through the engine's ``bist_mode`` pin to
-``u_dk.data_q[70]`` of ``u_engine_0`` (-16.7 ps) and of ``u_engine_1`` (-15.2 ps). Inside
-the engine the select passes an inverter, six buffers and an AO21 gate (about 780 ps at
-SS) before it reaches the dK wrapper's data register. The engine's constraints hold
-``bist_mode`` at a constant in ``func`` and ``bist``, so the engine's layout never timed
-that buffer tree at the core period, and its Liberty views carry no arc from the pin, so
-the tile's sign-off run cannot see the path. On the layout of run R10 the same path had
-+85.3 ps. The worst setup path of the tile's sign-off run, from the input ``dq_tready`` to
-``u_dq_accum.u_flush.u_fifo.count_q[3]``, has +60.5 ps at SS.
+The crossing columns are the worst paths through any pin of an engine copy. Every mode
+meets setup and hold at both corners. The worst setup path lies inside ``u_engine_6``,
+from ``u_lanes.step_pipe_q[31]`` to ``u_lanes.lane[1].u_add.s1_smaller[5]`` (+32.8 ps at
+SS), and the engine's own sign-off run reads +43.7 ps for its worst path from the same
+register. The worst setup path of the tile's sign-off run, from the input ``dq_tready`` to
+``u_dq_accum.u_flush.reserved_q[2]``, has +65.8 ps at SS.
 
-The worst crossing hold path leaves ``u_drain.dbus_data_q[38]`` of ``u_engine_3`` for
-``u_band_1`` (+28.2 ps at FF). In ``shift`` the worst setup path across the boundary
-starts at a lockup latch (``scan_lockup_13`` into ``u_engine_6``, +3,812.1 ps at SS).
+The paths of the BIST select through the engines' ``bist_mode`` pins are timed at both
+levels in ``func``, and none of them is worse than the crossing figure above. On the
+layout of run R12, whose engine constraints held ``bist_mode`` in ``func`` and ``bist``,
+the paths from ``u_band_0.engine_bist_mode`` to ``u_dk.data_q[70]`` of ``u_engine_0`` and
+``u_engine_1`` missed setup by 16.7 and 15.2 ps at SS, because the engine's buffer tree
+behind the pin had never been timed at the core period.
+
+The worst crossing setup path leaves ``u_sender.part_value_q[10]`` of ``u_engine_4`` for
+``u_band_2`` (+157.3 ps at SS), and the worst crossing hold path leaves
+``u_band_3.engine_bcast_data[16]`` for ``bcast_data_q[16]`` of ``u_engine_6`` (+31.7 ps at
+FF). In ``shift`` the worst setup path across the boundary starts at a lockup latch
+(``scan_lockup_8`` into ``u_engine_4``, +3,822.9 ps at SS).
 
 Tile ports
 ==========
