@@ -187,12 +187,12 @@ passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
 script times the routed tile with every engine as its netlist (the Partition budgets,
-section Flat timing). In run R12 the tile's sign-off run reads +60.5 ps of setup slack at
-SS and +8.7 ps of hold slack at FF with the views. The flat run holds +9.9 ps of hold slack
-at FF but misses setup by 16.7 ps at SS in ``func`` and ``bist``, on the path from the
-band's copy of the BIST select (``u_band_0.engine_bist_mode``) into the dK wrapper's data
-register of engines 0 and 1. The engine's views have no arc from ``bist_mode``, so the
-tile's sign-off run does not time that path. The miss is open in the pending list.
+section Flat timing). In run R13 the tile's sign-off run reads +65.8 ps of setup slack at
+SS and +7.5 ps of hold slack at FF with the views, and the flat run reads +32.8 ps and
++7.6 ps, with every mode met. The engine's constraints time ``bist_mode`` in ``func``, so
+its views carry arcs from that pin and the tile's sign-off run times the paths of the BIST
+select into the engines. In run R12, whose engine held ``bist_mode`` at a constant, the
+flat run missed setup by 16.7 ps at SS on such a path, which the views did not show.
 
 The chip can take the tile the same way, by its own views and its sign-off run, and
 need not open the engines. The engines' test is reached through the tile's BIST and scan
