@@ -406,8 +406,8 @@ constraints derate the macros' cell delays by 10 % at both ends, and the figures
 rest on those views are estimates:
 
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
-  at least 386.4 ps over all 60 macros (run R12, into a write data pin of the dK macro
-  ``u_dk.u_even`` of ``u_engine_0``);
+  at least 367.3 ps over all 60 macros (run R13, into a write data pin of the dV macro
+  ``u_dv.u_even`` of ``u_engine_0``);
 * the macros' power, 38.02 of the engine's 51.14 mW (run R13), and the dQ banks' 3.0 mW
   each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
