@@ -132,7 +132,7 @@ VDD  POWER   40            150           190
 VSS  GROUND  41            151           192
 ===  ======  ============  ============  =============
 
-These counts are from the LEF that ``make handoff`` wrote in run R12.
+These counts are from the LEF that ``make handoff`` wrote in run R13.
 
 ``scripts/handoff/check_lef_pins`` compares the LEF with the routed DEF: the names,
 directions and uses of all 385 pins, the shapes of the signal pins against the DEF's pins
@@ -141,9 +141,9 @@ every signal pin on the west edge, the LEF's size against the die, and no pin un
 obstruction. A signal pin of the LEF may reach up to 2 um into the tile, further than the
 DEF's pin, because ``flow/pin_access.py`` extends each pin along the straight run of its
 own wire, so that a wire of the chip that ends on the pin meets pin metal rather than the
-obstruction (280 of the 383 signal pins in run R12). The check then requires the part
+obstruction (244 of the 383 signal pins in run R13). The check then requires the part
 past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On the LEF
-and the routed DEF of run R12 the check passes.
+and the routed DEF of run R13 the check passes.
 
 Static drop
 -----------
@@ -253,7 +253,7 @@ timing. The sign-off command's macro check compares the engine's LEF, Liberty an
 which showed no difference in the tile's run of run R12, and does not judge the tile's own
 views.
 
-In run R12 ``make signoff`` builds the views and runs both checks beside the tile's
+In run R13 ``make signoff`` builds the views and runs both checks beside the tile's
 sign-off run. The LEF pin check passes (385 pins, 382 supply shapes on M8 and M9). The
 check of the Liberty views against flat timing passes on the views of all three corners
 in modes ``func`` and ``bist`` (section Views against flat timing below).
@@ -288,8 +288,8 @@ clocks                 arcs against ``clk`` or ``clk_reg``, from the pin's edge
 port edges             ideal (0 ps) when written, and tables up to about 320 ps of slew
 output loads           tables over the whole capacitance on the pin's net, which starts at
                        the pin's own capacitance (the tile's wire behind the pin, up to
-                       2.26 fF), so the chip's timer adds that to its own net as it does
-                       for any cell's output
+                       0.50 fF in run R13), so the chip's timer adds that to its own
+                       net as it does for any cell's output
 derates                in the setup and hold arcs, not in the delay arcs, which take the
                        chip's own derate as any cell's delay does
 clock uncertainty      none, the chip adds its own
@@ -345,19 +345,19 @@ its own (``tests/handoff/test_compare_arcs.py``). It must pass on the good views
 arc 10 ps pessimistic and on an output held with ``--held``, and must refuse each of
 fifteen bad views and measurements, among them the output pin's capacitance left out.
 
-On the hand-off views of run R12 the six comparisons pass, 2,886 arcs each in ``func``
-and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 82 s
+On the hand-off views of run R13 the six comparisons pass, 2,886 arcs each in ``func``
+and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 80 s
 on four threads. The largest differences over all bits and both slews, in ps, are:
 
 ==========  ======  ==========  =========  ========================================
 Corner      Mode    Pessimism   Optimism   Most pessimistic arc
 ==========  ======  ==========  =========  ========================================
-slow        func    17.5        0.1        ``reg_rdata[29]`` early, falling
-slow        bist    17.5        0.1        ``reg_rdata[29]`` early, falling
-typical     func    12.1        0.1        ``reg_rdata[29]`` early, falling
-typical     bist    12.1        0.1        ``reg_rdata[29]`` early, falling
-fast        func    9.3         0.1        ``reg_rdata[29]`` early, falling
-fast        bist    9.3         0.1        ``reg_rdata[29]`` early, falling
+slow        func    15.9        0.1        ``reg_rdata[28]`` early, falling
+slow        bist    15.9        0.1        ``reg_rdata[28]`` early, falling
+typical     func    10.9        0.1        ``reg_rdata[24]`` early, falling
+typical     bist    10.9        0.1        ``reg_rdata[24]`` early, falling
+fast        func    8.4         0.3        ``reg_rdata[24]`` early, falling
+fast        bist    8.4         0.3        ``reg_rdata[24]`` early, falling
 ==========  ======  ==========  =========  ========================================
 
 Output loads of the views
@@ -367,7 +367,8 @@ Before the check read the tables at the pin's capacitance too, it failed R12's s
 on 48 of 2,886 arcs, up to 7.7 ps optimistic and 22.7 ps pessimistic, and it had read 10 fF
 where the chip's timer reads 10 fF plus the pin. In run R12 hold repair left buffers in
 front of 156 of the 183 output pins, and the wire from the last of them to the pin gives
-the pin up to 2.26 fF, which the view states as the pin's capacitance. The late arcs
+the pin up to 2.46 fF (``drain_tdata[23]``), which the view states as the pin's
+capacitance. The late arcs
 of a pin behind such a wire gain about 3.5 ps a femtofarad at SS. Timed at the same loads,
 a wrapper that holds the view as a cell gives the arrivals of the corrected reading within
 0.1 ps. At SS, ``func`` and 0 ps of slew:
