@@ -71,8 +71,8 @@ Result bits
 A set fail bit names one macro. Instances inside an engine are given as the
 engine copy and the name in the engine's flat netlist. The instance names, the
 macro sizes and the controllers were compared with the hand-off netlists of run
-R12 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
-other [M12].
+R13 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
+other [M13].
 
 ==========  ===  =================  ==============================================  ============  =====================
 Register    Bit  Macro              Instance                                        Words x bits  Controller
@@ -408,10 +408,11 @@ Runs
    * - F12b
      - as B12 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
      - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
-   * - M12
-     - the 60 rows of the result bit table compared with the instances of
-       ``build/handoff/tile/atb_tile.v`` and ``build/handoff/engine/atb_engine.v``
-       of run R12, and with a copy of the table with one name and one size
+   * - M13
+     - ``scripts/doc/result_bits.py`` on the 60 rows of the result bit table
+       and the instances of ``build/handoff/tile/atb_tile.v`` and
+       ``build/handoff/engine/atb_engine.v`` of run R13, and on a copy of the
+       table with the name of engine 5's V macro and the size of dQ bank 1
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
    * - C13
