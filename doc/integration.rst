@@ -6,8 +6,8 @@ Integration
 0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
-order given in the West-edge pin order. The figures below are from the release run R12
-(commit 9b30036) unless another run is named.
+order given in the West-edge pin order. The figures below are from the release run R13
+(the release commit of release 1.1) unless another run is named.
 
 Outline and abutment
 ====================
