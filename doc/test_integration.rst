@@ -146,7 +146,7 @@ read the fail registers. Each ran in the sign-off run of run R12 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start
 states and from all ones. In those netlist runs the engines are simulated as their
 RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
-run of run R12 repeats the same three runs with the engines as the engine's
+run of run R13 repeats the same three runs with the engines as the engine's
 synthesized and routed netlist, from the same four start states, with the same
 results.
 
