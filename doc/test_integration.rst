@@ -28,7 +28,7 @@ spine       dQ banks 0 to 3                  256   2,560     2,566 [B1]
 
 All nine controllers start in the same cycle, so the tile finishes with the
 spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL, on the
-synthesized netlist and on the routed netlist [B12], which is 64% of the
+synthesized netlist and on the routed netlist [B13], which is 64% of the
 4,000-cycle limit and 2.85 us at the 1.111 ns clock.
 
 Registers
@@ -142,7 +142,7 @@ BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro
 Bits 28 to 31 of BIST_FAIL0 are not used and read zero.
 
 These runs of the tile's testbench place a stuck bit in one macro model and
-read the fail registers. Each ran in the sign-off run of run R12 on the RTL, and
+read the fail registers. Each ran in the sign-off run of run R13 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start
 states and from all ones. In those netlist runs the engines are simulated as their
 RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
@@ -153,9 +153,9 @@ results.
 ========================  =========  ============  ============  =======
 Macro with a stuck bit    Bit        BIST_FAIL0    BIST_FAIL1    Run
 ========================  =========  ============  ============  =======
-none                                 0x00000000    0x00000000    B12
-engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F12a
-dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F12b
+none                                 0x00000000    0x00000000    B13
+engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F13a
+dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F13b
 ========================  =========  ============  ============  =======
 
 Scan
@@ -396,17 +396,17 @@ Runs
    * - B1
      - ``atb_bist_tb`` of ``tests/common`` in four states
      - engine 1,286 and spine 2,566 cycles
-   * - B12
-     - the tile's testbench with ``+test=bist`` in the sign-off run of run R12,
+   * - B13
+     - the tile's testbench with ``+test=bist`` in the sign-off run of run R13,
        on the RTL and on the synthesized and routed netlists (three random
        starts and all ones each)
      - BIST_CYCLES 2,567, fail registers zero, a functional case correct
        after BIST and the core reset, in all nine runs
-   * - F12a
-     - as B12 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
+   * - F13a
+     - as B13 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
      - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all nine runs
-   * - F12b
-     - as B12 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
+   * - F13b
+     - as B13 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
      - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
    * - M13
      - ``scripts/doc/result_bits.py`` on the 60 rows of the result bit table
