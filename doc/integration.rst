@@ -156,7 +156,7 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R12;
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R13;
                 1.11 % VSS       worst node at dQ bank 1 in the head
 engine   0.5 %  0.47 % (3.3 mV)  the engine's sign-off IR check (run R13)
 =======  =====  ===============  ========================================================
