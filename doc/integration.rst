@@ -6,8 +6,8 @@ Integration
 0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
-order given in the West-edge pin order. The figures below are from the release run R12
-(commit 9b30036) unless another run is named.
+order given in the West-edge pin order. The figures below are from the release run R13
+(the release commit of release 1.1) unless another run is named.
 
 Outline and abutment
 ====================
@@ -21,7 +21,7 @@ the x axis (MX) with the same rail on both sides of the seam.
 No shape of the tile may lie outside its die, so that abutted copies need no gap. The
 tile's rows leave 0.27 um free at the north and south edges, because a cell's rails and
 wells reach up to 22 nm past its row, and the engines stand 54 nm inside those edges,
-since their M5 strap ends reach 23 nm past their own outline. In run R12 every layer of
+since their M5 strap ends reach 23 nm past their own outline. In run R13 every layer of
 the tile's GDS lies within the die (``scripts/layout/check_extent``), and the router's
 closing check and the sign-off command's routing check count no marker. In run R9, before
 this change, 16 layers reached up to 23 nm past the north and south edges.
@@ -32,8 +32,8 @@ the ends of the M6 and M8 supply straps described under `Power`_.
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 116.176 um on
-M6. The port budgets of the Interface document are counted from the mean clock arrival at
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 105.564 um on
+M4. The port budgets of the Interface document are counted from the mean clock arrival at
 the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
 
@@ -48,8 +48,8 @@ Arrival is the mean over the 285 port registers of ``clk`` and the 35 of ``clk_r
 ``func``, and port skew the largest distance of one of them from that mean, on extracted
 wires in the tile's sign-off run of run R12. The last column is that run's clock skew over
 all of the top level's registers. These figures count the top level's own registers. Each
-engine adds its own tree behind its clock pin, 325.3 ps at SS with 32.0 ps of skew (the
-engine's sign-off run of run R12), and the top balances the engines' registers against
+engine adds its own tree behind its clock pin, 337.4 ps at SS with 31.2 ps of skew (the
+engine's sign-off run of run R13), and the top balances the engines' registers against
 the band's, as the Partition budgets describe.
 
 ``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
@@ -64,10 +64,10 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      40 ns (36 cycles    115.836     core: sequencer, engines, registers, BIST results;
+rst_n      40 ns (36 cycles    105.936     core: sequencer, engines, registers, BIST results;
            of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
            4 of ``clk_reg``)               before ``kv_tready`` rises
-rst_reg_n  40 ns (4 cycles     115.920     the register-port handshake
+rst_reg_n  40 ns (4 cycles     105.680     the register-port handshake
            of ``clk_reg``)
 =========  ==================  ==========  ====================================================
 
@@ -110,7 +110,7 @@ M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west 
 M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
 the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
 The M9 straps of copies stacked in one column line up. Each M9 strap ends on the
-outermost M8 strap of its own net (run R12).
+outermost M8 strap of its own net (run R13).
 
 Supply pins of the LEF
 ----------------------
@@ -132,7 +132,7 @@ VDD  POWER   40            150           190
 VSS  GROUND  41            151           192
 ===  ======  ============  ============  =============
 
-These counts are from the LEF that ``make handoff`` wrote in run R12.
+These counts are from the LEF that ``make handoff`` wrote in run R13.
 
 ``scripts/handoff/check_lef_pins`` compares the LEF with the routed DEF: the names,
 directions and uses of all 385 pins, the shapes of the signal pins against the DEF's pins
@@ -141,9 +141,9 @@ every signal pin on the west edge, the LEF's size against the die, and no pin un
 obstruction. A signal pin of the LEF may reach up to 2 um into the tile, further than the
 DEF's pin, because ``flow/pin_access.py`` extends each pin along the straight run of its
 own wire, so that a wire of the chip that ends on the pin meets pin metal rather than the
-obstruction (280 of the 383 signal pins in run R12). The check then requires the part
+obstruction (244 of the 383 signal pins in run R13). The check then requires the part
 past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On the LEF
-and the routed DEF of run R12 the check passes.
+and the routed DEF of run R13 the check passes.
 
 Static drop
 -----------
@@ -156,9 +156,9 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R12;
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R13;
                 1.11 % VSS       worst node at dQ bank 1 in the head
-engine   0.5 %  0.48 % (3.3 mV)  the engine's sign-off IR check (runs R3 and R12)
+engine   0.5 %  0.47 % (3.3 mV)  the engine's sign-off IR check (run R13)
 =======  =====  ===============  ========================================================
 
 The tile's check takes each engine at the power of its own sign-off run and spreads it
@@ -170,29 +170,29 @@ read 2.34 % on VDD on run R9.
 Power on the workload
 ---------------------
 
-The sign-off command's power check gives the tile 445.30 mW on the testbench's workload
-at the typical corner (run R12): each of the eight engines at the 50.98 mW of its own
-sign-off run, and the dQ banks and top-level cells 37.42 mW. The activity comes from a
+The sign-off command's power check gives the tile 445.54 mW on the testbench's workload
+at the typical corner (run R13): each of the eight engines at the 51.14 mW of its own
+sign-off run, and the dQ banks and top-level cells 36.41 mW. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10 and R12), and that
-run stands for all eight copies, which are the same layout. The tile places the engine by
-the views written from its routed layout: its LEF and its Liberty at the slow, typical
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10, R12 and R13), and
+that run stands for all eight copies, which are the same layout. The tile places the engine
+by the views written from its routed layout: its LEF and its Liberty at the slow, typical
 and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
-run checks that the engine's run said PASS on the same GDS and RTL, and in run R12 it
+run checks that the engine's run said PASS on the same GDS and RTL, and in run R13 it
 passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
 script times the routed tile with every engine as its netlist (the Partition budgets,
-section Flat timing). In run R12 the tile's sign-off run reads +60.5 ps of setup slack at
-SS and +8.7 ps of hold slack at FF with the views. The flat run holds +9.9 ps of hold slack
-at FF but misses setup by 16.7 ps at SS in ``func`` and ``bist``, on the path from the
-band's copy of the BIST select (``u_band_0.engine_bist_mode``) into the dK wrapper's data
-register of engines 0 and 1. The engine's views have no arc from ``bist_mode``, so the
-tile's sign-off run does not time that path. The miss is open in the pending list.
+section Flat timing). In run R13 the tile's sign-off run reads +65.8 ps of setup slack at
+SS and +7.5 ps of hold slack at FF with the views, and the flat run reads +32.8 ps and
++7.6 ps, with every mode met. The engine's constraints time ``bist_mode`` in ``func``, so
+its views carry arcs from that pin and the tile's sign-off run times the paths of the BIST
+select into the engines. In run R12, whose engine held ``bist_mode`` at a constant, the
+flat run missed setup by 16.7 ps at SS on such a path, which the views did not show.
 
 The chip can take the tile the same way, by its own views and its sign-off run, and
 need not open the engines. The engines' test is reached through the tile's BIST and scan
@@ -253,7 +253,7 @@ timing. The sign-off command's macro check compares the engine's LEF, Liberty an
 which showed no difference in the tile's run of run R12, and does not judge the tile's own
 views.
 
-In run R12 ``make signoff`` builds the views and runs both checks beside the tile's
+In run R13 ``make signoff`` builds the views and runs both checks beside the tile's
 sign-off run. The LEF pin check passes (385 pins, 382 supply shapes on M8 and M9). The
 check of the Liberty views against flat timing passes on the views of all three corners
 in modes ``func`` and ``bist`` (section Views against flat timing below).
@@ -288,8 +288,8 @@ clocks                 arcs against ``clk`` or ``clk_reg``, from the pin's edge
 port edges             ideal (0 ps) when written, and tables up to about 320 ps of slew
 output loads           tables over the whole capacitance on the pin's net, which starts at
                        the pin's own capacitance (the tile's wire behind the pin, up to
-                       2.26 fF), so the chip's timer adds that to its own net as it does
-                       for any cell's output
+                       0.50 fF in run R13), so the chip's timer adds that to its own
+                       net as it does for any cell's output
 derates                in the setup and hold arcs, not in the delay arcs, which take the
                        chip's own derate as any cell's delay does
 clock uncertainty      none, the chip adds its own
@@ -345,19 +345,19 @@ its own (``tests/handoff/test_compare_arcs.py``). It must pass on the good views
 arc 10 ps pessimistic and on an output held with ``--held``, and must refuse each of
 fifteen bad views and measurements, among them the output pin's capacitance left out.
 
-On the hand-off views of run R12 the six comparisons pass, 2,886 arcs each in ``func``
-and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 82 s
+On the hand-off views of run R13 the six comparisons pass, 2,886 arcs each in ``func``
+and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 80 s
 on four threads. The largest differences over all bits and both slews, in ps, are:
 
 ==========  ======  ==========  =========  ========================================
 Corner      Mode    Pessimism   Optimism   Most pessimistic arc
 ==========  ======  ==========  =========  ========================================
-slow        func    17.5        0.1        ``reg_rdata[29]`` early, falling
-slow        bist    17.5        0.1        ``reg_rdata[29]`` early, falling
-typical     func    12.1        0.1        ``reg_rdata[29]`` early, falling
-typical     bist    12.1        0.1        ``reg_rdata[29]`` early, falling
-fast        func    9.3         0.1        ``reg_rdata[29]`` early, falling
-fast        bist    9.3         0.1        ``reg_rdata[29]`` early, falling
+slow        func    15.9        0.1        ``reg_rdata[28]`` early, falling
+slow        bist    15.9        0.1        ``reg_rdata[28]`` early, falling
+typical     func    10.9        0.1        ``reg_rdata[24]`` early, falling
+typical     bist    10.9        0.1        ``reg_rdata[24]`` early, falling
+fast        func    8.4         0.3        ``reg_rdata[24]`` early, falling
+fast        bist    8.4         0.3        ``reg_rdata[24]`` early, falling
 ==========  ======  ==========  =========  ========================================
 
 Output loads of the views
@@ -367,7 +367,8 @@ Before the check read the tables at the pin's capacitance too, it failed R12's s
 on 48 of 2,886 arcs, up to 7.7 ps optimistic and 22.7 ps pessimistic, and it had read 10 fF
 where the chip's timer reads 10 fF plus the pin. In run R12 hold repair left buffers in
 front of 156 of the 183 output pins, and the wire from the last of them to the pin gives
-the pin up to 2.26 fF, which the view states as the pin's capacitance. The late arcs
+the pin up to 2.46 fF (``drain_tdata[23]``), which the view states as the pin's
+capacitance. The late arcs
 of a pin behind such a wire gain about 3.5 ps a femtofarad at SS. Timed at the same loads,
 a wrapper that holds the view as a cell gives the arrivals of the corrected reading within
 0.1 ps. At SS, ``func`` and 0 ps of slew:
@@ -406,9 +407,9 @@ constraints derate the macros' cell delays by 10 % at both ends, and the figures
 rest on those views are estimates:
 
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
-  at least 386.4 ps over all 60 macros (run R12, into a write data pin of the dK macro
-  ``u_dk.u_even`` of ``u_engine_0``);
-* the macros' power, 38.24 of the engine's 50.98 mW (run R12), and the dQ banks' 3.0 mW
+  at least 367.3 ps over all 60 macros (run R13, into a write data pin of the dV macro
+  ``u_dv.u_even`` of ``u_engine_0``);
+* the macros' power, 38.02 of the engine's 51.14 mW (run R13), and the dQ banks' 3.0 mW
   each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
 

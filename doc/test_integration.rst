@@ -6,8 +6,8 @@ Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
 SRAM macros and is started and read through the register port. Scan reaches
 the flip-flops of the tile through 16 chains at the west edge. Both use only
 the ports listed in the Interface document, where their timing budgets are given.
-Figures come from the final layout of the release run R12 (commit 9b30036) unless a run
-of the table under `Runs`_ is named in brackets.
+Figures come from the final layout of the release run R13 (the release commit of release
+1.1) unless a run of the table under `Runs`_ is named in brackets.
 
 Memory BIST
 ===========
@@ -28,7 +28,7 @@ spine       dQ banks 0 to 3                  256   2,560     2,566 [B1]
 
 All nine controllers start in the same cycle, so the tile finishes with the
 spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL, on the
-synthesized netlist and on the routed netlist [B12], which is 64% of the
+synthesized netlist and on the routed netlist [B13], which is 64% of the
 4,000-cycle limit and 2.85 us at the 1.111 ns clock.
 
 Registers
@@ -71,8 +71,8 @@ Result bits
 A set fail bit names one macro. Instances inside an engine are given as the
 engine copy and the name in the engine's flat netlist. The instance names, the
 macro sizes and the controllers were compared with the hand-off netlists of run
-R12 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
-other [M12].
+R13 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
+other [M13].
 
 ==========  ===  =================  ==============================================  ============  =====================
 Register    Bit  Macro              Instance                                        Words x bits  Controller
@@ -142,20 +142,20 @@ BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro
 Bits 28 to 31 of BIST_FAIL0 are not used and read zero.
 
 These runs of the tile's testbench place a stuck bit in one macro model and
-read the fail registers. Each ran in the sign-off run of run R12 on the RTL, and
+read the fail registers. Each ran in the sign-off run of run R13 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start
 states and from all ones. In those netlist runs the engines are simulated as their
 RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
-run of run R12 repeats the same three runs with the engines as the engine's
+run of run R13 repeats the same three runs with the engines as the engine's
 synthesized and routed netlist, from the same four start states, with the same
 results.
 
 ========================  =========  ============  ============  =======
 Macro with a stuck bit    Bit        BIST_FAIL0    BIST_FAIL1    Run
 ========================  =========  ============  ============  =======
-none                                 0x00000000    0x00000000    B12
-engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F12a
-dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F12b
+none                                 0x00000000    0x00000000    B13
+engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F13a
+dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F13b
 ========================  =========  ============  ============  =======
 
 Scan
@@ -252,8 +252,8 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 =====  ===========  ============  =====  ============  ======  =====  ===================
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
-chain check on the routed DEF files [C12], and the shift simulation measured
-the same lengths and polarities [T12]. The pins' positions on the west edge
+chain check on the routed DEF files [C13], and the shift simulation measured
+the same lengths and polarities [T13]. The pins' positions on the west edge
 are listed in the West-edge pin order.
 
 Chain listing
@@ -295,10 +295,10 @@ than the spine's. Every spine segment therefore ends in a lockup latch,
 transparent while ``clk`` is low, takes its clock from the clock pin of the
 spine flip-flop before it, and is placed beside that flip-flop. The engine's
 first flip-flop then receives the bit half a shift cycle after the spine's
-edge. In the flat timing of ``shift`` on run R12's layout, the paths from the
-latches into the engines have at least +3,812.1 ps of setup slack at SS, and
+edge. In the flat timing of ``shift`` on run R13's layout, the paths from the
+latches into the engines have at least +3,822.9 ps of setup slack at SS, and
 none is among the ten worst hold paths across the engine boundary, the least
-of which has +28.2 ps at FF.
+of which has +31.7 ps at FF.
 
 No other chain crosses a clock tree boundary, and the engines' ``scan_out``
 pins go straight to the tile's ports, so no other lockup element is needed.
@@ -332,7 +332,7 @@ Not on a chain
 
 Synthesis infers most clock gates with their test enable tied low, and the
 stitch connects those test enables to ``test_mode`` (426 of 446 in the spine
-and 267 of 281 in an engine, run R12's stitch logs).
+and 267 of 281 in an engine, run R13's stitch logs).
 
 The two synchronizers of the register crossing, ``u_reg_file.u_request_sync``
 and ``u_reg_port.u_ack_sync``, are on chains. Each first stage is followed
@@ -341,8 +341,8 @@ a chain. The stitch finds the synchronizers by their instance names
 (``*_sync.first_q`` and ``*_sync.second_q``).
 
 ``scan_en`` reaches the scan enables through a buffer tree that the flow's
-repair builds, 435 buffers in 11 levels in an engine and 638 in 19 levels in
-the tile [C12].
+repair builds, 430 buffers in 13 levels in an engine and 639 in 15 levels in
+the tile [C13].
 
 Verification
 ============
@@ -396,30 +396,31 @@ Runs
    * - B1
      - ``atb_bist_tb`` of ``tests/common`` in four states
      - engine 1,286 and spine 2,566 cycles
-   * - B12
-     - the tile's testbench with ``+test=bist`` in the sign-off run of run R12,
+   * - B13
+     - the tile's testbench with ``+test=bist`` in the sign-off run of run R13,
        on the RTL and on the synthesized and routed netlists (three random
        starts and all ones each)
      - BIST_CYCLES 2,567, fail registers zero, a functional case correct
        after BIST and the core reset, in all nine runs
-   * - F12a
-     - as B12 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
+   * - F13a
+     - as B13 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
      - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all nine runs
-   * - F12b
-     - as B12 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
+   * - F13b
+     - as B13 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
      - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
-   * - M12
-     - the 60 rows of the result bit table compared with the instances of
-       ``build/handoff/tile/atb_tile.v`` and ``build/handoff/engine/atb_engine.v``
-       of run R12, and with a copy of the table with one name and one size
+   * - M13
+     - ``scripts/doc/result_bits.py`` on the 60 rows of the result bit table
+       and the instances of ``build/handoff/tile/atb_tile.v`` and
+       ``build/handoff/engine/atb_engine.v`` of run R13, and on a copy of the
+       table with the name of engine 5's V macro and the size of dQ bank 1
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
-   * - C12
-     - ``check_chains`` on ``6_final.def`` of both levels of run R12
+   * - C13
+     - ``check_chains`` on ``6_final.def`` of both levels of run R13
      - 16 chains, no problem
-   * - T12
+   * - T13
      - ``shift_sim`` on the same DEF files
-     - 16 passed, 0 failed, 5,381 shift cycles, 9 s in the simulator
+     - 16 passed, 0 failed, 5,381 shift cycles, 5 s in the simulator
    * - L10
      - ``chain_listing`` on ``6_final.def`` of both levels of run R10, and
        ``chain_listing`` and ``check_chains`` on a copy of that tile DEF with the
