@@ -42,6 +42,8 @@ T4     engine      detailed route          e4ce2a7 *  +20.5     0         +11.8 
 T5     engine      detailed route          e4ce2a7 *  +37.2     0         +12.3     0         0      n/a         slot nets at 55 %: 11 slews, dropped
 RC2    engine      sign-off, record        aadc5e2    +43.7 +   0         +9.8 +    0         0      5,742       band straps: drop 0.41 %
 RC2    tile        sign-off, record part   aadc5e2    +65.8 +   0         +7.5 +    0         n/a    7,876       select timed; flat +32.8 ps
+R13    engine      sign-off, release       520ca63    +43.7 +   0         +9.8 +    0         0      5,742       release 1.1; util. 54.7 %
+R13    tile        sign-off, release       520ca63    +65.8 +   0         +7.5 +    0         0      7,876       release 1.1; flat +32.8 ps
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
@@ -49,7 +51,7 @@ Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constrai
 :doc:`r3_engine_signoff`, :doc:`r4_tile_route`, :doc:`r5_tile_head`, :doc:`r6_tile_signoff`,
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
 :doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
-:doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2).
+:doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2), :doc:`r13_release`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
