@@ -40,13 +40,13 @@ insertion delay below and balance it against the registers that face the tile's 
 =========  ==========  ==========  ==========  =============  ==================
 Clock      Arrival SS  Arrival TT  Arrival FF  Port skew SS   Skew, all top regs
 =========  ==========  ==========  ==========  =============  ==================
-clk        873.2 ps    633.0 ps    493.0 ps    25.2 ps        103.9 ps
-clk_reg    143.1 ps    100.6 ps    76.1 ps     0.7 ps
+clk        799.6 ps    574.1 ps    443.7 ps    8.8 ps         110.5 ps
+clk_reg    121.4 ps    84.5 ps     63.2 ps     1.3 ps
 =========  ==========  ==========  ==========  =============  ==================
 
-Arrival is the mean over the 285 port registers of ``clk`` and the 35 of ``clk_reg`` in
+Arrival is the mean over the 286 port registers of ``clk`` and the 35 of ``clk_reg`` in
 ``func``, and port skew the largest distance of one of them from that mean, on extracted
-wires in the tile's sign-off run of run R12. The last column is that run's clock skew over
+wires in the tile's sign-off run of run R13. The last column is that run's clock skew over
 all of the top level's registers. These figures count the top level's own registers. Each
 engine adds its own tree behind its clock pin, 337.4 ps at SS with 31.2 ps of skew (the
 engine's sign-off run of run R13), and the top balances the engines' registers against
@@ -250,7 +250,7 @@ the engine's SPEF once for each copy, under ``u_engine_0`` to ``u_engine_7``.
 the sign-off command: the LEF pin check, which compares the pins of the tile's LEF with
 those of its routed DEF, and the check of the tile's Liberty views against its flat
 timing. The sign-off command's macro check compares the engine's LEF, Liberty and model,
-which showed no difference in the tile's run of run R12, and does not judge the tile's own
+which showed no difference in the tile's run of run R13, and does not judge the tile's own
 views.
 
 In run R13 ``make signoff`` builds the views and runs both checks beside the tile's
