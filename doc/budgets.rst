@@ -92,9 +92,9 @@ Slack by pin group
 The tables below give, for each pin group of ``atb_engine`` in ``func``, the budget
 applied in the engine's constraints and the worst slack on either side of the pin. Inside
 is the engine's whole sign-off run of run R13 (``build/signoff/engine``, verdict SIGNOFF
-PASS), timed with the budgets as input and output delays. Outside is the slack check of the
-tile's sign-off run of run R13 (``build/signoff/tile``), timed with the engine's Liberty
-views over all eight copies. Both are on extracted wires, with propagated clocks. A group
+PASS), timed with the budgets as input and output delays. Outside is the tile's whole
+sign-off run of run R13 (``build/signoff/tile``, verdict SIGNOFF PASS), timed with the
+engine's Liberty views over all eight copies. Both are on extracted wires, with propagated clocks. A group
 marked held is set by case analysis at that level (``engine_id``, ``scan_en`` and
 ``test_mode``). The tile's constraints cut the engines' scan pins in ``func``, so their
 outside columns read none.

@@ -501,7 +501,8 @@ R12 (commit 9b30036, eight cores, another machine) caught 29 of 30 and 18 of 20,
 same survivors (24; 93 and 109), mutant 20 replaced as equivalent, and 31.2 s of
 simulation for the bench runs. The tile's whole run in the release run R13 (the release
 commit of release 1.1) gives the same draw result, 29 of 30 and 18 of 20 with survivors 24,
-93 and 109 and mutant 20 replaced as equivalent.
+93 and 109 and mutant 20 replaced as equivalent, with 25.4 s of simulation for the bench
+runs.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
