@@ -346,7 +346,7 @@ arc 10 ps pessimistic and on an output held with ``--held``, and must refuse eac
 fifteen bad views and measurements, among them the output pin's capacitance left out.
 
 On the hand-off views of run R13 the six comparisons pass, 2,886 arcs each in ``func``
-and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 80 s
+and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 67 s
 on four threads. The largest differences over all bits and both slews, in ps, are:
 
 ==========  ======  ==========  =========  ========================================
