@@ -7,7 +7,7 @@ Integration
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
 order given in the West-edge pin order. The figures below are from the release run R13
-(the release commit of release 1.1) unless another run is named.
+(commit 520ca63, the release commit of release 1.1) unless another run is named.
 
 Outline and abutment
 ====================
