@@ -3,11 +3,11 @@ Test integration
 ================
 
 Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
-SRAM macros and is started and read through the register port. Scan reaches
-the flip-flops of the tile through 16 chains at the west edge. Both use only
-the ports listed in the Interface document, where their timing budgets are given.
-Figures come from the final layout of the release run R13 (the release commit of release
-1.1) unless a run of the table under `Runs`_ is named in brackets.
+SRAM macros and is started and read through the register port. Scan reaches the
+flip-flops of the tile through 16 chains at the west edge. Both use only the
+ports listed in the Interface document, where their timing budgets are given.
+Figures come from the final layout of the release run R13 (commit 520ca63)
+unless a run of the table under `Runs`_ is named in brackets.
 
 Memory BIST
 ===========

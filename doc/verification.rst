@@ -499,8 +499,8 @@ Alone (``--only bench`` on commit d8ce498, same machine) they took 32.9 s, again
 23.3 s measured earlier on a quieter machine. The tile's whole run in the release run
 R12 (commit 9b30036, eight cores, another machine) caught 29 of 30 and 18 of 20, with the
 same survivors (24; 93 and 109), mutant 20 replaced as equivalent, and 31.2 s of
-simulation for the bench runs. The tile's whole run in the release run R13 (the release
-commit of release 1.1) gives the same draw result, 29 of 30 and 18 of 20 with survivors 24,
+simulation for the bench runs. The tile's whole run in the release run R13 (commit
+520ca63) gives the same draw result, 29 of 30 and 18 of 20 with survivors 24,
 93 and 109 and mutant 20 replaced as equivalent, with 25.4 s of simulation for the bench
 runs.
 
