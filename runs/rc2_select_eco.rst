@@ -123,7 +123,7 @@ The tile's Liberty check
 The views were right, and the check read them at the wrong load. A view's delay tables
 are indexed by the whole capacitance on the output's net, which the chip's timer takes as
 its own load plus the view pin's capacitance (the tile's wire behind the pin, up to
-2.26 fF behind the hold buffers at the outputs), while the check read them at the
+2.46 fF behind the hold buffers at the outputs), while the check read them at the
 constraints' 10 fF alone. At about 3.5 ps per fF at SS, that made every arc behind hold
 buffers look optimistic by up to 7.7 ps. Read at the sum, the views of run R12 agree with
 flat timing, and a view read as a cell in a small wrapper netlist gives the same arrivals
