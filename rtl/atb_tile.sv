@@ -86,11 +86,15 @@ module atb_tile (
   logic        row_committed;
   logic [7:0]  perf_commit_max;
 
+  logic        core_req;
+
   atb_reg_port u_reg_port (
     .clk_reg    (reg_clk),
     .test_mode  (test_mode),
     .rst_reg_n  (rst_reg_n),
     .rst_n      (rst_n),
+    .reg_req    (reg_req),
+    .core_req   (core_req),
     .core_ack   (core_ack),
     .core_rdata (core_rdata),
     .reg_ack    (reg_ack),
@@ -101,7 +105,7 @@ module atb_tile (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
-    .reg_req         (reg_req),
+    .core_req        (core_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),

@@ -75,9 +75,9 @@ reason = "with test_mode set the synchronizers are bypassed and the reset pins d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_reg_port.core_req"]
 modes = ["func", "bist"]
-reason = "the request enters u_reg_file.u_request_sync, two flip-flops on clk"
+reason = "the request forwarded by the clk_reg side enters u_reg_file.u_request_sync, two flip-flops on clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,7 +89,7 @@ reason = "the core acknowledge enters u_reg_port.u_ack_sync, two flip-flops on c
 scheme = "qualified"
 from = ["reg_write", "reg_addr", "reg_wdata"]
 modes = ["func", "bist"]
-reason = "the requester holds direction, address and data from before reg_req rises until reg_ack rises, and the core takes them only on the synchronized request"
+reason = "the requester holds direction, address and data from before reg_req rises until reg_ack rises, and the core takes them only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"

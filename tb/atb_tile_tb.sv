@@ -195,6 +195,7 @@ module atb_tile_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_SWEEP = 2;
+  localparam int READY_RANDOM = 3;
 
   int dq_mode = READY_HIGH;
   int drain_mode = READY_HIGH;
@@ -202,6 +203,8 @@ module atb_tile_tb;
   int drain_stall_left = 0;
   int dq_sweep_count = 0;
   int drain_sweep_count = 0;
+  int dq_ready_percent = 100;
+  int drain_ready_percent = 100;
 
   // reporting
 
@@ -311,8 +314,8 @@ module atb_tile_tb;
     case (name)
       "workload": return 200_000;
       "two_blocks": return 300_000;
-      "dq_stall": return 150_000;
-      "stalls": return 200_000;
+      "dq_stall": return 300_000;
+      "stalls": return 250_000;
       "bist": return 60_000;
       default: return 150_000;
     endcase
@@ -385,6 +388,13 @@ module atb_tile_tb;
     $display("case %s block %0d: %0d rows from row %0d, scales %h %h %h %h %h", name, block, entry.rows,
              entry.first_row, entry.scales[0], entry.scales[1], entry.scales[2], entry.scales[3], entry.scales[4]);
     return slot;
+  endfunction
+
+  // the slots are loaded again from the first once every expected beat has been seen
+  function automatic void release_slots();
+    if (dq_expect.size() > 0 || drain_expect.size() > 0)
+      fail("slots released with output beats still expected");
+    slots_used = 0;
   endfunction
 
   // expectations
@@ -545,6 +555,7 @@ module atb_tile_tb;
     case (dq_mode)
       READY_HIGH: dq_tready <= 1'b1;
       READY_LOW: dq_tready <= 1'b0;
+      READY_RANDOM: dq_tready <= $urandom_range(0, 99) < dq_ready_percent;
       default: begin
         if (dq_stall_left > 0) begin
           dq_stall_left--;
@@ -566,6 +577,7 @@ module atb_tile_tb;
     case (drain_mode)
       READY_HIGH: drain_tready <= 1'b1;
       READY_LOW: drain_tready <= 1'b0;
+      READY_RANDOM: drain_tready <= $urandom_range(0, 99) < drain_ready_percent;
       default: begin
         if (drain_stall_left > 0) begin
           drain_stall_left--;
@@ -684,6 +696,11 @@ module atb_tile_tb;
 
   // register port
 
+  // the requester's outputs change this long after a clk_reg edge, as a flip-flop's would, so the
+  // tile's clk_reg flip-flops, which sit behind the clock multiplexer, never sample them in the
+  // edge's own time step
+  localparam real REG_DRIVE_NS = 0.2;
+
   localparam int REG_IDLE = 0;
   localparam int REG_WAIT_ACK = 1;
   localparam int REG_WAIT_LOW = 2;
@@ -695,10 +712,12 @@ module atb_tile_tb;
   logic [31:0] reg_result = '0;
   realtime reg_ack_time = 0;
   bit reg_busy = 1'b0;
+  bit reg_manual = 1'b0;
 
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin
-      reg_req <= 1'b0;
+      if (!reg_manual)
+        reg_req <= #(REG_DRIVE_NS) 1'b0;
       reg_state = REG_IDLE;
     end else begin
       case (reg_state)
@@ -706,13 +725,13 @@ module atb_tile_tb;
           if (reg_ack) begin
             reg_result = reg_rdata;
             reg_ack_time = $realtime;
-            reg_req <= 1'b0;
+            reg_req <= #(REG_DRIVE_NS) 1'b0;
             reg_state = REG_WAIT_LOW;
             reg_waited = 0;
           end else if (++reg_waited > 400) begin
             fail($sformatf("no reg_ack for the %s of address %h after %0d clk_reg cycles",
                            pick(reg_write, "write", "read"), reg_addr, reg_waited));
-            reg_req <= 1'b0;
+            reg_req <= #(REG_DRIVE_NS) 1'b0;
             reg_timed_out = 1'b1;
             reg_state = REG_IDLE;
             reg_completed++;
@@ -750,10 +769,10 @@ module atb_tile_tb;
       reg_busy = 1'b0;
       return;
     end
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= write ? data : $urandom();
+    reg_req <= #(REG_DRIVE_NS) 1'b1;
+    reg_write <= #(REG_DRIVE_NS) write;
+    reg_addr <= #(REG_DRIVE_NS) address;
+    reg_wdata <= #(REG_DRIVE_NS) write ? data : $urandom();
     reg_timed_out = 1'b0;
     reg_waited = 0;
     reg_state = REG_WAIT_ACK;
@@ -1104,6 +1123,7 @@ module atb_tile_tb;
     if (!rdata[STATUS_BIST])
       fail($sformatf("STATUS %h right after the BIST start, expected bit %0d set", rdata, STATUS_BIST));
     check_bist_results(fault_bit(), start_cycle);
+    bist_restart();
     if (kv_accepted != 0 || row_beats_accepted != 0)
       fail($sformatf("%0d kv_ and %0d row_ beats accepted during BIST", kv_accepted, row_beats_accepted));
     offer_kv = 1'b0;
@@ -1118,6 +1138,33 @@ module atb_tile_tb;
     slot = load_block("short", 0);
     run_block(slot, "short after BIST");
     check_counts(slot_rows[slot], 1, "short after BIST");
+  endtask
+
+  // a start after a finished run, and a start while the spine's controller still runs after the
+  // engines' controllers have finished, both without a reset: each clears the results at once and
+  // the results are those of the run it began
+  task automatic bist_restart();
+    int errors = error_count;
+    logic [31:0] rdata;
+    longint start_cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      string name = pick(pass == 0, "BIST started again after a run", "BIST started again while running");
+      if (pass == 1) begin
+        reg_write_word(REG_BIST_CTRL, 32'h3);
+        poll_register(REG_BIST_STATUS, 32'h0001_01FF, 32'h0000_00FF, 10_000, "BIST_STATUS with the engines done",
+                      rdata);
+      end
+      start_cycle = cycle;
+      reg_write_word(REG_BIST_CTRL, 32'h3);
+      reg_read_word(REG_BIST_STATUS, rdata);
+      if ((rdata & 32'h0001_01FF) != 32'h0)
+        fail($sformatf("%s: BIST_STATUS %h right after the start, expected bits 16 and 8:0 clear", name, rdata));
+      reg_read_word(REG_STATUS, rdata);
+      if (!rdata[STATUS_BIST])
+        fail($sformatf("%s: STATUS %h right after the start, expected bit %0d set", name, rdata, STATUS_BIST));
+      check_bist_results(fault_bit(), start_cycle);
+    end
+    group("BIST restart", errors);
   endtask
 
   // polls for the end of a run started at start_cycle and checks every done and fail bit
@@ -1329,6 +1376,110 @@ module atb_tile_tb;
     join
     wait_outputs(40_000, "short with rst_reg_n");
     check_counts(slot_rows[slot], 1, "short with rst_reg_n");
+    held_request_sweep();
+  endtask
+
+  // A read of SCALE_K that was acknowledged and is still held, or that is lowered during the reset
+  // before its acknowledge, meets rst_reg_n or rst_n. The requester holds reg_req for a number of
+  // clk_reg edges after the release (or until acknowledged), lowers it, waits for reg_ack to be low, and
+  // starts a read of ID after one or two more edges, then a write and a read of SCALE_Q. Every
+  // acknowledge must answer the request that is up: the monitor above fails reg_ack rising with
+  // reg_req low, and the reads must return their own registers.
+  task automatic held_request_sweep();
+    int errors = error_count;
+    for (int core = 0; core < 2; core++)
+      for (int phase = 0; phase < 3; phase++)
+        for (int hold = -2; hold <= 5; hold++)
+          held_request(core, phase, hold, 1 + (hold + phase) % 2);
+    group("requests held through a reset", errors);
+  endtask
+
+  // waits up to limit clk_reg edges for reg_ack, sampled at the edge
+  task automatic manual_ack(bit level, int limit, output bit seen, output logic [31:0] rdata);
+    seen = 1'b0;
+    rdata = '0;
+    for (int i = 0; i < limit && !seen; i++) begin
+      @(posedge clk_reg);
+      if (reg_ack == level) begin
+        seen = 1'b1;
+        rdata = reg_rdata;
+      end
+    end
+  endtask
+
+  // hold: edges after the release with reg_req still high; -1 holds it until acknowledged, and -2
+  // lowers it during the reset before its acknowledge
+  task automatic held_request(bit core, int phase, int hold, int low_edges);
+    string name = $sformatf("%s with a read held %0d edges, phase %0d", pick(core, "rst_n", "rst_reg_n"), hold,
+                            phase);
+    logic [31:0] k_value = 32'h4040_0000 + (hold + 2) * 16 + phase;
+    logic [31:0] q_value = 32'h4100_0000 + (hold + 2) * 16 + phase;
+    logic [31:0] rdata;
+    bit seen;
+    if (hold == -1)
+      name = $sformatf("%s with a read held until acknowledged, phase %0d", pick(core, "rst_n", "rst_reg_n"), phase);
+    if (hold == -2)
+      name = $sformatf("%s with a read lowered in the reset, phase %0d", pick(core, "rst_n", "rst_reg_n"), phase);
+    if (core)
+      k_value = FP32_ONE;
+    else
+      reg_write_word(REG_SCALE_Q + 10'h1, k_value);
+
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    reg_manual = 1'b1;
+    @(posedge clk_reg);
+    reg_write <= #(REG_DRIVE_NS) 1'b0;
+    reg_addr <= #(REG_DRIVE_NS) REG_SCALE_Q + 10'h1;
+    reg_req <= #(REG_DRIVE_NS) 1'b1;
+    if (hold != -2) begin
+      manual_ack(1'b1, 100, seen, rdata);
+      if (!seen)
+        fail($sformatf("%s: no reg_ack before the reset", name));
+    end
+    #(reg_period * (0.15 + 0.3 * phase));
+    fork
+      if (core) begin
+        core_reset(RESET_NS);
+      end else begin
+        rst_reg_n = 1'b0;
+        #(RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      if (hold == -2) begin
+        @(posedge clk_reg);
+        reg_req <= #(REG_DRIVE_NS) 1'b0;
+      end
+    join
+
+    // the held request after the release
+    if (hold == -1) begin
+      manual_ack(1'b1, 100, seen, rdata);
+      if (!seen || rdata !== k_value)
+        fail($sformatf("%s: reg_ack %b with reg_rdata %h after the release, expected %h", name, seen, rdata,
+                       k_value));
+    end else if (hold >= 0) begin
+      repeat (hold) @(posedge clk_reg);
+    end
+    reg_req <= #(REG_DRIVE_NS) 1'b0;
+    manual_ack(1'b0, 100, seen, rdata);
+    if (!seen)
+      fail($sformatf("%s: reg_ack stays high after the request was lowered", name));
+    repeat (low_edges - 1) @(posedge clk_reg);
+
+    // the next request gets its own acknowledge
+    reg_addr <= #(REG_DRIVE_NS) REG_ID;
+    reg_req <= #(REG_DRIVE_NS) 1'b1;
+    manual_ack(1'b1, 100, seen, rdata);
+    if (!seen || rdata !== ID_VALUE)
+      fail($sformatf("%s: the next read of ID got reg_ack %b with reg_rdata %h", name, seen, rdata));
+    reg_req <= #(REG_DRIVE_NS) 1'b0;
+    manual_ack(1'b0, 100, seen, rdata);
+    reg_manual = 1'b0;
+    reg_busy = 1'b0;
+    reg_write_word(REG_SCALE_Q, q_value);
+    reg_expect(REG_SCALE_Q, q_value, {name, ": SCALE_Q written after it"});
+    reg_expect(REG_SCALE_Q + 10'h1, k_value, {name, ": SCALE_K"});
   endtask
 
   // rst_reg_n cuts a write of SCALE_SOFTMAX after a number of clk_reg cycles and phase
@@ -1606,6 +1757,74 @@ module atb_tile_tb;
     wait_outputs(40_000, "dq_ stall");
     check_counts(slot_rows[slot], 1, "dq_ stall");
     group("dq_ stall", errors);
+    flush_starts_behind_stall();
+    flush_starts_slow_consumer();
+  endtask
+
+  // Blocks of 33, 1 and 2 rows, sent as soon as they are taken. dq_tready falls at beat 40 of tile 0's
+  // flush for 12,000 cycles. Tile 1 (block 0's row 32) uses slot 0, which the flush has passed, so its
+  // start waits and its row finishes; block 0 drains, block 1 gets GO and its row (tile 2) enters its
+  // updates, which sends a second start while the first still waits.
+  task automatic flush_starts_behind_stall();
+    int errors;
+    int slots [3];
+    int rows = 0;
+    logic [31:0] rdata;
+    off_edge(0.3);
+    core_reset(RESET_NS);
+    check_clear_time("flush starts behind a stall");
+    errors = error_count;
+    release_slots();
+    slots[0] = load_block("tile_tails", 0);
+    slots[1] = load_block("tile_tails", 1);
+    slots[2] = load_block("small_blocks", 0);
+    foreach (slots[b])
+      rows += slot_rows[slots[b]];
+    dq_mode = READY_HIGH;
+    drain_mode = READY_HIGH;
+    fork
+      for (int b = 0; b < 3; b++)
+        start_block(slots[b], 1'b1);
+      begin
+        int base = dq_seen;
+        wait (dq_seen >= base + 40);
+        dq_mode = READY_LOW;
+        wait_cycles(12_000);
+        reg_read_word(REG_BLOCK_COUNT, rdata);
+        if (rdata != 1)
+          fail($sformatf("flush starts: BLOCK_COUNT %0d at the end of the dq_ stall, expected block 0 drained", rdata));
+        reg_read_word(REG_STATUS, rdata);
+        if (!rdata[STATUS_LOADED] || !rdata[STATUS_FLUSH])
+          fail($sformatf("flush starts: STATUS %h at the end of the dq_ stall, expected block 1 loaded and a flush",
+                         rdata));
+        dq_mode = READY_HIGH;
+      end
+    join
+    wait_outputs(60_000, "flush starts behind a stall");
+    check_counts(rows, 3, "flush starts behind a stall");
+    group("flush starts behind a dq_ stall", errors);
+  endtask
+
+  // blocks of 33 and 1 rows with dq_tready high on 6 % of the cycles at random
+  task automatic flush_starts_slow_consumer();
+    int errors;
+    int slots [2];
+    off_edge(0.3);
+    core_reset(RESET_NS);
+    check_clear_time("slow dq_ consumer");
+    errors = error_count;
+    release_slots();
+    slots[0] = load_block("tile_tails", 0);
+    slots[1] = load_block("tile_tails", 1);
+    dq_ready_percent = 6;
+    dq_mode = READY_RANDOM;
+    drain_mode = READY_HIGH;
+    for (int b = 0; b < 2; b++)
+      start_block(slots[b], 1'b1);
+    wait_outputs(60_000, "slow dq_ consumer");
+    check_counts(slot_rows[slots[0]] + slot_rows[slots[1]], 2, "slow dq_ consumer");
+    dq_mode = READY_HIGH;
+    group("flush starts with a slow dq_ consumer", errors);
   endtask
 
   // stalls of every length on dq_ and drain_, and gaps on the inputs
@@ -1635,6 +1854,58 @@ module atb_tile_tb;
     wait_outputs(80_000, "stalls");
     $display("stall patterns ran over %0d dq_ and %0d drain_ beats", dq_sweep_count, drain_sweep_count);
     check_counts(slot_rows[slot], 1, "stalls");
+    input_gaps = 1'b0;
+    block_count_after_stall();
+  endtask
+
+  // three blocks of 1, 2 and 1 rows, each sent as soon as it is taken; drain_tready falls at block 0's
+  // beat 8,177 for 8,000 cycles, in which block 1 gets GO, finishes its rows and starts its drain behind
+  // block 0's last beats, and is then high on half the cycles; BLOCK_COUNT counts each block once its
+  // beat 8,191 has left
+  task automatic block_count_after_stall();
+    int errors;
+    int slots [3];
+    int rows = 0;
+    logic [31:0] rdata;
+    off_edge(0.3);
+    core_reset(RESET_NS);
+    check_clear_time("block count");
+    errors = error_count;
+    release_slots();
+    slots[0] = load_block("tile_tails", 1);
+    slots[1] = load_block("small_blocks", 0);
+    slots[2] = load_block("small_blocks", 1);
+    foreach (slots[b])
+      rows += slot_rows[slots[b]];
+    dq_mode = READY_HIGH;
+    drain_mode = READY_HIGH;
+    fork
+      for (int b = 0; b < 3; b++)
+        start_block(slots[b], 1'b1);
+      begin
+        int base = drain_seen;
+        wait (drain_seen >= base + DRAIN_BEATS - 15);
+        drain_mode = READY_LOW;
+        wait_cycles(8000);
+        reg_read_word(REG_ROW_COUNT, rdata);
+        if (rdata != slot_rows[slots[0]] + slot_rows[slots[1]])
+          fail($sformatf("block count: ROW_COUNT %0d at the end of the drain stall, expected block 1's rows finished",
+                         rdata));
+        reg_read_word(REG_BLOCK_COUNT, rdata);
+        if (rdata != 0)
+          fail($sformatf("block count: BLOCK_COUNT %0d with block 0's last beats waiting, expected 0", rdata));
+        drain_ready_percent = 50;
+        drain_mode = READY_RANDOM;
+        wait (drain_seen >= base + DRAIN_BEATS);
+        reg_read_word(REG_BLOCK_COUNT, rdata);
+        if (rdata != 1)
+          fail($sformatf("block count: BLOCK_COUNT %0d right after block 0's beat 8,191 left, expected 1", rdata));
+      end
+    join
+    wait_outputs(60_000, "block count");
+    check_counts(rows, 3, "block count");
+    drain_mode = READY_HIGH;
+    group("BLOCK_COUNT after a drain stall", errors);
   endtask
 
   // PERF_COMMIT_MAX in the cycles after a block's first commit

@@ -32,9 +32,12 @@ module atb_dq_flush #(
   localparam int MUL_LATENCY = 3;
   localparam int COUNT_WIDTH = $clog2(DEPTH) + 1;
 
-  logic        pending_q;
-  logic [5:0]  pending_rows_q;
-  logic [31:0] pending_scale_q;
+  logic [1:0]  pending_q;
+  logic [5:0]  pending_rows_q [2];
+  logic [31:0] pending_scale_q [2];
+  logic        queued;
+  logic        take_queued;
+  logic [1:0]  pending_next;
   logic        active_q;
   logic        reading_q;
   logic [5:0]  rows_q;
@@ -68,24 +71,31 @@ module atb_dq_flush #(
   logic [64:0] head;
 
   // start and queue
-  // a start that finds the previous flush still running, or its products still in the
-  // multipliers, waits in the pending registers so the scale never changes under a beat
-  assign launch = !active_q && !pipe_busy && (pending_q || start);
-  assign hold_start = start && !(launch && !pending_q);
+  // A start that finds the previous flush still running, or its products still in the
+  // multipliers, waits in the pending registers so the scale never changes under a beat. Two
+  // starts can wait behind a held flush, in the order they came (see the specification, dQ
+  // accumulator, Flush): entry 0 is the older.
+  assign queued = pending_q != 2'd0;
+  assign launch = !active_q && !pipe_busy && (queued || start);
+  assign take_queued = launch && queued;
+  assign hold_start = start && !(launch && !queued);
+  assign pending_next = pending_q + 2'(hold_start) - 2'(take_queued);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      pending_q <= 1'b0;
-    else if (hold_start)
-      pending_q <= 1'b1;
-    else if (launch)
-      pending_q <= 1'b0;
+      pending_q <= 2'd0;
+    else
+      pending_q <= pending_next;
   end
 
   always_ff @(posedge clk) begin
+    if (take_queued) begin
+      pending_rows_q[0] <= pending_rows_q[1];
+      pending_scale_q[0] <= pending_scale_q[1];
+    end
     if (hold_start) begin
-      pending_rows_q <= start_rows;
-      pending_scale_q <= start_scale;
+      pending_rows_q[pending_next[1]] <= start_rows;
+      pending_scale_q[pending_next[1]] <= start_scale;
     end
   end
 
@@ -120,8 +130,8 @@ module atb_dq_flush #(
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      rows_q <= pending_q ? pending_rows_q : start_rows;
-      scale_q <= pending_q ? pending_scale_q : start_scale;
+      rows_q <= queued ? pending_rows_q[0] : start_rows;
+      scale_q <= queued ? pending_scale_q[0] : start_scale;
     end
   end
 
@@ -275,7 +285,7 @@ module atb_dq_flush #(
   assign dq_data = head[63:0];
   assign dq_last = head[64];
 
-  assign busy = active_q || pending_q || reserved_q != '0;
+  assign busy = active_q || queued || reserved_q != '0;
 
   // assertion enable, as in atb_engine
   logic [3:0] reset_history_q = 4'd0;
@@ -289,8 +299,8 @@ module atb_dq_flush #(
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen_q) begin
-      assert (!(hold_start && pending_q && !launch))
-      else $error("%m: flush start while another one is still queued");
+      assert (!(hold_start && pending_q == 2'd2 && !launch))
+      else $error("%m: flush start while two are still queued");
       assert ((zero_pending_q & bank_read) == '0)
       else $error("%m: bank read again before its zero was written");
     end

@@ -221,15 +221,15 @@ module atb_drain #(
   end
 
   // output pair
-  // drain_tready goes only to the pop counter. The pair is filled from registered state, and
-  // the port shows the entry that the pop counter points at, so a beat leaves every cycle.
+  // drain_tready goes only to the pop counter and the block count. The pair is filled from
+  // registered state, and the port shows the entry that the pop counter points at, so a beat
+  // leaves every cycle.
   logic [1:0]  push_count_q;
   logic [1:0]  pop_count_q;
   logic [1:0]  used;
   logic [63:0] pair_data_q [2];
   logic        pair_last_q [2];
   logic [12:0] output_count_q;
-  logic        last_pending_q;
 
   assign used = push_count_q - pop_count_q;
   assign fifo_pop = fill_q != '0 && used != 2'd2;
@@ -244,7 +244,6 @@ module atb_drain #(
       pair_last_q[0] <= 1'b0;
       pair_last_q[1] <= 1'b0;
       output_count_q <= 13'd0;
-      last_pending_q <= 1'b0;
       block_sent <= 1'b0;
     end else begin
       if (fifo_push)
@@ -258,11 +257,8 @@ module atb_drain #(
         pair_last_q[push_count_q[0]] <= output_count_q == 13'd8191;
         output_count_q <= output_count_q + 13'd1;
       end
-      block_sent <= last_pending_q && used == 2'd0;
-      if (fifo_pop && output_count_q == 13'd8191)
-        last_pending_q <= 1'b1;
-      else if (used == 2'd0)
-        last_pending_q <= 1'b0;
+      // a block counts on the transfer of its beat 8,191, whatever follows it
+      block_sent <= drain_tvalid && drain_tready && drain_tlast;
     end
   end
 

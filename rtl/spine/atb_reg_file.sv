@@ -3,8 +3,9 @@ module atb_reg_file (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // register port, held stable by the handshake
-  input  logic        reg_req,
+  // register port: the request forwarded by the clk_reg side, and the
+  // requester's fields, held stable by the handshake
+  input  logic        core_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_addr,
   input  logic [31:0] reg_wdata,
@@ -63,7 +64,7 @@ module atb_reg_file (
 
   // request crossing
   // address, direction and data are held by the requester from before the
-  // request rises, so only the request is synchronized
+  // forwarded request rises, so only the request is synchronized
   logic        request;
   logic        access_q;
   logic        write_q;
@@ -73,7 +74,7 @@ module atb_reg_file (
   atb_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reg_req),
+    .d     (core_req),
     .q     (request)
   );
 

@@ -4,6 +4,10 @@ module atb_reg_port (
   input  logic        rst_reg_n,
   input  logic        rst_n,
 
+  // request, forwarded to the core's synchronizer
+  input  logic        reg_req,
+  output logic        core_req,
+
   // core side, held stable while core_ack is high
   input  logic        core_ack,
   input  logic [31:0] core_rdata,
@@ -13,7 +17,7 @@ module atb_reg_port (
 );
 
   // resets
-  // either reset clears the acknowledge path and cuts reg_ack at once
+  // either reset cuts reg_ack at once
   logic port_rst_n;
   logic core_rst_n;
   logic path_rst_n;
@@ -34,25 +38,47 @@ module atb_reg_port (
 
   assign path_rst_n = port_rst_n & core_rst_n;
 
-  // acknowledge
+  // request and acknowledge
+  // The request is forwarded to the core as core_req, whose own handshake always completes:
+  // core_req falls only after the synchronized core acknowledge has risen, and rises again only
+  // after it has fallen, so every core acknowledge answers the request forwarded last. A
+  // request that the requester lowers before its acknowledge, which only a reset allows, is
+  // marked withdrawn, gets no reg_ack, and the next request is forwarded once the withdrawn
+  // one's handshake has ended. These registers follow only the core reset, in which the core
+  // holds its acknowledge low, so a request held through a port reset keeps its one access and
+  // is acknowledged after the release.
   logic        ack_sync;
+  logic        withdrawn_q;
   logic        ack_q;
   logic [31:0] rdata_q;
 
   atb_sync u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (path_rst_n),
+    .rst_n (core_rst_n),
     .d     (core_ack),
     .q     (ack_sync)
   );
 
-  // read data is taken as the synchronized acknowledge rises
+  always_ff @(posedge clk_reg) begin
+    if (!core_rst_n) begin
+      core_req <= 1'b0;
+      withdrawn_q <= 1'b0;
+    end else begin
+      if (!core_req)
+        core_req <= reg_req && !ack_sync;
+      else if (ack_sync && (!reg_req || withdrawn_q))
+        core_req <= 1'b0;
+      withdrawn_q <= core_req && (withdrawn_q || !reg_req);
+    end
+  end
+
+  // read data is taken as the acknowledge rises
   always_ff @(posedge clk_reg) begin
     if (!path_rst_n) begin
       ack_q <= 1'b0;
       rdata_q <= 32'd0;
     end else begin
-      ack_q <= ack_sync;
+      ack_q <= ack_sync && (ack_q || (core_req && reg_req && !withdrawn_q));
       if (!ack_sync)
         rdata_q <= 32'd0;
       else if (!ack_q)

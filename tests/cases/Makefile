@@ -1,5 +1,5 @@
 ROOT := $(abspath ../..)
-CASES := workload two_blocks short range_ends
+CASES := workload two_blocks short range_ends tile_tails small_blocks
 CASES_DIR ?= $(ROOT)/tests/cases
 SCRATCH := $(ROOT)/build/arith/cases
 

@@ -369,7 +369,7 @@ module atb_dq_accum_tb;
         flush_scale <= s.flush.scale;
         flushes.push_back(s.flush);
         beats_expected += 32 * s.flush.rows;
-        // the same start repeated in the next two cycles
+        // the same start repeated in the next three cycles
         if (extra_starts > 0) begin
           extra_starts--;
           starts.push_front(s);
@@ -538,7 +538,7 @@ module atb_dq_accum_tb;
     bad_free = $test$plusargs("bad_free");
     bad_slot = $test$plusargs("bad_slot");
     if ($test$plusargs("bad_start"))
-      extra_starts = 2;
+      extra_starts = 3;
     for (int e = 0; e < ENGINES; e++)
       skew[e] = 0;
 

@@ -117,7 +117,7 @@ for simulator in $simulators; do
 
   expect_failure $simulator free_ignored "before the flush passed it" +test=step +bad_free
   expect_failure $simulator late_partial "off its slot" +test=step +bad_slot
-  expect_failure $simulator three_starts "while another one is still queued" +test=step +bad_start
+  expect_failure $simulator four_starts "while two are still queued" +test=step +bad_start
 done
 
 case "$simulators" in

@@ -58,11 +58,15 @@ module reg_port_tb;
     .rst_sync_n  (core_rst_n)
   );
 
+  logic core_req;
+
   atb_reg_port u_reg_port (
     .clk_reg    (clk_reg),
     .test_mode  (1'b0),
     .rst_reg_n  (rst_reg_n),
     .rst_n      (rst_n),
+    .reg_req    (reg_req),
+    .core_req   (core_req),
     .core_ack   (core_ack),
     .core_rdata (core_rdata),
     .reg_ack    (reg_ack),
@@ -73,7 +77,7 @@ module reg_port_tb;
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (1'b0),
-    .reg_req         (reg_req),
+    .core_req        (core_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
