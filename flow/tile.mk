@@ -11,8 +11,8 @@ tile_CORE_SITES := 15040
 tile_CORE_ROWS  := 814
 tile_EDGE_SPACE := 0.27
 tile_PLACE_DENSITY := 0.55
-# Capture is repaired with the other modes: the BIST select register is held in func, bist
-# and shift, and only in capture do the nets behind it switch.
+# Capture is repaired with the other modes: only in capture do the clk_reg flip-flops, on clk
+# through the test clock multiplexer, take D from core flip-flops, which no other mode times.
 tile_MODES := func bist shift capture
 tile_SIGNAL_LAYERS := M2-M7
 tile_IMAGE_WIDTH := 3200
