@@ -769,10 +769,11 @@ module atb_tile_tb;
       reg_busy = 1'b0;
       return;
     end
-    reg_req <= #(REG_DRIVE_NS) 1'b1;
-    reg_write <= #(REG_DRIVE_NS) write;
-    reg_addr <= #(REG_DRIVE_NS) address;
-    reg_wdata <= #(REG_DRIVE_NS) write ? data : $urandom();
+    #(REG_DRIVE_NS);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : $urandom();
+    reg_req = 1'b1;
     reg_timed_out = 1'b0;
     reg_waited = 0;
     reg_state = REG_WAIT_ACK;
@@ -1429,9 +1430,10 @@ module atb_tile_tb;
     reg_busy = 1'b1;
     reg_manual = 1'b1;
     @(posedge clk_reg);
-    reg_write <= #(REG_DRIVE_NS) 1'b0;
-    reg_addr <= #(REG_DRIVE_NS) REG_SCALE_Q + 10'h1;
-    reg_req <= #(REG_DRIVE_NS) 1'b1;
+    #(REG_DRIVE_NS);
+    reg_write = 1'b0;
+    reg_addr = REG_SCALE_Q + 10'h1;
+    reg_req = 1'b1;
     if (hold != -2) begin
       manual_ack(1'b1, 100, seen, rdata);
       if (!seen)
@@ -1448,7 +1450,7 @@ module atb_tile_tb;
       end
       if (hold == -2) begin
         @(posedge clk_reg);
-        reg_req <= #(REG_DRIVE_NS) 1'b0;
+        #(REG_DRIVE_NS) reg_req = 1'b0;
       end
     join
 
@@ -1461,19 +1463,20 @@ module atb_tile_tb;
     end else if (hold >= 0) begin
       repeat (hold) @(posedge clk_reg);
     end
-    reg_req <= #(REG_DRIVE_NS) 1'b0;
+    #(REG_DRIVE_NS) reg_req = 1'b0;
     manual_ack(1'b0, 100, seen, rdata);
     if (!seen)
       fail($sformatf("%s: reg_ack stays high after the request was lowered", name));
     repeat (low_edges - 1) @(posedge clk_reg);
 
     // the next request gets its own acknowledge
-    reg_addr <= #(REG_DRIVE_NS) REG_ID;
-    reg_req <= #(REG_DRIVE_NS) 1'b1;
+    #(REG_DRIVE_NS);
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
     manual_ack(1'b1, 100, seen, rdata);
     if (!seen || rdata !== ID_VALUE)
       fail($sformatf("%s: the next read of ID got reg_ack %b with reg_rdata %h", name, seen, rdata));
-    reg_req <= #(REG_DRIVE_NS) 1'b0;
+    #(REG_DRIVE_NS) reg_req = 1'b0;
     manual_ack(1'b0, 100, seen, rdata);
     reg_manual = 1'b0;
     reg_busy = 1'b0;
