@@ -94,14 +94,16 @@ and holds them until ``reg_ack`` rises. The tile performs the access in the
 core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The
 requester then lowers ``reg_req``, and the tile lowers ``reg_ack``. The next
 request may start once ``reg_ack`` is low. ``reg_rdata`` is zero when
-``reg_ack`` is low.
+``reg_ack`` is low. ``reg_ack`` rises only while ``reg_req`` is high, and each
+acknowledge answers the request that is up. The crossing holds at any ratio of
+the two clock periods.
 
 Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. A read of an unmapped address
 returns zero and a write to it has no effect. Writes to read-only registers
-have no effect.
+have no effect. Bits that the table does not name read as zero.
 
 =======  ===============  ====  ============  ===============================================
 Address  Name             Type  Reset         Contents
@@ -147,7 +149,9 @@ later write with bits 0 and 1 set starts the nine BIST controllers together.
 Each runs March C- over its macros, and BIST_STATUS bit 16 rises when all
 have finished, within 4,000 core cycles of the start write. A start while the
 select is clear is ignored. BIST destroys the contents of every macro, so a
-core reset must follow BIST before functional use.
+core reset must follow BIST before functional use. A select that is set and
+cleared without a start, while no block is loaded and no drain or flush runs,
+leaves the tile's state and memories as they were, and no reset is needed.
 
 Resets
 ======
@@ -155,29 +159,33 @@ Resets
 =========  ==================  ===========================================================
 Reset      Minimum length      Effect of this reset alone
 =========  ==================  ===========================================================
-rst_n      40 ns (36 cycles    clears the core: sequencer, engines, registers (scales back
-           of ``clk`` and      to 1.0), BIST results and counters. From the asserting edge
-           4 of ``clk_reg``)   no stream completes a beat and ``reg_ack`` stays low. After
-                               release the banks are cleared (256 cycles), then ``kv_`` is
-                               ready. A register request made during the core reset is
+rst_n      36 cycles of        clears the core: sequencer, engines, registers (scales back
+           ``clk`` and 4 of    to 1.0), BIST results and counters. From the asserting edge
+           ``clk_reg`` (40 ns  no stream completes a beat and ``reg_ack`` stays low. After
+           at the rated        release the banks are cleared (256 cycles), then ``kv_`` is
+           periods)            ready. A register request made during the core reset is
                                acknowledged after the release.
-rst_reg_n  40 ns (4 cycles     clears the register-port handshake flip-flops. ``reg_ack``
-           of ``clk_reg``)     falls at once. A write in flight may or may not take effect,
-                               and its acknowledge is lost. The core keeps running.
+rst_reg_n  4 cycles of         clears the register-port acknowledge. ``reg_ack`` falls at
+           ``clk_reg`` (40 ns  once. A request that is still high after the release is
+           at the rated        acknowledged then, and its access is made once. A request
+           periods)            lowered during the reset may or may not have taken effect.
+                               The core keeps running.
 =========  ==================  ===========================================================
 
 Both resets may be asserted and released in any order. A stream transfer
 that is cut by a core reset is lost: the tile forgets a partly received row
 or block, a drain or flush in progress, and the contents of dK, dV and the dQ
 banks. Traffic resumes with a new block load. Every clock must run during a
-reset for at least the minimum length.
+reset for at least the minimum length. Outside a reset either clock may stop;
+the tile keeps its state, and a register request waits until ``clk`` runs.
 
 Requests that meet
 ==================
 
 Register access during core reset
-   The request waits and is acknowledged after the core reset ends, with the
-   reset value for a read and the write taking effect.
+   The request waits and is acknowledged after the core reset ends. A read
+   returns the register's value then, which is its reset value except STATUS
+   bit 0 while the bank clear runs, and a write takes effect.
 
 BIST start during traffic
    Setting the BIST select stops ``row_`` and ``kv_`` at once. A drain or flush
@@ -186,8 +194,10 @@ BIST start during traffic
 
 Load during a drain
    Allowed. The next block's load is accepted while the previous block drains,
-   its rows' dot products may run, and its first row's updates wait for the
-   drain to finish.
+   and its rows' dot products may run. Its first row's updates wait until every
+   engine has sent its drain beats. The previous block's last beats may still
+   wait in the tile for ``drain_tready``, so the next block's drain can follow
+   them on ``drain_`` without a gap.
 
 Two partials to one bank word
    Both are added. The bank's one-cycle hazard compare forwards a word that is

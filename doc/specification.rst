@@ -85,8 +85,9 @@ then the updates of dK and dV and its 64 dQ partials. The dot products of a
 row overlap the updates of the previous row. The first row of a block writes
 its dK and dV products instead of adding them, so the accumulators need no
 clearing pass. Because that write destroys the previous block's sums, the
-first row of a block starts its updates only after the drain of the previous
-block has finished. Its dot products may start earlier.
+first row of a block starts its updates only after every engine has sent the
+previous block's drain beats (:doc:`interface`, Load during a drain). Its dot
+products may start earlier.
 
 dQ partials and tiles
 ---------------------
@@ -167,7 +168,7 @@ bcast_op  Name         Meaning
                        takes its 256 beats, 128 of K then 128 of V
 4         CONTEXT      c in bits 31:0 and t in bits 63:32 for the block
                        whose KV beats follow
-5         GO           the previous block's drain has finished
+5         GO           every engine has sent the previous block's drain
 6         DRAIN        engine ``bcast_sel`` starts its drain
 7         BIST_START   start the engine BIST controller (``bist_mode`` = 1)
 ========  ===========  ==================================================

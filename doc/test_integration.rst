@@ -139,8 +139,6 @@ BIST_FAIL1  30   dQ bank 2          ``u_dq_accum.g_bank[2].u_bank.u_sram.u_macro
 BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro``  256x64        ``u_dq_accum.u_bist``
 ==========  ===  =================  ==============================================  ============  =====================
 
-Bits 28 to 31 of BIST_FAIL0 are not used and read zero.
-
 These runs of the tile's testbench place a stuck bit in one macro model and
 read the fail registers. Each ran in the sign-off run of run R13 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start

@@ -192,15 +192,28 @@ the rule of :doc:`interface` that it covers.
        1,024 beats. ``kv_tvalid`` and ``row_tvalid`` have random gaps, and the
        rows are offered from the first load beat on: no row beat may be taken
        before the 2,048th load beat, and STATUS read during the load must not
-       show the block loaded. All outputs are compared.
-     - C2, R1
+       show the block loaded. All outputs are compared. After a core reset,
+       blocks of 1, 2 and 1 rows (tile_tails block 1, small_blocks blocks 0
+       and 1) are sent as soon as they are taken, and ``drain_tready`` falls
+       at block 0's drain beat 8,177 for 8,000 cycles, by whose end ROW_COUNT
+       must show block 1's rows finished and BLOCK_COUNT 0; then it is high on
+       half the cycles at random. BLOCK_COUNT must read 1 right after block 0's
+       beat 8,191 has left and 3 after the three drains.
+     - C2, R1, BLOCK_COUNT
    * - test=dq_stall
      - Block 1 of two_blocks with ``dq_tready`` low from reset until 6,000 cycles
        after the first flush beat is offered. STATUS must show the flush and the
        loaded block. In the last 1,000 cycles of the stall ``row_tready`` must stay
        low, and at most 36 rows may have been taken (tile 0 and four outstanding
-       rows). All outputs are compared after the stall.
-     - R1
+       rows). All outputs are compared after the stall. After a core reset,
+       blocks of 33, 1 and 2 rows (tile_tails blocks 0 and 1, small_blocks
+       block 0) are sent as soon as they are taken, and ``dq_tready`` falls at
+       beat 40 of tile 0's flush for 12,000 cycles, by whose end BLOCK_COUNT
+       must be 1 and STATUS must show the next block loaded and a flush: the
+       starts of tiles 1 and 2 then wait behind tile 0's. After another reset,
+       blocks of 33 and 1 rows with ``dq_tready`` high on 6 % of the cycles at
+       random. Every dq and drain beat and the counters are compared.
+     - R1, stalled ``dq_``
    * - test=bist
      - A start with the select clear must be ignored, both as a write of 0x2
        and as a write of 0x3, which sets the select and must leave BIST idle.
@@ -208,9 +221,13 @@ the rule of :doc:`interface` that it covers.
        both are offered. After the start STATUS must show BIST running,
        BIST_STATUS is polled for bit 16, and all nine done bits and all 60
        fail bits are checked. ``FIGURE bist_cycles`` must lie between 2,560
-       and 4,000 and within the cycles seen at the port. A core reset
-       follows, with the reset value of every register, and the short block
-       is compared.
+       and 4,000 and within the cycles seen at the port. BIST is then started
+       again without a reset, once after the run and once after the engines'
+       controllers of a new run have finished: right after each start
+       BIST_STATUS bits 16 and 8:0 must be clear and STATUS must show BIST, and
+       the results and BIST_CYCLES are checked as before. A core reset follows,
+       with the reset value of every register, and the short block is
+       compared.
      - BIST
    * - test=bist_fault
      - With ``+sram_fault=u_engine_3.u_dv.u_odd``. The workload block streams
@@ -242,8 +259,16 @@ the rule of :doc:`interface` that it covers.
        ``rst_reg_n`` (40 ns) at six ``clk_reg`` cycles and two phases. The value
        read back must be the old or the new one, no stale ``reg_ack`` may appear,
        and the next access starts in the first cycle after the release. The
-       block's outputs must be unaffected.
-     - resets
+       block's outputs must be unaffected. Then 48 requests meet a reset: for
+       ``rst_reg_n`` and for ``rst_n``, at three ``clk_reg`` phases, a read of
+       SCALE_K is acknowledged and held through the reset and 0 to 5 edges
+       after the release, or held until acknowledged again, or raised before
+       the reset and lowered during it. Once ``reg_ack`` is low the next read
+       of ID starts after one or two edges and must return ID, and a write and
+       read of SCALE_Q and a read of SCALE_K follow. A held read that is
+       acknowledged again must return SCALE_K (its reset value after
+       ``rst_n``).
+     - resets, register port
    * - test=both_resets
      - Both resets for 40 ns during a load, asserted together, with the core
        reset 7.3 ns later and with it 7.3 ns earlier. Each is followed by a read
@@ -258,8 +283,8 @@ the rule of :doc:`interface` that it covers.
        read 1 to 12. PERF_FIRST_ROW must be the same in both passes.
      - resets, PERF_COMMIT_MAX
    * - test=reset_sweep_register
-     - ``rst_n`` (40 ns) is asserted 0 to 74 core cycles into a register
-       transfer, which takes 72 cycles, at three ``clk_reg`` phases, with writes
+     - ``rst_n`` (40 ns) is asserted 0 to 92 core cycles into a register
+       transfer, which takes 90 cycles, at three ``clk_reg`` phases, with writes
        and reads of SCALE_Q in turn. A transfer acknowledged before the reset
        leaves the reset value. One acknowledged after the release takes effect
        (write) or returns the reset value (read). No acknowledge may fall inside

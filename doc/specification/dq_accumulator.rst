@@ -234,10 +234,11 @@ Flush
 
 A pulse on ``flush_start`` carries the tile's row count and dQ scale. If the
 previous flush is still running, or its last beats are still in the
-multipliers, the start waits in one set of pending registers. One start can
-wait, which covers a short tile that ends while the previous flush is
-stalled. The tile number is not carried, because the accumulator, the
-sequencer and the engines all count tiles from zero after reset.
+multipliers, the start waits in a queue of two sets of pending registers, and
+the queued starts launch in the order they came. Two starts can wait behind a
+held flush, and no more (:doc:`spine`, Flush start). The tile number is not
+carried, because the accumulator, the sequencer and the engines all count
+tiles from zero after reset.
 
 The flush reads slots 0 to ``flush_rows - 1`` in order and 32 beats a slot.
 Beat ``k`` is word ``{slot, k/4}`` of bank ``k mod 4``, which holds dimension
@@ -351,7 +352,7 @@ commit within 12 cycles         bank ... committed ... cycles after the
                                 partial left its engine
 zero write-back order           bank read again before its zero was written
 output buffer credit            push into a full buffer
-one pending start               flush start while another one is still queued
+two pending starts              flush start while two are still queued
 ==============================  =============================================
 
 A partial carries no tile number, so the pass rule is checked per engine. Once
@@ -394,8 +395,8 @@ bist_fault_bank2    BIST with bit 0 of bank 2 stuck at 1
 
 The remaining runs must fail with a given message. Three break the protocol
 from the testbench (a FIFO that ignores the free slots, one partial sent a
-cycle late, a start repeated twice). The others change one line of a source
-file into a copy under ``build/dq_rtl``: the forward select removed, the
+cycle late, a start sent in four consecutive cycles). The others change one
+line of a source file into a copy under ``build/dq_rtl``: the forward select removed, the
 commit interlock removed, flush accesses in the write-back step, a table
 period of 24 cycles, zero writes only in cycles without flush reads, four
 more buffer credits than entries, a clear of 128 cycles, no row commit pulse,

@@ -297,7 +297,7 @@ next row as the first of a block and clears the GO flag. The first row of a
 block writes its dK and dV products instead of adding them, so the
 accumulators need no clear. That write would destroy the previous block's
 sums, so the first row starts its updates only after GO, which the spine
-sends once every drain has finished. Its dot products and softmax may run
+sends once every engine has sent its drain beats. Its dot products and softmax may run
 earlier. The spine sends CONTEXT only after the previous block's last row has
 finished its updates, so ``c`` and ``t`` never change under a running row.
 

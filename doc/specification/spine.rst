@@ -22,7 +22,8 @@ atb_block_context  scale sample, derived c, t and output scales, one multiplier
 atb_drain          drain order and credits, head register, scaling, drain FIFO,
                    output pair
 atb_band_pair      two stages each way for one engine pair, drain bus merge
-atb_reg_port       ``clk_reg`` side of the register port, its two reset synchronizers
+atb_reg_port       ``clk_reg`` side of the register port, forwarded request, its two
+                   reset synchronizers
 atb_reg_file       request synchronizer, register access, scales, BIST control,
                    counters
 atb_bist           BIST start, done and fail collection, cycle counter
@@ -190,9 +191,21 @@ its previous flush still running, so an earlier start cannot read an
 incomplete row. An early start frees slot 0 for the next tile soonest: the next
 tile's row 0 enters its updates 768 cycles after this row at the earliest,
 while the flush passes slot 0 well within 100 cycles of its start when
-``dq_`` is ready. At most one flush can wait in the accumulator, because a tile's last row
-cannot finish its updates until the flush of the tile before it has passed that
-row's slot.
+``dq_`` is ready.
+
+Behind a flush of tile T that ``dq_`` holds, at most two starts can wait,
+those of T+1 and T+2. While T's flush runs, ``free_tile`` is T+1 at most, so no
+partial of T+2 is free. An engine holds at most 12 of a row's 64 partials in
+its FIFO and pipeline, so T+2's first row enters its updates but cannot finish
+its 16 rounds, and the lanes start no later row. T+2's start therefore comes
+only when its first row is also its last, and no start of T+3 can come before
+T's flush ends. T+1's start comes when its last row enters its updates, and
+that row finishes once T's flush has passed its slot. The accumulator keeps two
+starts in order (:doc:`dq_accumulator`, Flush). The tiles in flight, T to T+2,
+differ modulo 4, and so do the tile numbers that the engines, the accumulator's
+``free_tile`` and the free rule compare: with ``free_tile`` at T+1 a partial of
+T+2 matches neither ``free_tile - 1`` nor ``free_tile``, and no partial of T+3
+or later exists.
 
 Block context
 =============
@@ -251,9 +264,10 @@ registered state whenever it holds fewer than two beats. A push counter and a
 pop counter, both two bits, select the entry that is written and the entry
 that is shown on ``drain_tdata`` and ``drain_tlast``. ``drain_tvalid`` is high
 while the pair holds a beat, ANDed with the core reset synchronizer output.
-``drain_tready`` reaches only the pop counter, which advances on every
-transfer, so the next beat is shown in the following cycle and a beat can
-leave every cycle. ``drain_tlast`` is set on beat 8,191 of the block.
+``drain_tready`` reaches only the pop counter and the block count register.
+The pop counter advances on every transfer, so the next beat is shown in the
+following cycle and a beat can leave every cycle. ``drain_tlast`` is set on
+beat 8,191 of the block.
 
 A credit is given only while the credits given and not yet moved out of the
 FIFO are fewer than 16, so every beat in flight has a FIFO entry. The round
@@ -268,8 +282,9 @@ arrived. A drain of 8,192 beats takes 8,255 cycles with ``drain_tready``
 held high.
 
 BLOCK_COUNT counts a block in the cycle after its beat 8,191 leaves on
-``drain_``. STATUS bit 2 is set from the drain start until the last beat has
-left.
+``drain_``: the transfer of the beat with ``drain_tlast`` sets a registered
+pulse, whether or not the next block's beats follow at once. STATUS bit 2 is
+set from the drain start until the last beat has left.
 
 Register port
 =============
@@ -277,28 +292,43 @@ Register port
 The handshake of :doc:`../interface` crosses between ``clk_reg`` and ``clk`` in
 four steps.
 
-#. ``reg_req`` passes a two-flop ``atb_sync`` in the core domain.
+#. The ``clk_reg`` side forwards ``reg_req`` as ``core_req``, a flip-flop that
+   rises when ``reg_req`` is high and the synchronized core acknowledge is low.
+   ``core_req`` passes a two-flop ``atb_sync`` in the core domain.
 #. In the first core cycle with the synchronized request high and the core
    acknowledge low, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are taken
    into core registers. They have been stable since before ``reg_req`` rose.
    In the next cycle the access is made, the read data (zero for a write) is
    loaded into the core read register and the core acknowledge is set.
 #. The core acknowledge passes a two-flop ``atb_sync`` in the ``clk_reg``
-   domain and then the acknowledge register. In the cycle in which the
-   synchronized acknowledge rises, the core read register is copied into the
-   ``clk_reg`` read register. It has been stable for two ``clk_reg`` edges.
-#. The core acknowledge falls when the synchronized request is low, and the
-   acknowledge and read registers in the ``clk_reg`` domain fall with it.
+   domain. When the synchronized acknowledge is high while ``core_req`` and
+   ``reg_req`` are high, the acknowledge register rises, and in that cycle the
+   core read register is copied into the ``clk_reg`` read register. It has been
+   stable for two ``clk_reg`` edges.
+#. ``core_req`` falls when ``reg_req`` is low and the synchronized acknowledge
+   is high. The core acknowledge falls when its synchronized request is low,
+   and the acknowledge and read registers in the ``clk_reg`` domain fall with
+   the synchronized acknowledge.
+
+``core_req`` falls only after the synchronized acknowledge has risen and rises
+again only after it has fallen, so the handshake between ``core_req`` and the
+core acknowledge always completes and every core acknowledge answers the
+request forwarded last. A request that ``reg_req`` lowers while ``core_req`` is
+high and before its acknowledge, which a requester does only around a reset, is
+marked withdrawn: it gets no ``reg_ack``, and the next request is forwarded once
+its handshake has ended.
 
 ``reg_ack`` is the acknowledge register ANDed with both ``clk_reg``-domain reset
 synchronizer outputs, and ``reg_rdata`` is the read register ANDed with
 ``reg_ack``, so it is zero whenever ``reg_ack`` is low. A transfer takes about
-three ``clk_reg`` cycles and four core cycles from the rise of ``reg_req`` to
+four ``clk_reg`` cycles and four core cycles from the rise of ``reg_req`` to
 the rise of ``reg_ack``.
 
-The ``clk_reg`` domain contains the two reset synchronizers, the acknowledge
-synchronizer, the acknowledge register and the read register. In
-``test_mode`` an ``atb_clock_mux`` puts them on ``clk``.
+The ``clk_reg`` domain contains the two reset synchronizers, ``core_req``, the
+withdrawn flag, the acknowledge synchronizer, the acknowledge register and the
+read register. ``core_req``, the withdrawn flag and the acknowledge
+synchronizer follow the core reset alone, in which the core holds its
+acknowledge low. In ``test_mode`` an ``atb_clock_mux`` puts them on ``clk``.
 
 Resets of the two domains
 -------------------------
@@ -310,20 +340,23 @@ Reset                 Behaviour
                       ``row_tready``, ``kv_tready``, ``drain_tvalid`` and
                       ``dq_tvalid``. ``rst_n`` also enters the ``clk_reg`` domain
                       through its own synchronizer, whose output cuts ``reg_ack`` at
-                      once and clears the acknowledge path. The core clears the
-                      request synchronizer and the core acknowledge. After release a
-                      request that is still high is served, so a read returns the
-                      reset value and a write takes effect, and its acknowledge
-                      passes once the ``clk_reg`` synchronizer has released, two
-                      ``clk_reg`` edges after ``rst_n`` rises.
+                      once and clears the acknowledge and read registers,
+                      ``core_req``, the withdrawn flag and the acknowledge
+                      synchronizer. The core clears the request synchronizer and the
+                      core acknowledge. Once the ``clk_reg`` synchronizer has
+                      released, two ``clk_reg`` edges after ``rst_n`` rises, a request
+                      that is still high is forwarded and served. A read then
+                      returns the register's value, which is its reset value except
+                      STATUS bit 0 while the bank clear runs, and a write takes
+                      effect.
 ``rst_reg_n`` alone   Its synchronizer output cuts ``reg_ack`` at once and clears the
-                      acknowledge path. The core keeps running. A core access
-                      already made stays made, and its acknowledge is lost when the
-                      requester lowers ``reg_req``, which lets the core acknowledge
-                      fall.
-both                  Either reset holds the acknowledge path clear, so the path is
-                      released by the later of the two. The order of assertion and
-                      release is free.
+                      acknowledge and read registers. ``core_req`` and the core keep
+                      running, so a request held through the reset keeps its one
+                      access and is acknowledged after the release, and a request
+                      lowered during the reset is withdrawn.
+both                  Either reset holds the acknowledge register clear, so
+                      ``reg_ack`` is released by the later of the two. The order of
+                      assertion and release is free.
 ====================  ================================================================
 
 The synchronizers assert their outputs asynchronously and release them two
@@ -374,10 +407,15 @@ once and then requests BIST_START on the broadcast bus and pulses
 ``bist_start`` of the accumulator. The engines start five cycles after the
 accumulator.
 
-The BIST unit clears its results at the start. The nine done inputs (engines
-0 to 7 through the band, the accumulator as bit 8) are ORed into the done
-register, and each unit's fail bits are captured in the cycle in which its done
-bit is first seen. The unit sets BIST_STATUS bit 16 when all nine done bits are
+The BIST unit clears its results at the start. A done input shows the
+previous run until the start has reached its controller and the cleared done
+has come back: two cycles for the accumulator, and ten for an engine when
+BIST_START finds the bus free, up to 13 when it waits three cycles behind a
+stream beat. The unit therefore counts done and fail inputs from the 16th cycle
+after the start. From then the nine done inputs (engines 0 to 7 through the
+band, the accumulator as bit 8) are ORed into the done register, and each
+unit's fail bits are captured in the cycle in which its done bit is first
+seen. The unit sets BIST_STATUS bit 16 when all nine done bits are
 set. BIST_CYCLES counts from the cycle of the start write to that cycle, which
 includes the five cycles of the broadcast path and the two of the return
 path. With the March C- of the 256-word banks it reads about 2,570.
@@ -413,6 +451,7 @@ atb_sequencer           GO only while no drain is running
 atb_drain               no drain beat beyond the credits given
 atb_drain               no FIFO write into a full FIFO
 atb_drain               no drain beat outside a drain
+atb_bist                every done input low at the end of the 16 cycles after a start
 ======================  ================================================================
 
 Unit testbenches
