@@ -1764,6 +1764,33 @@ module atb_tile_tb;
     flush_starts_slow_consumer();
   endtask
 
+  // a core reset, then up to three blocks (a case name and block number each, an empty name for
+  // none) loaded into the slots from the first, with both output streams ready
+  task automatic reset_and_load(string name, string cases [3], int numbers [3], output int slots [3],
+                                output int count, output int rows, output int errors);
+    off_edge(0.3);
+    core_reset(RESET_NS);
+    check_clear_time(name);
+    errors = error_count;
+    release_slots();
+    count = 0;
+    rows = 0;
+    for (int b = 0; b < 3; b++) begin
+      if (cases[b] != "") begin
+        slots[count] = load_block(cases[b], numbers[b]);
+        rows += slot_rows[slots[count]];
+        count++;
+      end
+    end
+    dq_mode = READY_HIGH;
+    drain_mode = READY_HIGH;
+  endtask
+
+  task automatic send_blocks(int slots [3], int count);
+    for (int b = 0; b < count; b++)
+      start_block(slots[b], 1'b1);
+  endtask
+
   // Blocks of 33, 1 and 2 rows, sent as soon as they are taken. dq_tready falls at beat 40 of tile 0's
   // flush for 12,000 cycles. Tile 1 (block 0's row 32) uses slot 0, which the flush has passed, so its
   // start waits and its row finishes; block 0 drains, block 1 gets GO and its row (tile 2) enters its
@@ -1771,23 +1798,13 @@ module atb_tile_tb;
   task automatic flush_starts_behind_stall();
     int errors;
     int slots [3];
-    int rows = 0;
+    int count;
+    int rows;
     logic [31:0] rdata;
-    off_edge(0.3);
-    core_reset(RESET_NS);
-    check_clear_time("flush starts behind a stall");
-    errors = error_count;
-    release_slots();
-    slots[0] = load_block("tile_tails", 0);
-    slots[1] = load_block("tile_tails", 1);
-    slots[2] = load_block("small_blocks", 0);
-    foreach (slots[b])
-      rows += slot_rows[slots[b]];
-    dq_mode = READY_HIGH;
-    drain_mode = READY_HIGH;
+    reset_and_load("flush starts behind a stall", '{"tile_tails", "tile_tails", "small_blocks"}, '{0, 1, 0}, slots,
+                   count, rows, errors);
     fork
-      for (int b = 0; b < 3; b++)
-        start_block(slots[b], 1'b1);
+      send_blocks(slots, count);
       begin
         int base = dq_seen;
         wait (dq_seen >= base + 40);
@@ -1804,28 +1821,22 @@ module atb_tile_tb;
       end
     join
     wait_outputs(60_000, "flush starts behind a stall");
-    check_counts(rows, 3, "flush starts behind a stall");
+    check_counts(rows, count, "flush starts behind a stall");
     group("flush starts behind a dq_ stall", errors);
   endtask
 
   // blocks of 33 and 1 rows with dq_tready high on 6 % of the cycles at random
   task automatic flush_starts_slow_consumer();
     int errors;
-    int slots [2];
-    off_edge(0.3);
-    core_reset(RESET_NS);
-    check_clear_time("slow dq_ consumer");
-    errors = error_count;
-    release_slots();
-    slots[0] = load_block("tile_tails", 0);
-    slots[1] = load_block("tile_tails", 1);
+    int slots [3];
+    int count;
+    int rows;
+    reset_and_load("slow dq_ consumer", '{"tile_tails", "tile_tails", ""}, '{0, 1, 0}, slots, count, rows, errors);
     dq_ready_percent = 6;
     dq_mode = READY_RANDOM;
-    drain_mode = READY_HIGH;
-    for (int b = 0; b < 2; b++)
-      start_block(slots[b], 1'b1);
+    send_blocks(slots, count);
     wait_outputs(60_000, "slow dq_ consumer");
-    check_counts(slot_rows[slots[0]] + slot_rows[slots[1]], 2, "slow dq_ consumer");
+    check_counts(rows, count, "slow dq_ consumer");
     dq_mode = READY_HIGH;
     group("flush starts with a slow dq_ consumer", errors);
   endtask
@@ -1868,23 +1879,13 @@ module atb_tile_tb;
   task automatic block_count_after_stall();
     int errors;
     int slots [3];
-    int rows = 0;
+    int count;
+    int rows;
     logic [31:0] rdata;
-    off_edge(0.3);
-    core_reset(RESET_NS);
-    check_clear_time("block count");
-    errors = error_count;
-    release_slots();
-    slots[0] = load_block("tile_tails", 1);
-    slots[1] = load_block("small_blocks", 0);
-    slots[2] = load_block("small_blocks", 1);
-    foreach (slots[b])
-      rows += slot_rows[slots[b]];
-    dq_mode = READY_HIGH;
-    drain_mode = READY_HIGH;
+    reset_and_load("block count", '{"tile_tails", "small_blocks", "small_blocks"}, '{1, 0, 1}, slots, count, rows,
+                   errors);
     fork
-      for (int b = 0; b < 3; b++)
-        start_block(slots[b], 1'b1);
+      send_blocks(slots, count);
       begin
         int base = drain_seen;
         wait (drain_seen >= base + DRAIN_BEATS - 15);
@@ -1906,7 +1907,7 @@ module atb_tile_tb;
       end
     join
     wait_outputs(60_000, "block count");
-    check_counts(rows, 3, "block count");
+    check_counts(rows, count, "block count");
     drain_mode = READY_HIGH;
     group("BLOCK_COUNT after a drain stall", errors);
   endtask
