@@ -134,24 +134,17 @@ if {$functional} {
 
 # register port crossings
 if {$functional} {
-    set reg_inputs [get_ports {reg_write reg_addr[*] reg_wdata[*]}]
-
-    # the handshake holds write, address and data from before the request until the
-    # acknowledge, and the core takes them only on its synchronized request, so none needs a
-    # hold check against clk. The bound counts the input delay and is the port budget plus one
-    # core period. reg_req itself reaches only clk_reg flip-flops.
-    set_max_delay [expr {$reg_budget + $period}] -ignore_clock_latency -from $reg_inputs \
-        -to [get_clocks clk]
-    set_false_path -hold -from $reg_inputs -to [get_clocks clk]
-
     # the core acknowledge enters a two-flop synchronizer on clk_reg and the core read data
     # stays stable until the acknowledge falls, so both get one core period and no hold check
     set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
-    # the forwarded request u_reg_port.core_req enters a two-flop synchronizer on clk, and the
-    # other clk_reg flip-flops reach clk flip-flops only along the scan chains, on SI pins that
-    # scan_en keeps unread here, so these paths get one core period and no hold check
+    # the forwarded request u_reg_port.core_req enters a two-flop synchronizer on clk; the
+    # forwarded write, address and data are held from the edge at which it rises until the
+    # next request, and the core takes them only on its synchronized request; the other
+    # clk_reg flip-flops reach clk flip-flops only along the scan chains, on SI pins that
+    # scan_en keeps unread here. So these paths get one core period and no hold check, and
+    # the register-port inputs reach only clk_reg flip-flops.
     set_max_delay $period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 }

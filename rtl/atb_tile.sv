@@ -87,6 +87,9 @@ module atb_tile (
   logic [7:0]  perf_commit_max;
 
   logic        core_req;
+  logic        core_write;
+  logic [9:0]  core_addr;
+  logic [31:0] core_wdata;
 
   atb_reg_port u_reg_port (
     .clk_reg    (reg_clk),
@@ -94,7 +97,13 @@ module atb_tile (
     .rst_reg_n  (rst_reg_n),
     .rst_n      (rst_n),
     .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .core_req   (core_req),
+    .core_write (core_write),
+    .core_addr  (core_addr),
+    .core_wdata (core_wdata),
     .core_ack   (core_ack),
     .core_rdata (core_rdata),
     .reg_ack    (reg_ack),
@@ -106,9 +115,9 @@ module atb_tile (
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .core_req        (core_req),
-    .reg_write       (reg_write),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
+    .core_write      (core_write),
+    .core_addr       (core_addr),
+    .core_wdata      (core_wdata),
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
     .scale_q         (scale_q),

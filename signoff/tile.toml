@@ -87,9 +87,9 @@ reason = "the core acknowledge enters u_reg_port.u_ack_sync, two flip-flops on c
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_write", "reg_addr", "reg_wdata"]
+from = ["u_reg_port.core_write", "u_reg_port.core_addr", "u_reg_port.core_wdata"]
 modes = ["func", "bist"]
-reason = "the requester holds direction, address and data from before reg_req rises until reg_ack rises, and the core takes them only on its synchronized request"
+reason = "the clk_reg side holds direction, address and data from the edge at which it raises core_req until the next request, and the core takes them only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"

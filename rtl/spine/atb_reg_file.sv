@@ -3,12 +3,12 @@ module atb_reg_file (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // register port: the request forwarded by the clk_reg side, and the
-  // requester's fields, held stable by the handshake
+  // register port: the request and its fields forwarded by the clk_reg side,
+  // the fields held from before the request rises until the next request
   input  logic        core_req,
-  input  logic        reg_write,
-  input  logic [9:0]  reg_addr,
-  input  logic [31:0] reg_wdata,
+  input  logic        core_write,
+  input  logic [9:0]  core_addr,
+  input  logic [31:0] core_wdata,
   output logic        core_ack,
   output logic [31:0] core_rdata,
 
@@ -63,8 +63,9 @@ module atb_reg_file (
   localparam logic [9:0] ADDR_PERF_LAST_ROW = 10'h01b;
 
   // request crossing
-  // address, direction and data are held by the requester from before the
-  // forwarded request rises, so only the request is synchronized
+  // the clk_reg side holds address, direction and data from the edge at which
+  // it raises the forwarded request until the next request, so only the
+  // request is synchronized
   logic        request;
   logic        access_q;
   logic        write_q;
@@ -93,9 +94,9 @@ module atb_reg_file (
 
   always_ff @(posedge clk) begin
     if (request && !core_ack && !access_q) begin
-      write_q <= reg_write;
-      addr_q <= reg_addr;
-      wdata_q <= reg_wdata;
+      write_q <= core_write;
+      addr_q <= core_addr;
+      wdata_q <= core_wdata;
     end
   end
 

@@ -4,9 +4,15 @@ module atb_reg_port (
   input  logic        rst_reg_n,
   input  logic        rst_n,
 
-  // request, forwarded to the core's synchronizer
+  // request and its fields, forwarded to the core
   input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
   output logic        core_req,
+  output logic        core_write,
+  output logic [9:0]  core_addr,
+  output logic [31:0] core_wdata,
 
   // core side, held stable while core_ack is high
   input  logic        core_ack,
@@ -59,16 +65,30 @@ module atb_reg_port (
     .q     (ack_sync)
   );
 
+  logic forward;
+
+  assign forward = !core_req && reg_req && !ack_sync;
+
   always_ff @(posedge clk_reg) begin
     if (!core_rst_n) begin
       core_req <= 1'b0;
       withdrawn_q <= 1'b0;
     end else begin
-      if (!core_req)
-        core_req <= reg_req && !ack_sync;
+      if (forward)
+        core_req <= 1'b1;
       else if (ack_sync && (!reg_req || withdrawn_q))
         core_req <= 1'b0;
       withdrawn_q <= core_req && (withdrawn_q || !reg_req);
+    end
+  end
+
+  // the fields are taken with the request they belong to and held until the next one, so the
+  // core reads them only from this domain's flip-flops
+  always_ff @(posedge clk_reg) begin
+    if (forward) begin
+      core_write <= reg_write;
+      core_addr <= reg_addr;
+      core_wdata <= reg_wdata;
     end
   end
 

@@ -59,6 +59,9 @@ module reg_port_tb;
   );
 
   logic core_req;
+  logic core_write;
+  logic [9:0] core_addr;
+  logic [31:0] core_wdata;
 
   atb_reg_port u_reg_port (
     .clk_reg    (clk_reg),
@@ -66,7 +69,13 @@ module reg_port_tb;
     .rst_reg_n  (rst_reg_n),
     .rst_n      (rst_n),
     .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .core_req   (core_req),
+    .core_write (core_write),
+    .core_addr  (core_addr),
+    .core_wdata (core_wdata),
     .core_ack   (core_ack),
     .core_rdata (core_rdata),
     .reg_ack    (reg_ack),
@@ -78,9 +87,9 @@ module reg_port_tb;
     .rst_n           (core_rst_n),
     .test_mode       (1'b0),
     .core_req        (core_req),
-    .reg_write       (reg_write),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
+    .core_write      (core_write),
+    .core_addr       (core_addr),
+    .core_wdata      (core_wdata),
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
     .scale_q         (scale_q),
