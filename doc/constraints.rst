@@ -127,30 +127,28 @@ Scan chains (tile, ``func`` and ``bist``)
    period. In ``shift`` they are timed at the 10 ns shift clock.
 
 Register-port crossing (tile, ``func`` and ``bist``)
-   ``reg_req`` enters a two-flop synchronizer on ``clk``. The four-phase
-   handshake holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from before
-   the request rises until the acknowledge rises, and core registers take them
-   only in a cycle of the synchronized request. In the other direction the
-   core acknowledge enters a two-flop synchronizer on ``clk_reg``, and the core
-   read data stays stable until the acknowledge falls. Flip-flops on ``clk_reg``
-   reach ``clk`` flip-flops only along the scan chains, on SI pins that are not
-   read in these modes, and those hops are bounded in the same way. Every crossing path
-   carries ``set_max_delay -ignore_clock_latency`` and ``set_false_path
-   -hold``. Clock groups and full false paths are not used, because they would
-   remove the bound.
+   The register-port inputs reach only ``clk_reg`` flip-flops. The forwarded
+   request ``u_reg_port.core_req`` enters a two-flop synchronizer on ``clk``.
+   The forwarded write, address and data are taken on ``clk_reg`` in the edge
+   at which ``core_req`` rises and held until the next request, and core
+   registers take them only in a cycle of the synchronized request. In the
+   other direction the core acknowledge enters a two-flop synchronizer on
+   ``clk_reg``, and the core read data stays stable until the acknowledge
+   falls. The other ``clk_reg`` flip-flops reach ``clk`` flip-flops only along
+   the scan chains, on SI pins that are not read in these modes, and those hops
+   are bounded in the same way. Every crossing path carries ``set_max_delay
+   -ignore_clock_latency`` and ``set_false_path -hold``. Clock groups and full
+   false paths are not used, because they would remove the bound.
 
-A ``set_max_delay`` that starts or ends at a port counts the port's input or
-output delay, so a bound from or to a register-port pin is the 4.0 ns budget
-plus one core period. Each bound leaves the tile one core period for its own
-part of the path.
+A ``set_max_delay`` that starts at a port counts the port's input delay. Each
+bound leaves the tile one core period for its own part of the path.
 
 =======================================================  ================================  =======
 From                                                     To                                Bound
 =======================================================  ================================  =======
 ``rst_n``, ``rst_reg_n``                                 synchronizers, stream handshakes  1111 ps
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``clk`` registers                 5111 ps
 ``clk`` registers                                        ``clk_reg`` registers             1111 ps
-``clk_reg`` registers (scan hops only)                   ``clk`` registers                 1111 ps
+``clk_reg`` registers (request, fields, scan hops)       ``clk`` registers                 1111 ps
 =======================================================  ================================  =======
 
 Capture check

@@ -64,11 +64,15 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      40 ns (36 cycles    105.936     core: sequencer, engines, registers, BIST results;
-           of ``clk`` and                  after release the dQ banks are cleared for 256 cycles
-           4 of ``clk_reg``)               before ``kv_tready`` rises
-rst_reg_n  40 ns (4 cycles     105.680     the register-port handshake
-           of ``clk_reg``)
+rst_n      36 cycles of        105.936     core: sequencer, engines, registers, BIST results;
+           ``clk`` and 4 of                after release the dQ banks are cleared for 256 cycles
+           ``clk_reg`` (40 ns              before ``kv_tready`` rises
+           at the rated
+           periods)
+rst_reg_n  4 cycles of         105.680     the register-port acknowledge
+           ``clk_reg`` (40 ns
+           at the rated
+           periods)
 =========  ==================  ==========  ====================================================
 
 Every clock must run for the whole minimum length. The resets may be asserted and
@@ -293,10 +297,9 @@ output loads           tables over the whole capacitance on the pin's net, which
 derates                in the setup and hold arcs, not in the delay arcs, which take the
                        chip's own derate as any cell's delay does
 clock uncertainty      none, the chip adds its own
-register port          ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` timed
-                       against ``clk`` as register inputs, with hold arcs, because the
-                       views carry neither the tile's bound of budget plus one period nor
-                       its hold waiver toward ``clk``, so the chip restates both
+register port          every ``reg_`` input and output against ``clk_reg`` only, since
+                       the inputs reach only ``clk_reg`` flip-flops, so the chip restates
+                       nothing for them
 resets                 setup arcs only, the bound of one core period is not carried
 no arcs in ``func``    ``scan_in`` (cut), ``scan_en`` and ``test_mode`` (held low), and
                        ``kv_tlast``, which the netlist connects to nothing

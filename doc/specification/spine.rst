@@ -294,10 +294,12 @@ four steps.
 
 #. The ``clk_reg`` side forwards ``reg_req`` as ``core_req``, a flip-flop that
    rises when ``reg_req`` is high and the synchronized core acknowledge is low.
-   ``core_req`` passes a two-flop ``atb_sync`` in the core domain.
+   In the same edge it takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` into
+   registers that hold them until the next request. ``core_req`` passes a
+   two-flop ``atb_sync`` in the core domain.
 #. In the first core cycle with the synchronized request high and the core
-   acknowledge low, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are taken
-   into core registers. They have been stable since before ``reg_req`` rose.
+   acknowledge low, the forwarded fields are taken into core registers. They
+   have been stable since ``core_req`` rose.
    In the next cycle the access is made, the read data (zero for a write) is
    loaded into the core read register and the core acknowledge is set.
 #. The core acknowledge passes a two-flop ``atb_sync`` in the ``clk_reg``
@@ -325,8 +327,8 @@ four ``clk_reg`` cycles and four core cycles from the rise of ``reg_req`` to
 the rise of ``reg_ack``.
 
 The ``clk_reg`` domain contains the two reset synchronizers, ``core_req``, the
-withdrawn flag, the acknowledge synchronizer, the acknowledge register and the
-read register. ``core_req``, the withdrawn flag and the acknowledge
+forwarded fields, the withdrawn flag, the acknowledge synchronizer, the
+acknowledge register and the read register. ``core_req``, the withdrawn flag and the acknowledge
 synchronizer follow the core reset alone, in which the core holds its
 acknowledge low. In ``test_mode`` an ``atb_clock_mux`` puts them on ``clk``.
 
