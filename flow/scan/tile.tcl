@@ -9,6 +9,19 @@ while {[gets $file line] >= 0} {
 close $file
 puts "scan: engine chains of [dict get $engine_lengths 0] and [dict get $engine_lengths 1] flip-flops"
 
+# register-port flops
+# They run on clk_reg, so none may stand next to an engine: after one, the hop from the
+# engine's scan output would cross from clk on pins whose paths are cut, and before one, the
+# lockup latch would take clk_reg. They go first in their chain instead.
+proc register_port_unit {unit} {
+  foreach inst $unit {
+    if {[string match {u_reg_port.*} [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # tail flop of each chain
 # In func mode the scan outputs keep the port budget of every other output, and an east
 # engine's last flop is too far from the west edge for it. Each chain therefore ends on a
@@ -20,7 +33,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set best {}
   set best_distance -1
   foreach unit $group_units {
-    if {[llength $unit] != 1} {
+    if {[llength $unit] != 1 || [register_port_unit $unit]} {
       continue
     }
     set gap [distance [unit_center $unit] $pin]
@@ -81,6 +94,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set start [term_center $scan_in]
   set end [term_center $engine_in]
   set order [serpentine $group $start $end]
+  set port_units {}
+  set core_units {}
+  foreach unit $order {
+    if {[register_port_unit $unit]} {
+      lappend port_units $unit
+    } else {
+      lappend core_units $unit
+    }
+  }
+  if {[llength $order] && ![llength $core_units]} {
+    utl::error FLW 37 "chain $chain has only register-port flops before its engine"
+  }
+  set order [list {*}$port_units {*}$core_units]
 
   # the RTL joins scan_in straight to the engine
   if {[$engine_in getNet] ne "NULL"} {
