@@ -214,10 +214,10 @@ spine's flip-flops are divided by x into one group for each pair of engines,
 each group by y into the halves next to the north and the south engine, and
 each half by x into the two chains of that engine, so a spine segment ends
 next to the engine it feeds. The register-port flip-flops, which run on
-``clk_reg`` outside scan test, go first in their chains, and the flip-flop
-after each engine is a spine flip-flop on ``clk`` near the chain's
-``scan_out`` pin, so that no ``clk_reg`` flip-flop adjoins an engine in
-``func``. Once the engine's clock tree is built, each
+``clk_reg`` outside scan test, follow the first flip-flop of their segment,
+and the flip-flop after each engine is a spine flip-flop on ``clk`` near the
+chain's ``scan_out`` pin, so that no ``clk_reg`` flip-flop adjoins a scan
+port or an engine in ``func``. Once the engine's clock tree is built, each
 engine chain is ordered again: it keeps its flip-flops and its last
 flip-flop, and visits the clock tree's leaf nets depth first along the tree,
 with the flip-flops of a leaf in a serpentine. A shift path then mostly joins

@@ -10,9 +10,9 @@ close $file
 puts "scan: engine chains of [dict get $engine_lengths 0] and [dict get $engine_lengths 1] flip-flops"
 
 # register-port flops
-# They run on clk_reg, so none may stand next to an engine: after one, the hop from the
-# engine's scan output would cross from clk on pins whose paths are cut, and before one, the
-# lockup latch would take clk_reg. They go first in their chain instead.
+# They run on clk_reg, so none may stand at either end of a spine segment: after scan_in or
+# an engine's scan output the hop would cross from clk on a path that is cut, and before an
+# engine the lockup latch would take clk_reg. They follow the segment's first clk flop.
 proc register_port_unit {unit} {
   foreach inst $unit {
     if {[string match {u_reg_port.*} [$inst getName]]} {
@@ -103,10 +103,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend core_units $unit
     }
   }
-  if {[llength $order] && ![llength $core_units]} {
-    utl::error FLW 37 "chain $chain has only register-port flops before its engine"
+  if {[llength $port_units] && [llength $core_units] < 2} {
+    utl::error FLW 37 "chain $chain has register-port flops but [llength $core_units] other units"
   }
-  set order [list {*}$port_units {*}$core_units]
+  set order [list {*}[lrange $core_units 0 0] {*}$port_units {*}[lrange $core_units 1 end]]
 
   # the RTL joins scan_in straight to the engine
   if {[$engine_in getNet] ne "NULL"} {
