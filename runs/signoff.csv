@@ -9,7 +9,7 @@ engine,excepted_endpoints,0
 engine,exceptions,2
 engine,hold_slack_ns,0.009801
 engine,period_ns,1.111
-engine,power_mw,51.1421
+engine,power_mw,51.0936
 engine,setup_slack_ns,0.043712
 engine,synth_cells,31153
 engine,timed_endpoints,55332
@@ -17,16 +17,16 @@ engine,wire_length_um,362536
 tile,bench_bist_cycles,2567
 tile,bench_dq_commit_cycles,11
 tile,bench_row_interval,768
-tile,cell_area_um2,7876.26
+tile,cell_area_um2,8192.22
 tile,core_area_um2,178497
 tile,die_area_um2,178935
-tile,excepted_endpoints,856
-tile,exceptions,12
-tile,hold_slack_ns,0.007492
-tile,max_delays_ns,6.222
+tile,excepted_endpoints,480
+tile,exceptions,10
+tile,hold_slack_ns,0.008363
+tile,max_delays_ns,1.111
 tile,period_ns,1.111
-tile,power_mw,445.543
-tile,setup_slack_ns,0.065825
-tile,synth_cells,37144
-tile,timed_endpoints,69551
-tile,wire_length_um,592437
+tile,power_mw,446.052
+tile,setup_slack_ns,0.049878
+tile,synth_cells,37303
+tile,timed_endpoints,70082
+tile,wire_length_um,589951
