@@ -194,7 +194,7 @@ shift    1          1        one pulse a bit, 10 ns period
 capture  1          0        one or more pulses, 10 ns period
 =======  =========  =======  ================================
 
-A load takes as many shift cycles as the longest chain, 4,869 cycles or
+A load takes as many shift cycles as the longest chain, 4,874 cycles or
 48.7 us at 10 ns, and the unload of one pattern overlaps the load of the
 next.
 
@@ -228,33 +228,33 @@ cells.
 Level    Scan flip-flops  Chains       Length
 =======  ===============  ===========  ====================================
 engine   8,387            2            4,194 and 4,193
-spine    10,793           16 segments  674 and 675
-tile     77,889           16           4,868, and 4,869 for chain 0
+spine    10,879           16 segments  679 to 681
+tile     77,975           16           4,873, and 4,874 for chains 0 to 6
 =======  ===============  ===========  ====================================
 
 =====  ===========  ============  =====  ============  ======  =====  ===================
 Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out``
 =====  ===========  ============  =====  ============  ======  =====  ===================
-0      scan_in[0]   scan_out[0]   675    0.0           4,194   4,869  inverted
-1      scan_in[1]   scan_out[1]   675    0.1           4,193   4,868  true
-2      scan_in[2]   scan_out[2]   674    1.0           4,194   4,868  true
-3      scan_in[3]   scan_out[3]   675    1.1           4,193   4,868  true
-4      scan_in[4]   scan_out[4]   674    2.0           4,194   4,868  true
-5      scan_in[5]   scan_out[5]   675    2.1           4,193   4,868  true
-6      scan_in[6]   scan_out[6]   674    3.0           4,194   4,868  true
-7      scan_in[7]   scan_out[7]   675    3.1           4,193   4,868  true
-8      scan_in[8]   scan_out[8]   674    4.0           4,194   4,868  true
-9      scan_in[9]   scan_out[9]   675    4.1           4,193   4,868  true
-10     scan_in[10]  scan_out[10]  674    5.0           4,194   4,868  true
-11     scan_in[11]  scan_out[11]  675    5.1           4,193   4,868  true
-12     scan_in[12]  scan_out[12]  674    6.0           4,194   4,868  true
-13     scan_in[13]  scan_out[13]  675    6.1           4,193   4,868  true
-14     scan_in[14]  scan_out[14]  674    7.0           4,194   4,868  true
-15     scan_in[15]  scan_out[15]  675    7.1           4,193   4,868  true
+0      scan_in[0]   scan_out[0]   680    0.0           4,194   4,874  true
+1      scan_in[1]   scan_out[1]   681    0.1           4,193   4,874  true
+2      scan_in[2]   scan_out[2]   680    1.0           4,194   4,874  true
+3      scan_in[3]   scan_out[3]   681    1.1           4,193   4,874  true
+4      scan_in[4]   scan_out[4]   680    2.0           4,194   4,874  true
+5      scan_in[5]   scan_out[5]   681    2.1           4,193   4,874  true
+6      scan_in[6]   scan_out[6]   680    3.0           4,194   4,874  true
+7      scan_in[7]   scan_out[7]   680    3.1           4,193   4,873  inverted
+8      scan_in[8]   scan_out[8]   679    4.0           4,194   4,873  inverted
+9      scan_in[9]   scan_out[9]   680    4.1           4,193   4,873  inverted
+10     scan_in[10]  scan_out[10]  679    5.0           4,194   4,873  inverted
+11     scan_in[11]  scan_out[11]  680    5.1           4,193   4,873  inverted
+12     scan_in[12]  scan_out[12]  679    6.0           4,194   4,873  inverted
+13     scan_in[13]  scan_out[13]  680    6.1           4,193   4,873  inverted
+14     scan_in[14]  scan_out[14]  679    7.0           4,194   4,873  inverted
+15     scan_in[15]  scan_out[15]  680    7.1           4,193   4,873  inverted
 =====  ===========  ============  =====  ============  ======  =====  ===================
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
-chain check on the routed DEF files [C13], and the shift simulation measured
+chain check on the routed DEF files [C14], and the shift simulation measured
 the same lengths and polarities [T13]. The pins' positions on the west edge
 are listed in the West-edge pin order.
 
@@ -284,7 +284,7 @@ input of the next, so every flip-flop on a chain inverts. The flip-flop at
 position ``i``, counted from 1 at ``scan_in``, therefore holds the bit when
 ``i`` is odd and its complement when ``i`` is even. The lockup latch and the
 buffers do not invert. A bit leaves ``scan_out[k]`` after ``L`` shift cycles,
-inverted when ``L`` is odd, which is the case for chain 0 alone. Pattern
+inverted when ``L`` is odd, which is the case for chains 7 to 15. Pattern
 generation must apply this polarity at every position, including those inside
 the engines.
 
@@ -322,7 +322,7 @@ Not on a chain
      - They have an asynchronous clear, and the kit has no scan flip-flop
        with one. With ``test_mode`` at 1 the resets bypass them.
    * - clock gates (``ICGx1``)
-     - 446 in the spine, 281 in each engine
+     - 451 in the spine, 281 in each engine
      - The latch is inside the cell, and the test enable holds the gate
        open.
    * - lockup latches
@@ -333,8 +333,8 @@ Not on a chain
      - The memory BIST tests them.
 
 Synthesis infers most clock gates with their test enable tied low, and the
-stitch connects those test enables to ``test_mode`` (426 of 446 in the spine
-and 267 of 281 in an engine, run R13's stitch logs).
+stitch connects those test enables to ``test_mode`` (431 of 451 in the spine
+and 267 of 281 in an engine, run R14's stitch logs).
 
 The two synchronizers of the register crossing, ``u_reg_file.u_request_sync``
 and ``u_reg_port.u_ack_sync``, are on chains. Each first stage is followed
@@ -343,8 +343,8 @@ a chain. The stitch finds the synchronizers by their instance names
 (``*_sync.first_q`` and ``*_sync.second_q``).
 
 ``scan_en`` reaches the scan enables through a buffer tree that the flow's
-repair builds, 430 buffers in 13 levels in an engine and 639 in 15 levels in
-the tile [C13].
+repair builds, 430 buffers in 13 levels in an engine and 632 in 18 levels in
+the tile [C14].
 
 Verification
 ============
@@ -417,8 +417,8 @@ Runs
        table with the name of engine 5's V macro and the size of dQ bank 1
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
-   * - C13
-     - ``check_chains`` on ``6_final.def`` of both levels of run R13
+   * - C14
+     - ``check_chains`` on ``6_final.def`` of both levels of run R14
      - 16 chains, no problem
    * - T13
      - ``shift_sim`` on the same DEF files
