@@ -32,7 +32,7 @@ the ends of the M6 and M8 supply straps described under `Power`_.
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 105.564 um on
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 115.068 um on
 M4. The port budgets of the Interface document are counted from the mean clock arrival at
 the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
@@ -64,12 +64,12 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      36 cycles of        105.936     core: sequencer, engines, registers, BIST results;
+rst_n      36 cycles of        115.024     core: sequencer, engines, registers, BIST results;
            ``clk`` and 4 of                after release the dQ banks are cleared for 256 cycles
            ``clk_reg`` (40 ns              before ``kv_tready`` rises
            at the rated
            periods)
-rst_reg_n  4 cycles of         105.680     the register-port acknowledge
+rst_reg_n  4 cycles of         115.536     the register-port acknowledge
            ``clk_reg`` (40 ns
            at the rated
            periods)
