@@ -44,6 +44,12 @@ RC2    engine      sign-off, record        aadc5e2    +43.7 +   0         +9.8 +
 RC2    tile        sign-off, record part   aadc5e2    +65.8 +   0         +7.5 +    0         n/a    7,876       select timed; flat +32.8 ps
 R13    engine      sign-off, release       520ca63    +43.7 +   0         +9.8 +    0         0      5,742       release 1.1; util. 54.7 %
 R13    tile        sign-off, release       520ca63    +65.8 +   0         +7.5 +    0         0      7,876       release 1.1; flat +32.8 ps
+T6     tile        final report            270d264    +29.8     0         +8.5      0         0      n/a         crossings: fields and lockup
+T7     tile        sign-off, part          703c0df    +57.9 +   0         +10.2 +   0         n/a    8,279       tail after engine on clk_reg
+T8     tile        sign-off, part          337456b    +38.2 +   0         +9.3 +    0         n/a    8,134       scan_in into clk_reg flops
+RC3    tile        sign-off, record part   f0436a9    +49.9 +   0         +8.4 +    0         n/a    8,192       reg-port flops mid-segment
+R14    engine      sign-off, release       a032491    +43.7 +   0         +9.8 +    0         0      5,742       release 1.2; layout of R13
+R14    tile        sign-off, release       a032491    +49.9 +   0         +8.4 +    0         0      8,192       release 1.2; flat +32.8 ps
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
@@ -51,7 +57,8 @@ Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constrai
 :doc:`r3_engine_signoff`, :doc:`r4_tile_route`, :doc:`r5_tile_head`, :doc:`r6_tile_signoff`,
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
 :doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
-:doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2), :doc:`r13_release`.
+:doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2), :doc:`r13_release`,
+:doc:`r14_release` (T6, T7, T8 and RC3).
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
@@ -61,4 +68,7 @@ estimates of the routed tile, which its shorts keep from extraction. The commit 
 marked *, is 9b30036 with the one-line change of the engine's constraints that its record
 gives. T4 and T5, also marked *, are e4ce2a7 with the change of the global-route repair
 that the record of RC2 gives. RC2's tile ran only the checks that give the record's figures,
-so it has no DRC figure; its whole run is R13's.
+so it has no DRC figure; its whole run is R13's. T6's figures are the flow's final report on
+extracted wires, and the sign-off command ran only its crossing checks on that layout. T7,
+T8 and RC3 ran the checks that their record names, so they have no DRC figure; RC3's whole
+run is R14's.
