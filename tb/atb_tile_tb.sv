@@ -1378,6 +1378,7 @@ module atb_tile_tb;
     wait_outputs(40_000, "short with rst_reg_n");
     check_counts(slot_rows[slot], 1, "short with rst_reg_n");
     held_request_sweep();
+    answered_request_sweep();
   endtask
 
   // A read of SCALE_K that was acknowledged and is still held, or that is lowered during the reset
@@ -1418,7 +1419,8 @@ module atb_tile_tb;
     logic [31:0] rdata;
     bit seen;
     if (hold == -1)
-      name = $sformatf("%s with a read held until acknowledged, phase %0d", pick(core, "rst_n", "rst_reg_n"), phase);
+      name = $sformatf("%s with a read held until acknowledged or 20 edges, phase %0d", pick(core, "rst_n",
+                       "rst_reg_n"), phase);
     if (hold == -2)
       name = $sformatf("%s with a read lowered in the reset, phase %0d", pick(core, "rst_n", "rst_reg_n"), phase);
     if (core)
@@ -1454,8 +1456,13 @@ module atb_tile_tb;
       end
     join
 
-    // the held request after the release
-    if (hold == -1) begin
+    // the held request after the release: a read acknowledged before rst_n has been answered and
+    // gets no second acknowledge, one held through rst_reg_n is acknowledged again
+    if (hold == -1 && core) begin
+      manual_ack(1'b1, 20, seen, rdata);
+      if (seen)
+        fail($sformatf("%s: reg_ack %b with reg_rdata %h after the release, expected none", name, seen, rdata));
+    end else if (hold == -1) begin
       manual_ack(1'b1, 100, seen, rdata);
       if (!seen || rdata !== k_value)
         fail($sformatf("%s: reg_ack %b with reg_rdata %h after the release, expected %h", name, seen, rdata,
@@ -1483,6 +1490,106 @@ module atb_tile_tb;
     reg_write_word(REG_SCALE_Q, q_value);
     reg_expect(REG_SCALE_Q, q_value, {name, ": SCALE_Q written after it"});
     reg_expect(REG_SCALE_Q + 10'h1, k_value, {name, ": SCALE_K"});
+  endtask
+
+  // A request is acknowledged, taken at the next clk_reg edge with reg_ack still high, and then
+  // held high while the requester puts a write of SCALE_K on the port, which it has not requested.
+  // order 0: rst_n alone, 1 ps after that edge. The request has been answered and its write is
+  //   cleared by the reset: no reg_ack while it is held for `hold` edges after the release and two
+  //   low edges, SCALE_Q and SCALE_K read 1.0.
+  // orders 1 to 3: rst_reg_n as well (1: 7.3 ns into rst_n, 2: 7.3 ns before it, 3: one edge after
+  //   the release of rst_n). A request still high at the release of rst_reg_n with no access in
+  //   flight is served as a new one with the fields then on the port: reg_ack rises and the write
+  //   of SCALE_K is made.
+  // first: 0 a write of SCALE_Q, 1 a read of SCALE_V, 2 a write of SCALE_Q whose fields are left
+  //   as they are.
+  task automatic answered_request(int order, int hold, int first);
+    string name = $sformatf("request answered before %s, %0d edges held, %s", pick(order == 0, "rst_n",
+                            $sformatf("both resets in order %0d", order)), hold, pick(first == 0, "fields changed",
+                            pick(first == 1, "read of SCALE_V then a write", "fields kept")));
+    logic [31:0] first_value = 32'h4049_0FDB;
+    logic [31:0] later_value = 32'h64BA_EE1C;
+    logic [31:0] rdata;
+    bit seen;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    reg_manual = 1'b1;
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    reg_write = first != 1;
+    reg_addr = first == 1 ? REG_SCALE_Q + 10'h2 : REG_SCALE_Q;
+    reg_wdata = first_value;
+    reg_req = 1'b1;
+    manual_ack(1'b1, 100, seen, rdata);
+    if (!seen)
+      fail($sformatf("%s: no reg_ack before the reset", name));
+    @(posedge clk_reg);
+    if (!reg_ack)
+      fail($sformatf("%s: reg_ack fell with the request high", name));
+    #0.001;
+    fork
+      if (order != 2)
+        core_reset(RESET_NS);
+      if (order == 1 || order == 2) begin
+        if (order == 1)
+          #7.3;
+        rst_reg_n = 1'b0;
+        #(RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      if (order == 2) begin
+        #7.3;
+        core_reset(RESET_NS);
+      end
+      if (first != 2) begin
+        #(REG_DRIVE_NS);
+        reg_write = 1'b1;
+        reg_addr = REG_SCALE_Q + 10'h1;
+        reg_wdata = later_value;
+      end
+    join
+    if (order == 3) begin
+      @(posedge clk_reg);
+      #(REG_DRIVE_NS);
+      rst_reg_n = 1'b0;
+      #(RESET_NS);
+      rst_reg_n = 1'b1;
+    end
+
+    if (order == 0) begin
+      manual_ack(1'b1, hold, seen, rdata);
+      if (seen)
+        fail($sformatf("%s: reg_ack with reg_rdata %h while the answered request is held", name, rdata));
+      #(REG_DRIVE_NS) reg_req = 1'b0;
+      manual_ack(1'b1, 2, seen, rdata);
+      if (seen)
+        fail($sformatf("%s: reg_ack with reg_rdata %h after the request fell", name, rdata));
+    end else begin
+      manual_ack(1'b1, 100, seen, rdata);
+      if (!seen)
+        fail($sformatf("%s: no reg_ack for the request held through rst_reg_n", name));
+      #(REG_DRIVE_NS) reg_req = 1'b0;
+      manual_ack(1'b0, 100, seen, rdata);
+      if (!seen)
+        fail($sformatf("%s: reg_ack stays high after the request was lowered", name));
+      @(posedge clk_reg);
+    end
+    reg_manual = 1'b0;
+    reg_busy = 1'b0;
+    reg_expect(REG_SCALE_Q + 10'h1, order != 0 && first != 2 ? later_value : FP32_ONE, {name, ": SCALE_K"});
+    reg_expect(REG_SCALE_Q, order != 0 && first == 2 ? first_value : FP32_ONE, {name, ": SCALE_Q"});
+    reg_expect(REG_SCALE_Q + 10'h2, FP32_ONE, {name, ": SCALE_V"});
+  endtask
+
+  task automatic answered_request_sweep();
+    int errors = error_count;
+    for (int first = 0; first < 3; first++) begin
+      for (int hold = 1; hold <= 4; hold++)
+        answered_request(0, hold, first);
+      for (int order = 1; order <= 3; order++)
+        answered_request(order, 0, first);
+    end
+    group("requests answered before a reset", errors);
   endtask
 
   // rst_reg_n cuts a write of SCALE_SOFTMAX after a number of clk_reg cycles and phase

@@ -53,9 +53,14 @@ module atb_reg_port (
   // one's handshake has ended. These registers follow only the core reset, in which the core
   // holds its acknowledge low, so a request held through a port reset keeps its one access and
   // is acknowledged after the release.
+  //
+  // answered_q records on this side that the request still up has had reg_ack high at an edge.
+  // It follows only the port reset and clears once reg_req is low at an edge, so a request
+  // answered before a core reset is not forwarded again after it, whatever its fields then are.
   logic        ack_sync;
   logic        withdrawn_q;
   logic        ack_q;
+  logic        answered_q;
   logic [31:0] rdata_q;
 
   atb_sync u_ack_sync (
@@ -67,7 +72,14 @@ module atb_reg_port (
 
   logic forward;
 
-  assign forward = !core_req && reg_req && !ack_sync;
+  assign forward = !core_req && reg_req && !ack_sync && !answered_q;
+
+  always_ff @(posedge clk_reg) begin
+    if (!port_rst_n)
+      answered_q <= 1'b0;
+    else
+      answered_q <= reg_req && (answered_q || reg_ack);
+  end
 
   always_ff @(posedge clk_reg) begin
     if (!core_rst_n) begin
