@@ -6,7 +6,7 @@ Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
 SRAM macros and is started and read through the register port. Scan reaches the
 flip-flops of the tile through 16 chains at the west edge. Both use only the
 ports listed in the Interface document, where their timing budgets are given.
-Figures come from the final layout of the release run R13 (commit 520ca63)
+Figures come from the final layout of the release run R14 (commit a032491)
 unless a run of the table under `Runs`_ is named in brackets.
 
 Memory BIST
@@ -28,7 +28,7 @@ spine       dQ banks 0 to 3                  256   2,560     2,566 [B1]
 
 All nine controllers start in the same cycle, so the tile finishes with the
 spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL, on the
-synthesized netlist and on the routed netlist [B13], which is 64% of the
+synthesized netlist and on the routed netlist [B14], which is 64% of the
 4,000-cycle limit and 2.85 us at the 1.111 ns clock.
 
 Registers
@@ -72,7 +72,8 @@ A set fail bit names one macro. Instances inside an engine are given as the
 engine copy and the name in the engine's flat netlist. The instance names, the
 macro sizes and the controllers were compared with the hand-off netlists of run
 R13 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
-other [M13].
+other [M13]. Run R14 wrote no hand-off netlists, so the comparison has not been
+repeated on release 1.2.
 
 ==========  ===  =================  ==============================================  ============  =====================
 Register    Bit  Macro              Instance                                        Words x bits  Controller
@@ -140,20 +141,20 @@ BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro
 ==========  ===  =================  ==============================================  ============  =====================
 
 These runs of the tile's testbench place a stuck bit in one macro model and
-read the fail registers. Each ran in the sign-off run of run R13 on the RTL, and
+read the fail registers. Each ran in the sign-off run of run R14 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start
 states and from all ones. In those netlist runs the engines are simulated as their
 RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
-run of run R13 repeats the same three runs with the engines as the engine's
+run of run R14 repeats the same three runs with the engines as the engine's
 synthesized and routed netlist, from the same four start states, with the same
 results.
 
 ========================  =========  ============  ============  =======
 Macro with a stuck bit    Bit        BIST_FAIL0    BIST_FAIL1    Run
 ========================  =========  ============  ============  =======
-none                                 0x00000000    0x00000000    B13
-engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F13a
-dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F13b
+none                                 0x00000000    0x00000000    B14
+engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F14a
+dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F14b
 ========================  =========  ============  ============  =======
 
 Scan
@@ -255,7 +256,7 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
 chain check on the routed DEF files [C14], and the shift simulation measured
-the same lengths and polarities [T13]. The pins' positions on the west edge
+the same lengths and polarities [T14]. The pins' positions on the west edge
 are listed in the West-edge pin order.
 
 Chain listing
@@ -297,10 +298,10 @@ than the spine's. Every spine segment therefore ends in a lockup latch,
 transparent while ``clk`` is low, takes its clock from the clock pin of the
 spine flip-flop before it, and is placed beside that flip-flop. The engine's
 first flip-flop then receives the bit half a shift cycle after the spine's
-edge. In the flat timing of ``shift`` on run R13's layout, the paths from the
-latches into the engines have at least +3,822.9 ps of setup slack at SS, and
+edge. In the flat timing of ``shift`` on run R14's layout, the paths from the
+latches into the engines have at least +3,898.5 ps of setup slack at SS, and
 none is among the ten worst hold paths across the engine boundary, the least
-of which has +31.7 ps at FF.
+of which has +35.5 ps at FF.
 
 No other chain crosses a clock tree boundary, and the engines' ``scan_out``
 pins go straight to the tile's ports, so no other lockup element is needed.
@@ -398,17 +399,18 @@ Runs
    * - B1
      - ``atb_bist_tb`` of ``tests/common`` in four states
      - engine 1,286 and spine 2,566 cycles
-   * - B13
-     - the tile's testbench with ``+test=bist`` in the sign-off run of run R13,
+   * - B14
+     - the tile's testbench with ``+test=bist`` in the sign-off run of run R14,
        on the RTL and on the synthesized and routed netlists (three random
        starts and all ones each)
-     - BIST_CYCLES 2,567, fail registers zero, a functional case correct
-       after BIST and the core reset, in all nine runs
-   * - F13a
-     - as B13 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
+     - BIST_CYCLES 2,567 after each of the three starts of a run, fail
+       registers zero, a functional case correct after BIST and the core
+       reset, in all nine runs
+   * - F14a
+     - as B14 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
      - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all nine runs
-   * - F13b
-     - as B13 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
+   * - F14b
+     - as B14 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
      - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
    * - M13
      - ``scripts/doc/result_bits.py`` on the 60 rows of the result bit table
@@ -420,9 +422,10 @@ Runs
    * - C14
      - ``check_chains`` on ``6_final.def`` of both levels of run R14
      - 16 chains, no problem
-   * - T13
+   * - T14
      - ``shift_sim`` on the same DEF files
-     - 16 passed, 0 failed, 5,381 shift cycles, 5 s in the simulator
+     - 16 passed, 0 failed, 5,386 shift cycles, 6 s to build and run in the
+       simulator
    * - L10
      - ``chain_listing`` on ``6_final.def`` of both levels of run R10, and
        ``chain_listing`` and ``check_chains`` on a copy of that tile DEF with the
