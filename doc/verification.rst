@@ -524,9 +524,9 @@ Alone (``--only bench`` on commit d8ce498, same machine) they took 32.9 s, again
 23.3 s measured earlier on a quieter machine. The tile's whole run in the release run
 R12 (commit 9b30036, eight cores, another machine) caught 29 of 30 and 18 of 20, with the
 same survivors (24; 93 and 109), mutant 20 replaced as equivalent, and 31.2 s of
-simulation for the bench runs. The tile's whole run in the release run R13 (commit
-520ca63) gives the same draw result, 29 of 30 and 18 of 20 with survivors 24,
-93 and 109 and mutant 20 replaced as equivalent, with 25.4 s of simulation for the bench
+simulation for the bench runs. The tile's whole run in the release run R14 (commit
+a032491) gives the same draw result, 29 of 30 and 18 of 20 with survivors 24,
+93 and 109 and mutant 20 replaced as equivalent, with 38.7 s of simulation for the bench
 runs.
 
 One further mutant of the draw over all modules was proved equivalent and
@@ -819,8 +819,8 @@ Open items
   from the block context's multiplier and the exponential, which give no NaN other
   than 0x7FC00000, or from scan.
 * The engine's own draw catches 29 of 30 mutants and 18 of 20 control mutants
-  in the engine's whole run of the release candidate RC1, in the release run R12
-  and again in the release run R13, with ``bist_mode`` timed in ``func`` (28 of
+  in the engine's whole run of the release candidate RC1, in the release runs R12
+  and R13 and again in the release run R14, with ``bist_mode`` timed in ``func`` (28 of
   30 in run R7, before mutant 6 was caught). Besides 13 above, two survive. The
   proofs of 91 and 92 end not equivalent, and their counterexamples (section
   Proofs of the survivors) need a second DRAIN during a drain (91), which the spine never
@@ -845,6 +845,6 @@ Open items
          macro keeps ``rd_out``, so the register loads the word it holds.
 
 * The sign-off command's ``gatesim`` check runs this bench on the netlists of
-  both levels from random and all-ones starts (24 of 24 runs pass on the tile
-  in run R9); the runs by hand described above are not repeated there.
+  both levels from random and all-ones starts (24 of 24 runs pass on each level
+  in run R14); the runs by hand described above are not repeated there.
 * Scan is not exercised here and has its own shift simulation.
