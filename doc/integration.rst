@@ -183,12 +183,12 @@ simulation without cell delays, so glitch power is left out.
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10, R12, R13 and R14), and
-that run stands for all eight copies, which are the same layout. The tile places the engine
-by the views written from its routed layout: its LEF and its Liberty at the slow, typical
-and fast corners (``build/engine/abstract``), and merges its GDS. The tile's sign-off
-run checks that the engine's run said PASS on the same GDS and RTL, and in run R14 it
-passed.
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10, R12, R13 and R14),
+and that run stands for all eight copies, which are the same layout. The tile places the
+engine by the views written from its routed layout: its LEF and its Liberty at the slow,
+typical and fast corners (``build/engine/abstract``), and merges its GDS. The tile's
+sign-off run checks that the engine's run said PASS on the same GDS and RTL, and in
+run R14 it passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
 script times the routed tile with every engine as its netlist (the Partition budgets,
