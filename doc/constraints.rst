@@ -162,8 +162,14 @@ the slow and the fast corner, one OpenROAD session each, and reports the
 worst setup and hold slack of the whole tile and of the paths into and out of
 the flip-flops behind the multiplexer. It fails on a negative slack, on a
 missing multiplexer, and on a register-port flip-flop that ``clk`` does not
-reach. Clocks are propagated once the database has a clock tree and ideal
-before it. The tree is marked built before the constraints are read, so that
+reach. The paths into those flip-flops are found by a path search to them.
+The paths out of them are read as the slack at their output pins, since every
+such path leaves through one and every path through one starts at its
+flip-flop. That reading is exact for hold, and for setup it lacks the clock
+reconvergence credit, so it is up to about 106 ps pessimistic. A path search
+filtered by those flip-flops as start points is not used, because for some of
+them the timer's search did not end. Clocks are propagated once the database
+has a clock tree and ideal before it. The tree is marked built before the constraints are read, so that
 the port budgets follow it. A routed DEF is timed on the extracted SPEF that
 the flow writes beside it, and a placed one on placement estimates.
 

@@ -72,6 +72,28 @@ proc verdict {ok label text} {
     }
 }
 
+# The worst slack of the paths that start at a set of flip-flops, read at their output pins:
+# every such path leaves through an output pin, and every path through one starts at its
+# flip-flop. A path search filtered by -from propagates the arrivals of the filter again and
+# did not end in hours for some register-port flip-flops (run R14), so it is not used here.
+proc worst_out_of {cells side} {
+    set property [dict get {max slack_max min slack_min} $side]
+    set slack ""
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value]} {
+                error "no $property on [get_full_name $pin]: '$value'"
+            }
+            # an output pin on no constrained path reads as an infinite slack
+            if {abs($value) < 1e20 && ($slack eq "" || $value < $slack)} {
+                set slack $value
+            }
+        }
+    }
+    return $slack
+}
+
 proc worst {paths} {
     set slack ""
     foreach path $paths {
@@ -153,7 +175,7 @@ if {$level eq "tile"} {
         foreach side {max min} {
             set label [dict get {max setup min hold} $side]
             set into [worst [find_timing_paths -path_delay $side -to $flops -group_path_count 1]]
-            set from [worst [find_timing_paths -path_delay $side -from $flops -group_path_count 1]]
+            set from [worst_out_of $flops $side]
             foreach {direction slack} [list into $into "out of" $from] {
                 verdict [expr {$slack ne "" && $slack >= 0}] "$label $corner $direction register port" \
                     "worst slack [expr {$slack eq "" ? "none" : [format %.1f $slack]}] ps"
