@@ -163,13 +163,22 @@ rst_n      36 cycles of        clears the core: sequencer, engines, registers (s
            ``clk`` and 4 of    to 1.0), BIST results and counters. From the asserting edge
            ``clk_reg`` (40 ns  no stream completes a beat and ``reg_ack`` stays low. After
            at the rated        release the banks are cleared (256 cycles), then ``kv_`` is
-           periods)            ready. A register request made during the core reset is
-                               acknowledged after the release.
+           periods)            ready. A register request made during the core reset, or
+                               whose ``reg_ack`` the reset cut before a ``clk_reg`` edge
+                               saw it high, is acknowledged after the release. A request
+                               whose ``reg_ack`` was high at a ``clk_reg`` edge before the
+                               reset has been answered. While it stays high it gets no
+                               second ``reg_ack`` and no access, and its write is cleared
+                               like any other.
 rst_reg_n  4 cycles of         clears the register-port acknowledge. ``reg_ack`` falls at
            ``clk_reg`` (40 ns  once. A request that is still high after the release is
            at the rated        acknowledged then, and its access is made once. A request
            periods)            lowered during the reset may or may not have taken effect.
-                               The core keeps running.
+                               The core keeps running. The reset clears the tile's record
+                               that a request was answered, so a request still high at
+                               the release with no access in flight (a core reset has
+                               cleared it) is served as a new request with the fields
+                               then on the port.
 =========  ==================  ===========================================================
 
 Both resets may be asserted and released in any order. A stream transfer
@@ -185,7 +194,9 @@ Requests that meet
 Register access during core reset
    The request waits and is acknowledged after the core reset ends. A read
    returns the register's value then, which is its reset value except STATUS
-   bit 0 while the bank clear runs, and a write takes effect.
+   bit 0 while the bank clear runs, and a write takes effect. A request that
+   was acknowledged before the core reset and is still held has been answered
+   and is not served again. The requester then lowers it.
 
 BIST start during traffic
    Setting the BIST select stops ``row_`` and ``kv_`` at once. A drain or flush

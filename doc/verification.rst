@@ -266,8 +266,16 @@ the rule of :doc:`interface` that it covers.
        the reset and lowered during it. Once ``reg_ack`` is low the next read
        of ID starts after one or two edges and must return ID, and a write and
        read of SCALE_Q and a read of SCALE_K follow. A held read that is
-       acknowledged again must return SCALE_K (its reset value after
-       ``rst_n``).
+       acknowledged again after ``rst_reg_n`` must return SCALE_K, and one
+       held through ``rst_n`` must get no second ``reg_ack`` within 20 edges.
+       Last, 21 requests are acknowledged, taken at the next edge with
+       ``reg_ack`` still high, and held while the port changes to a write of
+       0x64BAEE1C to SCALE_K, from a write of SCALE_Q or a read of SCALE_V, or
+       keeps the fields. With ``rst_n`` alone, 1 ps after that edge and with
+       the request held 1 to 4 edges after the release, no ``reg_ack`` may
+       rise and SCALE_Q, SCALE_K and SCALE_V must read 1.0. With both resets
+       in three orders, the request must be served as a new one with the
+       fields then on the port.
      - resets, register port
    * - test=both_resets
      - Both resets for 40 ns during a load, asserted together, with the core

@@ -293,7 +293,8 @@ The handshake of :doc:`../interface` crosses between ``clk_reg`` and ``clk`` in
 four steps.
 
 #. The ``clk_reg`` side forwards ``reg_req`` as ``core_req``, a flip-flop that
-   rises when ``reg_req`` is high and the synchronized core acknowledge is low.
+   rises when ``reg_req`` is high, the synchronized core acknowledge is low and
+   the answered flag (below) is clear.
    In the same edge it takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` into
    registers that hold them until the next request. ``core_req`` passes a
    two-flop ``atb_sync`` in the core domain.
@@ -320,6 +321,12 @@ high and before its acknowledge, which a requester does only around a reset, is
 marked withdrawn: it gets no ``reg_ack``, and the next request is forwarded once
 its handshake has ended.
 
+The answered flag records that the request that is up has been answered. It
+is set at a ``clk_reg`` edge at which ``reg_req`` is high and ``reg_ack`` or the
+flag is high, and clears at an edge at which ``reg_req`` is low. It follows the port
+reset alone, so a request answered before a core reset is not forwarded again
+while it stays high after the release.
+
 ``reg_ack`` is the acknowledge register ANDed with both ``clk_reg``-domain reset
 synchronizer outputs, and ``reg_rdata`` is the read register ANDed with
 ``reg_ack``, so it is zero whenever ``reg_ack`` is low. A transfer takes about
@@ -327,10 +334,11 @@ four ``clk_reg`` cycles and four core cycles from the rise of ``reg_req`` to
 the rise of ``reg_ack``.
 
 The ``clk_reg`` domain contains the two reset synchronizers, ``core_req``, the
-forwarded fields, the withdrawn flag, the acknowledge synchronizer, the
-acknowledge register and the read register. ``core_req``, the withdrawn flag and the acknowledge
-synchronizer follow the core reset alone, in which the core holds its
-acknowledge low. In ``test_mode`` an ``atb_clock_mux`` puts them on ``clk``.
+forwarded fields, the withdrawn flag, the answered flag, the acknowledge
+synchronizer, the acknowledge register and the read register. ``core_req``, the
+withdrawn flag and the acknowledge synchronizer follow the core reset alone, in
+which the core holds its acknowledge low. The answered flag follows the port
+reset alone. In ``test_mode`` an ``atb_clock_mux`` puts them on ``clk``.
 
 Resets of the two domains
 -------------------------
@@ -345,20 +353,26 @@ Reset                 Behaviour
                       once and clears the acknowledge and read registers,
                       ``core_req``, the withdrawn flag and the acknowledge
                       synchronizer. The core clears the request synchronizer and the
-                      core acknowledge. Once the ``clk_reg`` synchronizer has
-                      released, two ``clk_reg`` edges after ``rst_n`` rises, a request
-                      that is still high is forwarded and served. A read then
+                      core acknowledge. The answered flag keeps its value. Once
+                      the ``clk_reg`` synchronizer has released, two ``clk_reg``
+                      edges after ``rst_n`` rises, a request that is still high
+                      and not answered is forwarded and served. A read then
                       returns the register's value, which is its reset value except
                       STATUS bit 0 while the bank clear runs, and a write takes
-                      effect.
+                      effect. A request that is still high and answered is not
+                      forwarded and gets no ``reg_ack`` until ``reg_req`` falls.
 ``rst_reg_n`` alone   Its synchronizer output cuts ``reg_ack`` at once and clears the
-                      acknowledge and read registers. ``core_req`` and the core keep
-                      running, so a request held through the reset keeps its one
-                      access and is acknowledged after the release, and a request
-                      lowered during the reset is withdrawn.
+                      acknowledge and read registers and the answered flag.
+                      ``core_req`` and the core keep running, so a request held
+                      through the reset keeps its one access and is acknowledged
+                      after the release, and a request lowered during the reset is
+                      withdrawn.
 both                  Either reset holds the acknowledge register clear, so
                       ``reg_ack`` is released by the later of the two. The order of
-                      assertion and release is free.
+                      assertion and release is free. Once both have cleared
+                      ``core_req`` and the answered flag, a request that is still
+                      high is forwarded and served as a new one, with the fields
+                      then on the port.
 ====================  ================================================================
 
 The synchronizers assert their outputs asynchronously and release them two
