@@ -17,16 +17,16 @@ engine,wire_length_um,362536
 tile,bench_bist_cycles,2567
 tile,bench_dq_commit_cycles,11
 tile,bench_row_interval,768
-tile,cell_area_um2,8192.22
+tile,cell_area_um2,8175.36
 tile,core_area_um2,178497
 tile,die_area_um2,178935
-tile,excepted_endpoints,480
+tile,excepted_endpoints,464
 tile,exceptions,10
-tile,hold_slack_ns,0.008363
+tile,hold_slack_ns,0.007103
 tile,max_delays_ns,1.111
 tile,period_ns,1.111
-tile,power_mw,446.052
-tile,setup_slack_ns,0.049878
-tile,synth_cells,37303
-tile,timed_endpoints,70082
-tile,wire_length_um,589951
+tile,power_mw,445.554
+tile,setup_slack_ns,0.084287
+tile,synth_cells,37279
+tile,timed_endpoints,70088
+tile,wire_length_um,593421
