@@ -1,6 +1,6 @@
 # tables of the hand-off documents, from the routed tile
 PIN_ORDER_DEF ?= $(BUILD)/tile/6_final.def
-PIN_ORDER_RUN ?= R14
+PIN_ORDER_RUN ?= R15
 
 .PHONY: pin-order check-pin-order scan-listing
 
@@ -21,8 +21,8 @@ scan-listing:
 
 # engine pin groups, from the sign-off runs of both levels
 SIGNOFF_DIR ?= $(BUILD)/signoff
-BUDGET_ENGINE_RUN ?= R14
-BUDGET_TILE_RUN ?= R14
+BUDGET_ENGINE_RUN ?= R15
+BUDGET_TILE_RUN ?= R15
 
 .PHONY: budget-tables
 
