@@ -50,7 +50,7 @@ Arrival is the mean over the 290 port registers of ``clk`` and the 80 of ``clk_r
 wires in the tile's sign-off run of run R14. The last column is that run's clock skew over
 all of the top level's registers. These figures count the top level's own registers. Each
 engine adds its own tree behind its clock pin, 337.4 ps at SS with 31.2 ps of skew (the
-engine's sign-off run of run R14), and the top balances the engines' registers against
+engine's sign-off run of run R15), and the top balances the engines' registers against
 the band's, as the Partition budgets describe.
 
 ``clk`` and ``clk_reg`` are asynchronous to each other. In scan test ``test_mode``
@@ -163,7 +163,7 @@ Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
 top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R14;
                 1.11 % VSS       worst node at dQ bank 1 in the head
-engine   0.5 %  0.47 % (3.3 mV)  the engine's sign-off IR check (run R14)
+engine   0.5 %  0.47 % (3.3 mV)  the engine's sign-off IR check (run R15)
 =======  =====  ===============  ========================================================
 
 The tile's check takes each engine at the power of its own sign-off run and spreads it
@@ -183,11 +183,11 @@ simulation without cell delays, so glitch power is left out.
 Reuse of the engine
 ===================
 
-The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10, R12, R13 and R14),
-and that run stands for all eight copies, which are the same layout. The tile places the
-engine by the views written from its routed layout: its LEF and its Liberty at the slow,
-typical and fast corners (``build/engine/abstract``), and merges its GDS. The tile's
-sign-off run checks that the engine's run said PASS on the same GDS and RTL, and in
+The engine is signed off on its own (SIGNOFF PASS in runs R3, R7, R10, R12, R13, R14 and
+R15), and that run stands for all eight copies, which are the same layout. The tile
+places the engine by the views written from its routed layout: its LEF and its Liberty at
+the slow, typical and fast corners (``build/engine/abstract``), and merges its GDS. The
+tile's sign-off run checks that the engine's run said PASS on the same GDS and RTL, and in
 run R14 it passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
@@ -415,7 +415,7 @@ rest on those views are estimates:
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
   at least 367.3 ps over all 60 macros (run R14, into a write data pin of the dV macro
   ``u_dv.u_even`` of ``u_engine_3``);
-* the macros' power, 38.02 of the engine's 51.09 mW (run R14), and the dQ banks' 3.0 mW
+* the macros' power, 38.02 of the engine's 51.09 mW (run R15), and the dQ banks' 3.0 mW
   each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
 
