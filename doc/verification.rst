@@ -827,9 +827,9 @@ Open items
   from the block context's multiplier and the exponential, which give no NaN other
   than 0x7FC00000, or from scan.
 * The engine's own draw catches 29 of 30 mutants and 18 of 20 control mutants
-  in the engine's whole run of the release candidate RC1, in the release runs R12
-  and R13 and again in the release run R14, with ``bist_mode`` timed in ``func`` (28 of
-  30 in run R7, before mutant 6 was caught). Besides 13 above, two survive. The
+  in the engine's whole run of the release candidate RC1, in the release runs R12,
+  R13 and R14 and again in the release run R15, with ``bist_mode`` timed in ``func`` (28
+  of 30 in run R7, before mutant 6 was caught). Besides 13 above, two survive. The
   proofs of 91 and 92 end not equivalent, and their counterexamples (section
   Proofs of the survivors) need a second DRAIN during a drain (91), which the spine never
   sends, and a change of the K macro's read data without a read (92), which the
