@@ -6,8 +6,8 @@ Integration
 0.27 um inside the die at the north and south edges) that the chip places 48 times beside its matrix engines. It holds eight
 copies of the hardened ``atb_engine`` in two rows, the spine between them and the
 head with the dQ banks at the west end. Every signal pin is on the west edge, in the
-order given in the West-edge pin order. The figures below are from the release run R14
-(commit a032491, the release commit of release 1.2) unless another run is named.
+order given in the West-edge pin order. The figures below are from the release run R15
+(commit 9322758) unless another run is named.
 
 Outline and abutment
 ====================
@@ -33,21 +33,21 @@ the ends of the M6 and M8 supply straps described under `Power`_.
 Clocks
 ======
 
-``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 115.068 um on
-M4. The port budgets of the Interface document are counted from the mean clock arrival at
+``clk`` enters the west edge at y = 110.172 um on M4, and ``clk_reg`` at 115.920 um on
+M6. The port budgets of the Interface document are counted from the mean clock arrival at
 the tile's port registers, so the chip must take the tile's ``clk`` pin as a sink with the
 insertion delay below and balance it against the registers that face the tile's ports.
 
 =========  ==========  ==========  ==========  =============  ==================
 Clock      Arrival SS  Arrival TT  Arrival FF  Port skew SS   Skew, all top regs
 =========  ==========  ==========  ==========  =============  ==================
-clk        865.0 ps    629.3 ps    492.7 ps    17.1 ps        93.0 ps
-clk_reg    135.5 ps    95.1 ps     72.2 ps     1.6 ps
+clk        822.4 ps    599.7 ps    469.3 ps    17.6 ps        83.2 ps
+clk_reg    134.5 ps    94.4 ps     71.4 ps     1.8 ps
 =========  ==========  ==========  ==========  =============  ==================
 
-Arrival is the mean over the 290 port registers of ``clk`` and the 80 of ``clk_reg`` in
+Arrival is the mean over the 286 port registers of ``clk`` and the 81 of ``clk_reg`` in
 ``func``, and port skew the largest distance of one of them from that mean, on extracted
-wires in the tile's sign-off run of run R14. The last column is that run's clock skew over
+wires in the tile's sign-off run of run R15. The last column is that run's clock skew over
 all of the top level's registers. These figures count the top level's own registers. Each
 engine adds its own tree behind its clock pin, 337.4 ps at SS with 31.2 ps of skew (the
 engine's sign-off run of run R15), and the top balances the engines' registers against
@@ -65,12 +65,12 @@ synchronizers in each clock domain they reach.
 =========  ==================  ==========  ====================================================
 Reset      Minimum length      Pin y (um)  Use
 =========  ==================  ==========  ====================================================
-rst_n      36 cycles of        115.024     core: sequencer, engines, registers, BIST results;
+rst_n      36 cycles of        115.644     core: sequencer, engines, registers, BIST results;
            ``clk`` and 4 of                after release the dQ banks are cleared for 256 cycles
            ``clk_reg`` (40 ns              before ``kv_tready`` rises
            at the rated
            periods)
-rst_reg_n  4 cycles of         115.536     the register-port acknowledge
+rst_reg_n  4 cycles of         116.316     the register-port acknowledge
            ``clk_reg`` (40 ns
            at the rated
            periods)
@@ -115,7 +115,7 @@ M6         horizontal  0.288 um  5.4 um     from y = 0.513 um              west 
 M8 and M9 carry only supply. A pitch of 5.4 um does not divide the tile's height, so
 the M8 straps of two abutted copies are 4.32 um apart at the seam rather than 5.4 um.
 The M9 straps of copies stacked in one column line up. Each M9 strap ends on the
-outermost M8 strap of its own net (run R14).
+outermost M8 strap of its own net (run R15).
 
 Supply pins of the LEF
 ----------------------
@@ -161,7 +161,7 @@ feed points is not included.
 =======  =====  ===============  ========================================================
 Level    Share  Drop             Source
 =======  =====  ===============  ========================================================
-top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R14;
+top      2.5 %  1.17 % VDD,      the tile's sign-off IR check, typical corner, run R15;
                 1.11 % VSS       worst node at dQ bank 1 in the head
 engine   0.5 %  0.47 % (3.3 mV)  the engine's sign-off IR check (run R15)
 =======  =====  ===============  ========================================================
@@ -175,9 +175,9 @@ read 2.34 % on VDD on run R9.
 Power on the workload
 ---------------------
 
-The sign-off command's power check gives the tile 446.05 mW on the testbench's workload
-at the typical corner (run R14): each of the eight engines at the 51.09 mW of its own
-sign-off run, and the dQ banks and top-level cells 37.30 mW. The activity comes from a
+The sign-off command's power check gives the tile 445.55 mW on the testbench's workload
+at the typical corner (run R15): each of the eight engines at the 51.09 mW of its own
+sign-off run, and the dQ banks and top-level cells 36.81 mW. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Reuse of the engine
@@ -188,13 +188,13 @@ R15), and that run stands for all eight copies, which are the same layout. The t
 places the engine by the views written from its routed layout: its LEF and its Liberty at
 the slow, typical and fast corners (``build/engine/abstract``), and merges its GDS. The
 tile's sign-off run checks that the engine's run said PASS on the same GDS and RTL, and in
-run R14 it passed.
+run R15 it passed.
 
 Timing of the tile with the views leaves out paths inside the engines, so the flat timing
 script times the routed tile with every engine as its netlist (the Partition budgets,
-section Flat timing). In run R14 the tile's sign-off run reads +49.9 ps of setup slack at
-SS and +8.4 ps of hold slack at FF with the views, and the flat run reads +32.8 ps and
-+8.2 ps, with every mode met. The engine's constraints time ``bist_mode`` in ``func``, so
+section Flat timing). In run R15 the tile's sign-off run reads +84.3 ps of setup slack at
+SS and +7.1 ps of hold slack at FF with the views, and the flat run reads +32.8 ps and
++7.3 ps, with every mode met. The engine's constraints time ``bist_mode`` in ``func``, so
 its views carry arcs from that pin and the tile's sign-off run times the paths of the BIST
 select into the engines. In run R12, whose engine held ``bist_mode`` at a constant, the
 flat run missed setup by 16.7 ps at SS on such a path, which the views did not show.
@@ -255,7 +255,7 @@ the engine's SPEF once for each copy, under ``u_engine_0`` to ``u_engine_7``.
 the sign-off command: the LEF pin check, which compares the pins of the tile's LEF with
 those of its routed DEF, and the check of the tile's Liberty views against its flat
 timing. The sign-off command's macro check compares the engine's LEF, Liberty and model,
-which showed no difference in the tile's run of run R14, and does not judge the tile's own
+which showed no difference in the tile's run of run R15, and does not judge the tile's own
 views.
 
 In run R13 ``make signoff`` builds the views and runs both checks beside the tile's
@@ -413,8 +413,8 @@ constraints derate the macros' cell delays by 10 % at both ends, and the figures
 rest on those views are estimates:
 
 * every slack through a macro pin, at SS and FF, among them the SRAM-path setup slack of
-  at least 367.3 ps over all 60 macros (run R14, into a write data pin of the dV macro
-  ``u_dv.u_even`` of ``u_engine_3``);
+  at least 367.3 ps over all 60 macros (run R15, into a write data pin of the dV macro
+  ``u_dv.u_even`` of ``u_engine_1``);
 * the macros' power, 38.02 of the engine's 51.09 mW (run R15), and the dQ banks' 3.0 mW
   each, which is the specification's figure;
 * the static drop of both levels and the tile's power, which use those powers.
