@@ -21,11 +21,10 @@ the x axis (MX) with the same rail on both sides of the seam.
 No shape of the tile may lie outside its die, so that abutted copies need no gap. The
 tile's rows leave 0.27 um free at the north and south edges, because a cell's rails and
 wells reach up to 22 nm past its row, and the engines stand 54 nm inside those edges,
-since their M5 strap ends reach 23 nm past their own outline. In run R13 every layer of
+since their M5 strap ends reach 23 nm past their own outline. In run R15 every layer of
 the tile's GDS lies within the die (``scripts/layout/check_extent``), and the router's
-closing check and the sign-off command's routing check count no marker. The extent check
-has no result for run R14, where it had not started when the run was recorded. In run R9,
-before this change, 16 layers reached up to 23 nm past the north and south edges.
+closing check and the sign-off command's routing check count no marker. In run R9, before
+this change, 16 layers reached up to 23 nm past the north and south edges.
 
 The west edge faces the chip's global buffer. The east edge carries no signal pin, only
 the ends of the M6 and M8 supply straps described under `Power`_.
@@ -137,7 +136,7 @@ VDD  POWER   40            150           190
 VSS  GROUND  41            151           192
 ===  ======  ============  ============  =============
 
-These counts are from the LEF that ``make handoff`` wrote in run R13.
+These counts are from the LEF that ``make handoff`` wrote in run R15.
 
 ``scripts/handoff/check_lef_pins`` compares the LEF with the routed DEF: the names,
 directions and uses of all 385 pins, the shapes of the signal pins against the DEF's pins
@@ -146,9 +145,9 @@ every signal pin on the west edge, the LEF's size against the die, and no pin un
 obstruction. A signal pin of the LEF may reach up to 2 um into the tile, further than the
 DEF's pin, because ``flow/pin_access.py`` extends each pin along the straight run of its
 own wire, so that a wire of the chip that ends on the pin meets pin metal rather than the
-obstruction (244 of the 383 signal pins in run R13). The check then requires the part
+obstruction (276 of the 383 signal pins in run R15). The check then requires the part
 past the DEF's pin to lie on the routed metal of the pin's own net in the DEF. On the LEF
-and the routed DEF of run R13 the check passes.
+and the routed DEF of run R15 the check passes.
 
 Static drop
 -----------
@@ -258,12 +257,10 @@ timing. The sign-off command's macro check compares the engine's LEF, Liberty an
 which showed no difference in the tile's run of run R15, and does not judge the tile's own
 views.
 
-In run R13 ``make signoff`` builds the views and runs both checks beside the tile's
+In run R15 ``make signoff`` builds the views and runs both checks beside the tile's
 sign-off run. The LEF pin check passes (385 pins, 382 supply shapes on M8 and M9). The
 check of the Liberty views against flat timing passes on the views of all three corners
-in modes ``func`` and ``bist`` (section Views against flat timing below). Run R14 built
-no views and ran neither check, because the checks beside the tile's sign-off run had not
-reached them, so every figure of the views in this document is from run R13.
+in modes ``func`` and ``bist`` (section Views against flat timing below).
 
 Timing views
 ============
@@ -295,7 +292,7 @@ clocks                 arcs against ``clk`` or ``clk_reg``, from the pin's edge
 port edges             ideal (0 ps) when written, and tables up to about 320 ps of slew
 output loads           tables over the whole capacitance on the pin's net, which starts at
                        the pin's own capacitance (the tile's wire behind the pin, up to
-                       0.50 fF in run R13), so the chip's timer adds that to its own
+                       1.36 fF in run R15), so the chip's timer adds that to its own
                        net as it does for any cell's output
 derates                in the setup and hold arcs, not in the delay arcs, which take the
                        chip's own derate as any cell's delay does
@@ -351,19 +348,19 @@ its own (``tests/handoff/test_compare_arcs.py``). It must pass on the good views
 arc 10 ps pessimistic and on an output held with ``--held``, and must refuse each of
 fifteen bad views and measurements, among them the output pin's capacitance left out.
 
-On the hand-off views of run R13 the six comparisons pass, 2,886 arcs each in ``func``
-and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 67 s
+On the hand-off views of run R15 the six comparisons pass, 2,886 arcs each in ``func``
+and 2,854 in ``bist``, where the four held ports have no path. The six sessions take 61 s
 on four threads. The largest differences over all bits and both slews, in ps, are:
 
 ==========  ======  ==========  =========  ========================================
 Corner      Mode    Pessimism   Optimism   Most pessimistic arc
 ==========  ======  ==========  =========  ========================================
-slow        func    15.9        0.1        ``reg_rdata[28]`` early, falling
-slow        bist    15.9        0.1        ``reg_rdata[28]`` early, falling
-typical     func    10.9        0.1        ``reg_rdata[24]`` early, falling
-typical     bist    10.9        0.1        ``reg_rdata[24]`` early, falling
-fast        func    8.4         0.3        ``reg_rdata[24]`` early, falling
-fast        bist    8.4         0.3        ``reg_rdata[24]`` early, falling
+slow        func    13.4        0.1        ``reg_rdata[5]`` early, falling
+slow        bist    13.4        0.1        ``reg_rdata[5]`` early, falling
+typical     func    9.1         0.1        ``reg_rdata[5]`` early, falling
+typical     bist    9.1         0.1        ``reg_rdata[5]`` early, falling
+fast        func    7.0         0.1        ``reg_rdata[5]`` early, falling
+fast        bist    7.0         0.1        ``reg_rdata[5]`` early, falling
 ==========  ======  ==========  =========  ========================================
 
 Output loads of the views
