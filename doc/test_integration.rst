@@ -6,7 +6,7 @@ Emplectite-ATB is tested in two ways. Memory BIST runs March C- over all 60
 SRAM macros and is started and read through the register port. Scan reaches the
 flip-flops of the tile through 16 chains at the west edge. Both use only the
 ports listed in the Interface document, where their timing budgets are given.
-Figures come from the final layout of the release run R14 (commit a032491)
+Figures come from the final layout of the release run R15 (commit 9322758)
 unless a run of the table under `Runs`_ is named in brackets.
 
 Memory BIST
@@ -229,8 +229,8 @@ cells.
 Level    Scan flip-flops  Chains       Length
 =======  ===============  ===========  ====================================
 engine   8,387            2            4,194 and 4,193
-spine    10,879           16 segments  679 to 681
-tile     77,975           16           4,873, and 4,874 for chains 0 to 6
+spine    10,880           16 segments  679 to 681
+tile     77,976           16           4,873, and 4,874 for chains 0 to 7
 =======  ===============  ===========  ====================================
 
 =====  ===========  ============  =====  ============  ======  =====  ===================
@@ -243,7 +243,7 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 4      scan_in[4]   scan_out[4]   680    2.0           4,194   4,874  true
 5      scan_in[5]   scan_out[5]   681    2.1           4,193   4,874  true
 6      scan_in[6]   scan_out[6]   680    3.0           4,194   4,874  true
-7      scan_in[7]   scan_out[7]   680    3.1           4,193   4,873  inverted
+7      scan_in[7]   scan_out[7]   681    3.1           4,193   4,874  true
 8      scan_in[8]   scan_out[8]   679    4.0           4,194   4,873  inverted
 9      scan_in[9]   scan_out[9]   680    4.1           4,193   4,873  inverted
 10     scan_in[10]  scan_out[10]  679    5.0           4,194   4,873  inverted
@@ -255,8 +255,8 @@ Chain  Scan input   Scan output   Spine  Engine chain  Engine  Total  ``scan_out
 =====  ===========  ============  =====  ============  ======  =====  ===================
 
 Engine chain ``e.c`` is chain ``c`` of ``u_engine_e``. The table is from the
-chain check on the routed DEF files [C14], and the shift simulation measured
-the same lengths and polarities [T14]. The pins' positions on the west edge
+chain check on the routed DEF files [C15], and the shift simulation measured
+the same lengths and polarities [T15]. The pins' positions on the west edge
 are listed in the West-edge pin order.
 
 Chain listing
@@ -285,7 +285,7 @@ input of the next, so every flip-flop on a chain inverts. The flip-flop at
 position ``i``, counted from 1 at ``scan_in``, therefore holds the bit when
 ``i`` is odd and its complement when ``i`` is even. The lockup latch and the
 buffers do not invert. A bit leaves ``scan_out[k]`` after ``L`` shift cycles,
-inverted when ``L`` is odd, which is the case for chains 7 to 15. Pattern
+inverted when ``L`` is odd, which is the case for chains 8 to 15. Pattern
 generation must apply this polarity at every position, including those inside
 the engines.
 
@@ -298,10 +298,10 @@ than the spine's. Every spine segment therefore ends in a lockup latch,
 transparent while ``clk`` is low, takes its clock from the clock pin of the
 spine flip-flop before it, and is placed beside that flip-flop. The engine's
 first flip-flop then receives the bit half a shift cycle after the spine's
-edge. In the flat timing of ``shift`` on run R14's layout, the paths from the
-latches into the engines have at least +3,898.5 ps of setup slack at SS, and
+edge. In the flat timing of ``shift`` on run R15's layout, the paths from the
+latches into the engines have at least +3,917.1 ps of setup slack at SS, and
 none is among the ten worst hold paths across the engine boundary, the least
-of which has +35.5 ps at FF.
+of which has +43.5 ps at FF.
 
 No other chain crosses a clock tree boundary, and the engines' ``scan_out``
 pins go straight to the tile's ports, so no other lockup element is needed.
@@ -335,7 +335,7 @@ Not on a chain
 
 Synthesis infers most clock gates with their test enable tied low, and the
 stitch connects those test enables to ``test_mode`` (431 of 451 in the spine
-and 267 of 281 in an engine, run R14's stitch logs).
+and 267 of 281 in an engine, run R15's stitch logs).
 
 The two synchronizers of the register crossing, ``u_reg_file.u_request_sync``
 and ``u_reg_port.u_ack_sync``, are on chains. Each first stage is followed
@@ -344,8 +344,8 @@ a chain. The stitch finds the synchronizers by their instance names
 (``*_sync.first_q`` and ``*_sync.second_q``).
 
 ``scan_en`` reaches the scan enables through a buffer tree that the flow's
-repair builds, 430 buffers in 13 levels in an engine and 632 in 18 levels in
-the tile [C14].
+repair builds, 430 buffers in 13 levels in an engine and 633 in 21 levels in
+the tile [C15].
 
 Verification
 ============
@@ -419,12 +419,12 @@ Runs
        table with the name of engine 5's V macro and the size of dQ bank 1
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
-   * - C14
-     - ``check_chains`` on ``6_final.def`` of both levels of run R14
+   * - C15
+     - ``check_chains`` on ``6_final.def`` of both levels of run R15
      - 16 chains, no problem
-   * - T14
+   * - T15
      - ``shift_sim`` on the same DEF files
-     - 16 passed, 0 failed, 5,386 shift cycles, 6 s to build and run in the
+     - 16 passed, 0 failed, 5,386 shift cycles, 5 s to build and run in the
        simulator
    * - L10
      - ``chain_listing`` on ``6_final.def`` of both levels of run R10, and
