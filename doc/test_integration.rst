@@ -28,7 +28,7 @@ spine       dQ banks 0 to 3                  256   2,560     2,566 [B1]
 
 All nine controllers start in the same cycle, so the tile finishes with the
 spine's controller. BIST_CYCLES reads 2,567 core cycles on the RTL, on the
-synthesized netlist and on the routed netlist [B14], which is 64% of the
+synthesized netlist and on the routed netlist [B15], which is 64% of the
 4,000-cycle limit and 2.85 us at the 1.111 ns clock.
 
 Registers
@@ -71,9 +71,8 @@ Result bits
 A set fail bit names one macro. Instances inside an engine are given as the
 engine copy and the name in the engine's flat netlist. The instance names, the
 macro sizes and the controllers were compared with the hand-off netlists of run
-R13 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
-other [M13]. Run R14 wrote no hand-off netlists, so the comparison has not been
-repeated on release 1.2.
+R15 (``atb_tile.v`` and ``atb_engine.v``), which hold these 60 macros and no
+other [M15].
 
 ==========  ===  =================  ==============================================  ============  =====================
 Register    Bit  Macro              Instance                                        Words x bits  Controller
@@ -141,20 +140,20 @@ BIST_FAIL1  31   dQ bank 3          ``u_dq_accum.g_bank[3].u_bank.u_sram.u_macro
 ==========  ===  =================  ==============================================  ============  =====================
 
 These runs of the tile's testbench place a stuck bit in one macro model and
-read the fail registers. Each ran in the sign-off run of run R14 on the RTL, and
+read the fail registers. Each ran in the sign-off run of run R15 on the RTL, and
 on the synthesized and the routed netlist of the tile from three random start
 states and from all ones. In those netlist runs the engines are simulated as their
 RTL, because the tile's netlist holds each engine as a block. The engine's sign-off
-run of run R14 repeats the same three runs with the engines as the engine's
+run of run R15 repeats the same three runs with the engines as the engine's
 synthesized and routed netlist, from the same four start states, with the same
 results.
 
 ========================  =========  ============  ============  =======
 Macro with a stuck bit    Bit        BIST_FAIL0    BIST_FAIL1    Run
 ========================  =========  ============  ============  =======
-none                                 0x00000000    0x00000000    B14
-engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F14a
-dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F14b
+none                                 0x00000000    0x00000000    B15
+engine 3, dV odd          FAIL0 27   0x08000000    0x00000000    F15a
+dQ bank 2                 FAIL1 30   0x00000000    0x40000000    F15b
 ========================  =========  ============  ============  =======
 
 Scan
@@ -399,23 +398,23 @@ Runs
    * - B1
      - ``atb_bist_tb`` of ``tests/common`` in four states
      - engine 1,286 and spine 2,566 cycles
-   * - B14
-     - the tile's testbench with ``+test=bist`` in the sign-off run of run R14,
+   * - B15
+     - the tile's testbench with ``+test=bist`` in the sign-off run of run R15,
        on the RTL and on the synthesized and routed netlists (three random
        starts and all ones each)
      - BIST_CYCLES 2,567 after each of the three starts of a run, fail
        registers zero, a functional case correct after BIST and the core
        reset, in all nine runs
-   * - F14a
-     - as B14 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
+   * - F15a
+     - as B15 with ``+test=bist_fault +sram_fault=u_engine_3.u_dv.u_odd``
      - BIST_FAIL0 0x08000000, BIST_FAIL1 0, in all nine runs
-   * - F14b
-     - as B14 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
+   * - F15b
+     - as B15 with ``+test=bist_fault +sram_fault=g_bank[2].u_bank.u_sram``
      - BIST_FAIL0 0, BIST_FAIL1 0x40000000, in all nine runs
-   * - M13
+   * - M15
      - ``scripts/doc/result_bits.py`` on the 60 rows of the result bit table
        and the instances of ``build/handoff/tile/atb_tile.v`` and
-       ``build/handoff/engine/atb_engine.v`` of run R13, and on a copy of the
+       ``build/handoff/engine/atb_engine.v`` of run R15, and on a copy of the
        table with the name of engine 5's V macro and the size of dQ bank 1
        changed
      - 60 rows, 60 macros, no difference; the copy fails on both changes
