@@ -433,7 +433,12 @@ branches               99.38 % (957/963)    99.70 % (998/1001)   90 %
 The NaN block of core_reset reaches the NaN arms of ``atb_fp32_exp`` and
 ``atb_fp32_mul_fp8``. The test-mode arm of ``atb_reset_sync`` left the count
 when the bypass became a kit cell. The point counts grew with the assertion
-enables and with the carry-save multiplier. Three branches stay uncovered.
+enables and with the carry-save multiplier.
+
+The coverage check of the tile's sign-off run in run R15 measures lines at 100 %
+(2,135 of 2,135) and branches at 99.80 % (1,007 of 1,009) over the twelve runs. The
+range_ends case of core_reset reaches the overflow to infinity of
+``atb_fp32_add.sv:151``, and two branches stay uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +446,6 @@ enables and with the carry-save multiplier. Three branches stay uncovered.
 
    * - Branch
      - Reason
-   * - ``atb_fp32_add.sv:151``, overflow to infinity
-     - No case drives a finite sum past 2^128. The arithmetic unit benches
-       cover it, and a tile case with large scales would reach it.
    * - ``atb_block_context.sv:107``, the arm after ``busy_q``
      - The context registers are clocked through a gate that is enabled only
        by ``sample``, ``busy_q`` or the reset, so the remaining arm needs
@@ -819,7 +821,7 @@ Open items
   finite value, and rows whose L or D is infinite, NaN or subnormal. No tile case
   holds a row with L a NaN (it would make the whole block's dK and dV NaN and hide
   the other checks), or infinite or zero scales; the specification states those
-  results only. Coverage was not measured again after the case was added.
+  results only.
 * Engine mutant 6 fails on a copy of the RTL changed by hand
   (``MISMATCH range_ends block 1 dq tile 0 row 0 beat 17``). Engine mutant 13
   (``atb_fp32_mul.sv:50``, the NaN test of the softmax multiplier's first operand
