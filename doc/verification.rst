@@ -534,10 +534,10 @@ Alone (``--only bench`` on commit d8ce498, same machine) they took 32.9 s, again
 23.3 s measured earlier on a quieter machine. The tile's whole run in the release run
 R12 (commit 9b30036, eight cores, another machine) caught 29 of 30 and 18 of 20, with the
 same survivors (24; 93 and 109), mutant 20 replaced as equivalent, and 31.2 s of
-simulation for the bench runs. The tile's whole run in the release run R14 (commit
-a032491) gives the same draw result, 29 of 30 and 18 of 20 with survivors 24,
-93 and 109 and mutant 20 replaced as equivalent, with 38.7 s of simulation for the bench
-runs.
+simulation for the bench runs. The tile's whole runs in the release runs R14 (commit
+a032491) and R15 (commit 9322758) give the same draw result, 29 of 30 and 18 of 20 with
+survivors 24, 93 and 109 and mutant 20 replaced as equivalent, with 38.7 and 37.9 s of
+simulation for the bench runs.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
@@ -856,5 +856,5 @@ Open items
 
 * The sign-off command's ``gatesim`` check runs this bench on the netlists of
   both levels from random and all-ones starts (24 of 24 runs pass on each level
-  in run R14); the runs by hand described above are not repeated there.
+  in run R15); the runs by hand described above are not repeated there.
 * Scan is not exercised here and has its own shift simulation.
