@@ -807,7 +807,8 @@ non-zero on a failure.
      - Output
    * - ``rtl/``
      - pass
-     - ID 0x41544201 at 93 ns, STATUS 0x1 (bank clear) at 183 ns
+     - ID 0x41544201 at 103.3 ns, STATUS 0x1 (bank clear) at 213.3 ns
+       (run R15)
    * - copy with the reset of the register port's acknowledge flip-flop
        removed
      - fail
