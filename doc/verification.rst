@@ -307,9 +307,9 @@ the rule of :doc:`interface` that it covers.
 Results
 =======
 
-All twelve runs pass on the RTL. Run times are wall-clock times of the
-Verilator binary with four runs at a time on a shared machine, build
-excluded.
+All twelve runs pass on the RTL. The table gives the bench check of the
+tile's sign-off run in run R15, which ran with six jobs beside the project's
+own checks. Wall times are those of the Verilator binary, build excluded.
 
 .. list-table::
    :header-rows: 1
@@ -321,73 +321,73 @@ excluded.
      - Result
    * - test=workload
      - 101 us
-     - 3.5 s
+     - 4.7 s
      - pass
    * - test=two_blocks
      - 153 us
-     - 5.9 s
+     - 6.9 s
      - pass
    * - test=stalls
-     - 58 us
-     - 1.5 s
+     - 119 us
+     - 3.5 s
      - pass
    * - test=dq_stall
-     - 53 us
-     - 1.7 s
+     - 180 us
+     - 5.3 s
      - pass
    * - test=bist
-     - 24 us
-     - 0.8 s
+     - 33 us
+     - 1.0 s
      - pass
    * - test=bist_fault (engine 3, dV odd)
-     - 36 us
-     - 1.8 s
+     - 37 us
+     - 1.4 s
      - pass
    * - test=bist_fault (bank 2)
-     - 36 us
-     - 1.1 s
+     - 37 us
+     - 1.8 s
      - pass
    * - test=core_reset
-     - 48 us
-     - 1.5 s
+     - 83 us
+     - 4.1 s
      - pass
    * - test=reg_reset
-     - 17 us
-     - 0.6 s
+     - 57 us
+     - 2.9 s
      - pass
    * - test=both_resets
-     - 26 us
-     - 0.9 s
+     - 38 us
+     - 1.3 s
      - pass
    * - test=reset_sweep_register
-     - 59 us
-     - 2.3 s
+     - 87 us
+     - 2.8 s
      - pass
    * - test=reset_sweep_stream
      - 63 us
-     - 2.0 s
+     - 2.2 s
      - pass
    * - total
-     - 674 us
-     - 23.6 s
+     - 988 us
+     - 37.9 s
      -
 
-The sign-off bench check (``--only design,bench``) passes the eleven runs of
-``designs/tile.json`` and measured 23.3 s of simulation for them together,
-against 16.7 s before the longer bist_fault, core_reset and two_blocks runs.
-With the bank run added the total stays near 25 s, within the 40 s limit. The
-build takes about 60 s with four jobs.
+Together the twelve runs stay within the 40 s that the sign-off command
+advises. When ``designs/tile.json`` held eleven runs, the sign-off bench check
+(``--only design,bench``) measured 23.3 s of simulation for them together,
+against 16.7 s before the longer bist_fault, core_reset and two_blocks runs,
+and the build took about 60 s with four jobs.
 
-The table predates the commit monitor at the end of both_resets. With it the
-run simulates 36.2 us in 2.5 s on its own (commit ece367b, on a machine with a
-load of about 9), and it passes from random starts (``+verilator+rand+reset+2``
+When the commit monitor was added at the end of both_resets, the run simulated
+36.2 us in 2.5 s on its own (commit ece367b, on a machine with a load of about
+9), and it passes from random starts (``+verilator+rand+reset+2``
 with seeds 4, 5 and 6) and from all ones.
 
 =========================  ======  =====  =============================================
 Figure                     Value   Limit  Source
 =========================  ======  =====  =============================================
 ``row_interval``           768     768    (PERF_LAST_ROW - PERF_FIRST_ROW) / 99 =
-                                          (81,537 - 5,505) / 99, rounded up
+                                          (82,029 - 5,997) / 99, rounded up
 ``dq_commit_cycles``       11      12     PERF_COMMIT_MAX
 ``bist_cycles``            2,567   4,000  BIST_CYCLES
 =========================  ======  =====  =============================================
