@@ -177,6 +177,7 @@ The check is run on the routed tile DEF by ``make own-checks-tile``::
 
     scripts/check_capture build/tile/6_final.def tile
 
-On the routed tile of run R8 it passes with hold +35.1 ps at SS and +11.1 ps
-at FF. On the placed tile it fails hold by 7.2 ps, since hold is repaired only
-after the clock tree.
+On the routed tile of run R15 it passes with hold +32.7 ps at SS and +7.3 ps
+at FF, and +18.4 ps into and out of the 85 register-port flip-flops at FF.
+With a 2 ns minimum delay added from the register-port cells to the
+constraints it fails hold into and out of the register port at both corners.

@@ -388,8 +388,9 @@ Arc                         Pin (fF)    View at 10 fF   View with   Flat    Left
 ``row_tready`` late ^       1.73        1341.5          1347.5      1346.6  0.9 pessimistic
 ==========================  ==========  ==============  ==========  ======  ==================
 
-The early falling arcs of 22 bits of ``reg_rdata`` stay 14 to 18 ps pessimistic at SS.
-Each of them leaves the tile through a four-input AND gate (AND4x1). The other ten agree
+In run R12 the early falling arcs of 22 bits of ``reg_rdata`` stayed 14 to 18 ps
+pessimistic at SS, and in run R15 the most pessimistic is that of ``reg_rdata[5]`` at
+13.4 ps. Each of the 22 leaves the tile through a four-input AND gate (AND4x1). The other ten agree
 within 0.7 ps: bits 0 to 7 behind AND2x2 gates, bit 26 behind a NOR2x1 and bit 13 behind
 an AND4x1 of its own. The view's early arrival at these pins lies about
 18 ps under the flat one at every load and slew, while the session that writes the view

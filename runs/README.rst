@@ -50,6 +50,9 @@ T8     tile        sign-off, part          337456b    +38.2 +   0         +9.3 +
 RC3    tile        sign-off, record part   f0436a9    +49.9 +   0         +8.4 +    0         n/a    8,192       reg-port flops mid-segment
 R14    engine      sign-off, release       a032491    +43.7 +   0         +9.8 +    0         0      5,742       release 1.2; layout of R13
 R14    tile        sign-off, release       a032491    +49.9 +   0         +8.4 +    0         0      8,192       release 1.2; flat +32.8 ps
+RC4    tile        sign-off, record part   2379977    +84.3 +   0         +7.1 +    0         n/a    8,175       answered flag; record
+R15    engine      sign-off, release       9322758    +43.7 +   0         +9.8 +    0         0      5,742       release 1.2.1; layout of R13
+R15    tile        sign-off, release       9322758    +84.3 +   0         +7.1 +    0         0      8,175       release 1.2.1; every check ends
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
@@ -58,7 +61,7 @@ Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constrai
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
 :doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
 :doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2), :doc:`r13_release`,
-:doc:`r14_release` (T6, T7, T8 and RC3).
+:doc:`r14_release` (T6, T7, T8 and RC3), :doc:`r15_release` (RC4).
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
@@ -70,5 +73,5 @@ gives. T4 and T5, also marked *, are e4ce2a7 with the change of the global-route
 that the record of RC2 gives. RC2's tile ran only the checks that give the record's figures,
 so it has no DRC figure; its whole run is R13's. T6's figures are the flow's final report on
 extracted wires, and the sign-off command ran only its crossing checks on that layout. T7,
-T8 and RC3 ran the checks that their record names, so they have no DRC figure; RC3's whole
-run is R14's.
+T8, RC3 and RC4 ran the checks that their record names, so they have no DRC figure; RC3's
+whole run is R14's, and RC4's is R15's.
