@@ -179,5 +179,6 @@ The check is run on the routed tile DEF by ``make own-checks-tile``::
 
 On the routed tile of run R15 it passes with hold +32.7 ps at SS and +7.3 ps
 at FF, and +18.4 ps into and out of the 85 register-port flip-flops at FF.
-With a 2 ns minimum delay added from the register-port cells to the
-constraints it fails hold into and out of the register port at both corners.
+On run R14's layout, with a 2 ns minimum delay added from the register-port
+cells to the constraints, it failed hold into and out of the register port at
+both corners.
