@@ -275,7 +275,14 @@ the rule of :doc:`interface` that it covers.
        the request held 1 to 4 edges after the release, no ``reg_ack`` may
        rise and SCALE_Q, SCALE_K and SCALE_V must read 1.0. With both resets
        in three orders, the request must be served as a new one with the
-       fields then on the port.
+       fields then on the port. At the end, ``clk_reg`` runs at 0.3, 0.7 and
+       2.3 ns in turn. At each period the five scales are written with new
+       values, and ID, the scales, address 0x3FF and SCALE_K are read, then
+       SCALE_V is written and SCALE_SOFTMAX, SCALE_V and BIST_CTRL are read.
+       Consecutive reads name registers of different values, so a read that
+       returns the data of the access before it fails. At 0.3 ns the port
+       takes the read data within the core cycle after the core's
+       acknowledge.
      - resets, register port
    * - test=both_resets
      - Both resets for 40 ns during a load, asserted together, with the core
@@ -772,6 +779,21 @@ sums.
      - both_resets
      - PERF_COMMIT_MAX reads 0 between the first commits of banks 0 and 1,
        expected 1 to 12
+   * - core read data loaded outside accesses (``atb_reg_file``, the load
+       condition of ``core_rdata`` inverted)
+     - reg_reset
+     - at ``clk_reg`` 0.3 ns, ID reads ``00000000`` and each later read
+       returns the register of the read before it
+
+The copy with the inverted ``core_rdata`` load passes the other eleven runs
+and the periods of 0.7 and 2.3 ns. Its read data register loads the
+addressed register in every cycle except at the access, so in the first core
+cycle of the acknowledge it still holds the register that the access before
+addressed. A read is then wrong only when the port takes the data in that
+cycle, which needs three ``clk_reg`` edges within it, or when the register
+changes between the access and the take. At the rated 10 ns the
+take comes at least two ``clk_reg`` cycles after the acknowledge, and no
+run reads a register whose change in that window it can predict.
 
 The mutant of the broadcast that ends a load at every beat
 (``kv_beat_q == 11'd2047`` stuck at 1) is caught by stalls, which now offers

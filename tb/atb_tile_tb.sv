@@ -1379,6 +1379,7 @@ module atb_tile_tb;
     check_counts(slot_rows[slot], 1, "short with rst_reg_n");
     held_request_sweep();
     answered_request_sweep();
+    ratio_sweep();
   endtask
 
   // A read of SCALE_K that was acknowledged and is still held, or that is lowered during the reset
@@ -1590,6 +1591,45 @@ module atb_tile_tb;
         answered_request(order, 0, first);
     end
     group("requests answered before a reset", errors);
+  endtask
+
+  // Register transfers with clk_reg at periods below, near and above the core clock's. The core
+  // side's read data must be final when its acknowledge rises: at a short clk_reg period the
+  // port takes it within one core cycle. Consecutive reads name registers of different values, so
+  // data left from the access before shows at reg_rdata.
+  localparam real RATIO_PERIODS_NS [3] = '{0.3, 0.7, 2.3};
+
+  task automatic ratio_sweep();
+    real rated = reg_period;
+    foreach (RATIO_PERIODS_NS[p])
+      ratio_transfers(p);
+    reg_period = rated;
+  endtask
+
+  task automatic ratio_transfers(int p);
+    int errors = error_count;
+    string name = $sformatf("clk_reg %0.1f ns", RATIO_PERIODS_NS[p]);
+    logic [31:0] values [SCALES];
+    logic [31:0] value;
+    reg_period = RATIO_PERIODS_NS[p];
+    repeat (4) @(posedge clk_reg);
+    for (int i = 0; i < SCALES; i++) begin
+      values[i] = 32'h4000_0000 + 32'(p) * 32'h100 + 32'(i) * 32'h11;
+      reg_write_word(REG_SCALE_Q + i[9:0], values[i]);
+    end
+    reg_expect(REG_ID, ID_VALUE, {name, ": ID"});
+    for (int i = 0; i < SCALES; i++)
+      reg_expect(REG_SCALE_Q + i[9:0], values[i], {name, ": scale"});
+    reg_expect(10'h3FF, 32'h0, {name, ": unmapped 0x3FF"});
+    reg_expect(REG_SCALE_Q + 10'h1, values[1], {name, ": SCALE_K after a zero read"});
+
+    // a read right after a write
+    value = ~values[2];
+    reg_write_word(REG_SCALE_Q + 10'h2, value);
+    reg_expect(REG_SCALE_SOFTMAX, values[4], {name, ": SCALE_SOFTMAX after a write"});
+    reg_expect(REG_SCALE_Q + 10'h2, value, {name, ": SCALE_V"});
+    reg_expect(REG_BIST_CTRL, 32'h0, {name, ": BIST_CTRL"});
+    group(name, errors);
   endtask
 
   // rst_reg_n cuts a write of SCALE_SOFTMAX after a number of clk_reg cycles and phase
