@@ -314,9 +314,10 @@ the rule of :doc:`interface` that it covers.
 Results
 =======
 
-All twelve runs pass on the RTL. The table gives the bench check of the
-tile's sign-off run in run R15, which ran with six jobs beside the project's
-own checks. Wall times are those of the Verilator binary, build excluded.
+All twelve runs pass on the RTL. The table gives the sign-off command's bench
+check alone (``--only design,bench`` with four jobs, on commit 541439e, with
+the machine otherwise idle). Wall times are those of the Verilator binary,
+build excluded.
 
 .. list-table::
    :header-rows: 1
@@ -328,60 +329,64 @@ own checks. Wall times are those of the Verilator binary, build excluded.
      - Result
    * - test=workload
      - 101 us
-     - 4.7 s
+     - 3.9 s
      - pass
    * - test=two_blocks
      - 153 us
-     - 6.9 s
+     - 6.0 s
      - pass
    * - test=stalls
      - 119 us
-     - 3.5 s
+     - 4.7 s
      - pass
    * - test=dq_stall
      - 180 us
-     - 5.3 s
+     - 7.2 s
      - pass
    * - test=bist
      - 33 us
-     - 1.0 s
+     - 1.4 s
      - pass
    * - test=bist_fault (engine 3, dV odd)
      - 37 us
-     - 1.4 s
+     - 1.5 s
      - pass
    * - test=bist_fault (bank 2)
      - 37 us
-     - 1.8 s
+     - 1.5 s
      - pass
    * - test=core_reset
      - 83 us
-     - 4.1 s
+     - 3.3 s
      - pass
    * - test=reg_reset
-     - 57 us
-     - 2.9 s
+     - 58 us
+     - 2.2 s
      - pass
    * - test=both_resets
      - 38 us
-     - 1.3 s
+     - 1.5 s
      - pass
    * - test=reset_sweep_register
      - 87 us
-     - 2.8 s
+     - 3.3 s
      - pass
    * - test=reset_sweep_stream
      - 63 us
-     - 2.2 s
+     - 2.5 s
      - pass
    * - total
-     - 988 us
-     - 37.9 s
+     - 989 us
+     - 39.0 s
      -
 
 Together the twelve runs stay within the 40 s that the sign-off command
-advises. When ``designs/tile.json`` held eleven runs, the sign-off bench check
-(``--only design,bench``) measured 23.3 s of simulation for them together,
+advises when the machine is otherwise idle. In the whole sign-off run R16
+(commit 95fb154), beside the layout and the project's own checks, they took
+47 s for the tile and 48 s for the engine, and the command noted that over
+40 s gate-level and mutant runs become slow. The clock ratio sweep at the end
+of reg_reset adds about 1 us of simulation. When ``designs/tile.json`` held
+eleven runs, the sign-off bench check (``--only design,bench``) measured 23.3 s of simulation for them together,
 against 16.7 s before the longer bist_fault, core_reset and two_blocks runs,
 and the build took about 60 s with four jobs.
 
@@ -442,7 +447,7 @@ The NaN block of core_reset reaches the NaN arms of ``atb_fp32_exp`` and
 when the bypass became a kit cell. The point counts grew with the assertion
 enables and with the carry-save multiplier.
 
-The coverage check of the tile's sign-off run in run R15 measures lines at 100 %
+The coverage check of the tile's whole sign-off runs R15 and R16 measures lines at 100 %
 (2,135 of 2,135) and branches at 99.80 % (1,007 of 1,009) over the twelve runs. The
 range_ends case of core_reset reaches the overflow to infinity of
 ``atb_fp32_add.sv:151``, and two branches stay uncovered.
@@ -542,9 +547,9 @@ Alone (``--only bench`` on commit d8ce498, same machine) they took 32.9 s, again
 R12 (commit 9b30036, eight cores, another machine) caught 29 of 30 and 18 of 20, with the
 same survivors (24; 93 and 109), mutant 20 replaced as equivalent, and 31.2 s of
 simulation for the bench runs. The tile's whole runs in the release runs R14 (commit
-a032491) and R15 (commit 9322758) give the same draw result, 29 of 30 and 18 of 20 with
-survivors 24, 93 and 109 and mutant 20 replaced as equivalent, with 38.7 and 37.9 s of
-simulation for the bench runs.
+a032491) and R15 (commit 9322758) and the whole run R16 (commit 95fb154) give the same
+draw result, 29 of 30 and 18 of 20 with survivors 24, 93 and 109 and mutant 20 replaced
+as equivalent, with 38.7, 37.9 and 47 s of simulation for the bench runs.
 
 One further mutant of the draw over all modules was proved equivalent and
 replaced. The mutant that ends a load at every beat is now caught by stalls.
@@ -853,8 +858,8 @@ Open items
   than 0x7FC00000, or from scan.
 * The engine's own draw catches 29 of 30 mutants and 18 of 20 control mutants
   in the engine's whole run of the release candidate RC1, in the release runs R12,
-  R13 and R14 and again in the release run R15, with ``bist_mode`` timed in ``func`` (28
-  of 30 in run R7, before mutant 6 was caught). Besides 13 above, two survive. The
+  R13, R14 and R15 and in the whole run R16, with ``bist_mode`` timed in ``func``
+  (28 of 30 in run R7, before mutant 6 was caught). Besides 13 above, two survive. The
   proofs of 91 and 92 end not equivalent, and their counterexamples (section
   Proofs of the survivors) need a second DRAIN during a drain (91), which the spine never
   sends, and a change of the K macro's read data without a read (92), which the
@@ -879,5 +884,5 @@ Open items
 
 * The sign-off command's ``gatesim`` check runs this bench on the netlists of
   both levels from random and all-ones starts (24 of 24 runs pass on each level
-  in run R15); the runs by hand described above are not repeated there.
+  in runs R15 and R16); the runs by hand described above are not repeated there.
 * Scan is not exercised here and has its own shift simulation.

@@ -53,6 +53,8 @@ R14    tile        sign-off, release       a032491    +49.9 +   0         +8.4 +
 RC4    tile        sign-off, record part   2379977    +84.3 +   0         +7.1 +    0         n/a    8,175       answered flag; record
 R15    engine      sign-off, release       9322758    +43.7 +   0         +9.8 +    0         0      5,742       release 1.2.1; layout of R13
 R15    tile        sign-off, release       9322758    +84.3 +   0         +7.1 +    0         0      8,175       release 1.2.1; every check ends
+R16    engine      sign-off, whole         95fb154    +43.7 +   0         +9.8 +    0         0      5,742       clock ratio sweep in reg_reset
+R16    tile        sign-off, whole         95fb154    +84.3 +   0         +7.1 +    0         0      8,175       clock ratio sweep in reg_reset
 =====  ==========  ======================  =========  ========  ========  =======  ========  =====  ==========  ==================================
 
 Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constraints`,
@@ -61,7 +63,7 @@ Records: :doc:`p1_dot_product`, :doc:`p2_engine_outline`, :doc:`p4_tile_constrai
 :doc:`r7_tile_pin_edge`, :doc:`r8_tile_mesh`, :doc:`r9_tile_ir_model`,
 :doc:`r10_closure`, :doc:`t1_engine_utilization`, :doc:`r11_release`,
 :doc:`r12_release`, :doc:`t3_bist_select`, :doc:`rc2_select_eco` (T4, T5 and RC2), :doc:`r13_release`,
-:doc:`r14_release` (T6, T7, T8 and RC3), :doc:`r15_release` (RC4).
+:doc:`r14_release` (T6, T7, T8 and RC3), :doc:`r15_release` (RC4), :doc:`r16_ratio_sweep`.
 
 An area marked * is the synthesized netlist's, before the scan swap and placement. In
 run R1 a slack marked * is from the best trial of the run, after global-route repair or
