@@ -1,6 +1,6 @@
-======================================
+=======================================
 R16: whole run of the clock ratio sweep
-======================================
+=======================================
 
 The bench's run reg_reset gained a sweep of ``clk_reg`` periods at its end (95fb154). The
 RTL, constraints and flow are those of release 1.2.1, so R16 checks that the new case
